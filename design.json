@@ -72,7 +72,8 @@
       "+test=reset_apb",
       "+test=snapshots",
       "+test=invalid",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=hold_rule"
     ]
   },
   "spec": "doc/plan.rst",

@@ -117,3 +117,33 @@ The lane count, the registered hold decision, the gate on a new snapshot's first
      - low
      - The mark is read before the builder writes anything. Status and counts keep their last transferred values through a core reset.
      - ``reset_core``: a snapshot right after a reset with a complete master.
+
+Third review of the snapshot rules
+----------------------------------
+
+The hold rule and the core reset were reviewed once more against the plan, this time with a directed run for each case. Two cases were already handled by the rules of the second review, and one showed a fault in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - While a snapshot is open, a header of the held set is accepted into an empty pipeline. ``hdr_ready`` was decided from that header in the cycle before, so it stayed high for one more cycle, and a header of another set that followed at once was accepted on its first cycle in the old epoch. It then reloads from rows that the builder may already have overwritten.
+     - high
+     - An accept while a snapshot is open drops ``hdr_ready`` for the next cycle, so every header is compared before it is accepted, as the interface states.
+     - ``hold_rule``: a luma header accepted into an empty pipeline with a chroma header right behind it (failed before the fix).
+   * - R20
+     - An all-zero chroma header follows a luma header, and a coded chroma header arrives during the next snapshot. It matches the previous header's set, but the flops hold luma tables.
+     - high
+     - Already handled. Only a header that needs tables sets the compared set, and the set is forgotten when a snapshot ends (R14).
+     - ``hold_rule``: the chroma header waits for the final beat. ``snapshots``: two snapshots with no header between them.
+   * - R21
+     - A core reset between a snapshot's final beat and its complete mark leaves the mark open, and the entropy coder has nothing more to send.
+     - high
+     - Already handled by the delivery rule of R16. The coder sees ``cdf_tready`` stay low until the mark is written and sends the snapshot again after the reset. The mark stays, so a reset with a complete master needs no new snapshot.
+     - ``reset_mark``: a reset after the final beat and before ``cdf_tready`` returns.

@@ -547,8 +547,42 @@ def case_extremes():
     return case
 
 
+def case_hold_rule():
+    """Headers back to back while a snapshot is open, and an all-zero header
+    of another set just before a snapshot."""
+    case = Case("hold_rule", 109)
+    rng = case.rng
+
+    # phase 0: 4x4 luma is the last set that needs tables
+    case.snapshot_phase()
+    for _ in range(4):
+        case.add(0, rng.randint(1, 3), plane=0)
+
+    # phase 1: short 4x4 luma headers back to back through the open snapshot,
+    # then a 4x4 chroma header that must wait for the final beat, then luma again
+    case.snapshot_phase()
+    for _ in range(24):
+        case.add(0, rng.randint(1, 3), plane=0)
+    case.add(0, rng.randint(1, 3), plane=1)
+    for _ in range(8):
+        case.add(0, rng.randint(1, 3), plane=0)
+
+    # phase 2: a luma header loads the tables, then an all-zero chroma header
+    case.phase()
+    case.add(0, rng.randint(1, 3), plane=0)
+    case.add(0, 0, plane=1)
+
+    # phase 3: the first header during the snapshot is chroma, the set of the
+    # all-zero header, which loaded nothing; it must wait for the final beat
+    case.snapshot_phase()
+    case.add(0, rng.randint(1, 3), plane=1)
+    for _ in range(4):
+        case.add(0, rng.randint(1, 3), plane=0)
+    return case
+
+
 CASES = [case_workload, case_sizes, case_backpressure, case_reset_core, case_reset_apb,
-         case_snapshots, case_invalid, case_extremes]
+         case_snapshots, case_invalid, case_extremes, case_hold_rule]
 
 
 def main():

@@ -144,11 +144,13 @@ module cre_ingress
   // Hold a header that would need other tables while a snapshot is open.
   // The decision is made from the header that waited on the port in the
   // previous cycle, so a header is accepted no earlier than its third cycle.
+  // That header may be the one accepted at this edge, and the next header can
+  // be on the port in the next cycle, so an accept also drops the ready.
   logic port_eligible;
   logic hold;
 
   assign port_eligible = h0_waiting && (!port_needs_tables || (last_set_valid && port_set == last_set));
-  assign hold = snapshot_open_next & ~port_eligible;
+  assign hold = snapshot_open_next & (~port_eligible | accept);
 
   always_ff @(posedge clk) begin
     if (rst) begin
