@@ -73,7 +73,9 @@
       "+test=snapshots",
       "+test=invalid",
       "+test=extremes",
-      "+test=hold_rule"
+      "+test=hold_rule",
+      "+test=reset_mark",
+      "+test=reset_mark +reset_delay=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -143,7 +143,7 @@ The hold rule and the core reset were reviewed once more against the plan, this 
      - Already handled. Only a header that needs tables sets the compared set, and the set is forgotten when a snapshot ends (R14).
      - ``hold_rule``: the chroma header waits for the final beat. ``snapshots``: two snapshots with no header between them.
    * - R21
-     - A core reset between a snapshot's final beat and its complete mark leaves the mark open, and the entropy coder has nothing more to send.
+     - A core reset between a snapshot's final beat and its complete mark leaves the mark open, and the entropy coder has nothing more to send. The delivery rule of R16 covers this, but a reset that fell 3 to 5 edges after the final beat still let the builder write the complete mark while ``cdf_tready`` stayed low, so the block accepted headers before the resent snapshot ended.
      - high
-     - Already handled by the delivery rule of R16. The coder sees ``cdf_tready`` stay low until the mark is written and sends the snapshot again after the reset. The mark stays, so a reset with a complete master needs no new snapshot.
-     - ``reset_mark``: a reset after the final beat and before ``cdf_tready`` returns.
+     - The delivery rule stays, and the mark stays, so a reset with a complete master needs no new snapshot. The early reset now blocks every master write, and ``cdf_tready`` rises in the cycle that writes the complete mark, so the mark is written exactly when the ready was seen high.
+     - ``reset_mark`` with ``+reset_delay`` 0 and 3: resets 1 and 4 edges after the final beat (the second failed before the fix).

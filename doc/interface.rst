@@ -111,7 +111,7 @@ Contexts within a table come in ascending order. The costs go to the master stor
 
 Before a snapshot's first beat, ``cdf_tready`` stays low while any candidate of the previous epoch has not issued, so that the epoch never moves ahead of a waiting candidate by more than one. ``cdf_tready`` is high for one cycle in four while the builder converts a snapshot. It is also low while the builder waits to write its first row, which it does only after every candidate accepted before the snapshot's first beat has issued, and after a snapshot's final beat until its last row and the complete mark are written. A snapshot that ends early (``cdf_tlast`` before beat 389) keeps the rows written so far. A snapshot with no ``cdf_tlast`` on beat 389 ends there, and once its complete mark is written the beats that follow are accepted every cycle and dropped, up to and including the next one with ``cdf_tlast``. Both set an error bit and start a new epoch.
 
-A snapshot is delivered once ``cdf_tready`` has risen again after its final beat, because ``cdf_tready`` stays low until the complete mark is written. A core reset before that point discards the snapshot, and the entropy coder must send it again after the reset.
+A snapshot is delivered once ``cdf_tready`` has risen again after its final beat, because ``cdf_tready`` stays low until the cycle in which the complete mark is written, and a core reset that holds the ready low in that cycle also stops the write. A core reset before that point discards the snapshot, and the entropy coder must send it again after the reset.
 
 Registers
 ---------

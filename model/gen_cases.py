@@ -581,8 +581,29 @@ def case_hold_rule():
     return case
 
 
+def case_reset_mark():
+    case = Case("reset_mark", 110)
+    rng = case.rng
+
+    # phase 0: mixed traffic on the first snapshot
+    case.snapshot_phase()
+    add_mixed(case, 14, codes=(0, 1, 2, 5, 6, 7, 8, 13, 14), zero_rate=0.05)
+
+    # phase 1: headers of the last set pass while the snapshot is open, then
+    # rst_n cuts it between its final beat and the complete mark. The eob 0
+    # header needs no tables, so only the lost mark holds it until the resend
+    # ends.
+    code, plane = last_tables_code_and_plane(case)
+    case.snapshot_phase()
+    for _ in range(3):
+        case.add(code, random_eob(rng, code), plane=plane)
+    case.add(rng.choice((0, 1, 2)), 0)
+    add_mixed(case, 18, codes=(0, 1, 2, 5, 6, 7, 8, 13, 14), zero_rate=0.05)
+    return case
+
+
 CASES = [case_workload, case_sizes, case_backpressure, case_reset_core, case_reset_apb,
-         case_snapshots, case_invalid, case_extremes, case_hold_rule]
+         case_snapshots, case_invalid, case_extremes, case_hold_rule, case_reset_mark]
 
 
 def main():

@@ -215,13 +215,15 @@ module bewick_cre
   );
 
   // Give the master to the builder while it is busy, else to the reload.
-  // Both sides drive the port from flops and the select is a flop.
+  // Both sides drive the port from flops and the select is a flop. The early
+  // reset blocks writes in the cycle in which cdf_tready is forced low, so the
+  // complete mark is written only if the ready was seen high.
   logic       master_ce;
   logic       master_we;
   logic [7:0] master_address;
 
   assign master_ce = master_busy ? builder_ce : scan_master_read;
-  assign master_we = master_busy & builder_we;
+  assign master_we = master_busy & builder_we & ~core_early_reset;
   assign master_address = master_busy ? builder_address : scan_master_address;
 
   cre_master_ram u_master (

@@ -127,8 +127,8 @@ module cre_builder
 
   // A beat accepted at this edge while idle opens a snapshot for the header
   // accepted at the next edge, so the port handshake goes straight to the
-  // hold rule.
-  assign snapshot_open_next = open_known || (cdf_accept && state == IDLE);
+  // hold rule. The ready is already up in the cycle that writes the mark.
+  assign snapshot_open_next = open_known || (cdf_accept && (state == IDLE || (state == FINISH && !drop_pending)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -690,6 +690,11 @@ module cre_builder
       end
       CONVERT: begin
         tready_next = !cdf_accept && (!beat_valid_after || (last_field_after && !beat_final));
+      end
+      // Raise the ready in the cycle in which the master takes the complete mark. The
+      // early reset blocks both, so a snapshot is written whole exactly when the ready rose.
+      FINISH: begin
+        tready_next = drop_pending || !old_epoch_waiting;
       end
       DROP: begin
         tready_next = !(cdf_accept && cdf_tlast);
