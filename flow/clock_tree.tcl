@@ -175,7 +175,7 @@ report_cell_mix "after clock tree"
 
 # Repair setup at SS, then hold at FF
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_utilization 70
+repair_hold 10 70
 detailed_placement
 check_placement -verbose
 

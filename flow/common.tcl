@@ -77,6 +77,19 @@ proc read_constraints {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
+# Repair hold at the fast corner
+# The platform bars every *xp* cell, the HB delay cells among them. Freed for hold repair
+# only, one delay cell stands for two or three buffers on the scan paths (SI pins), which
+# took two thirds of the 4,012 hold buffers of the first clock tree run.
+set flow_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc repair_hold {margin max_utilization} {
+  global flow_hold_cells flow_dont_use
+  unset_dont_use $flow_hold_cells
+  repair_timing -hold -hold_margin $margin -max_utilization $max_utilization
+  set_dont_use $flow_dont_use
+}
+
 # Count cells by threshold voltage and kind
 proc report_cell_mix {title} {
   set counts [dict create total 0 slvt 0 lvt 0 flops 0 buffers 0 macros 0 taps 0]

@@ -49,7 +49,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_utilization 75
-repair_timing -hold -hold_margin 5 -max_utilization 75
+repair_hold 5 75
 detailed_placement
 
 # Drop the wires of every net whose pins changed or moved

@@ -33,7 +33,7 @@ report_tns -min
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 5 -max_utilization 70
+repair_hold 5 70
 detailed_placement
 check_placement -verbose
 
