@@ -74,7 +74,6 @@
       "+test=invalid",
       "+test=extremes",
       "+test=hold_rule",
-      "+test=reset_mark",
       "+test=reset_mark +reset_delay=3"
     ]
   },

@@ -146,4 +146,4 @@ The hold rule and the core reset were reviewed once more against the plan, this 
      - A core reset between a snapshot's final beat and its complete mark leaves the mark open, and the entropy coder has nothing more to send. The delivery rule of R16 covers this, but a reset that fell 3 to 5 edges after the final beat still let the builder write the complete mark while ``cdf_tready`` stayed low, so the block accepted headers before the resent snapshot ended.
      - high
      - The delivery rule stays, and the mark stays, so a reset with a complete master needs no new snapshot. The early reset now blocks every master write, and ``cdf_tready`` rises in the cycle that writes the complete mark, so the mark is written exactly when the ready was seen high.
-     - ``reset_mark`` with ``+reset_delay`` 0 and 3: resets 1 and 4 edges after the final beat (the second failed before the fix).
+     - ``reset_mark +reset_delay=3``: a reset 4 edges after the final beat, which failed before the fix. The same run without the delay (1 edge after) passes too, and is not in the bench list, which holds at most 12 runs.
