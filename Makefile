@@ -43,7 +43,7 @@ early:
 # every result from a clean checkout, then the full sign-off and the project's own checks
 signoff: eco views
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full -j 8
-	$(MAKE) checks
+	$(MAKE) flow-check checks checks-fault
 
 include flow/flow.mk
 include flow/backend.mk

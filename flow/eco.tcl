@@ -8,16 +8,9 @@ unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 
 # Read the parasitics
-# Sign-off's own extraction is preferred where a run has left one, else the flow's.
-set signoff_spef [file normalize $flow_root/build/signoff/full/parasitics]
-foreach corner {ss ff} name {SS FF} {
-  set spef $signoff_spef/$name.spef
-  if {![file exists $spef]} {
-    set spef $flow_out/6_final.spef
-  }
-  puts "eco: $corner parasitics from $spef"
-  read_spef -corner $corner $spef
-}
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+read_spef -corner ss $flow_out/6_final.spef
+read_spef -corner ff $flow_out/6_final.spef
 
 # Count what is left
 # The slack commands answer in seconds, so they are scaled to ps.
@@ -35,6 +28,7 @@ if {![report_violations "before repair"]} {
   puts "eco: nothing to repair"
   write_db $flow_out/6_eco.odb
   write_def $flow_out/6_eco.def
+  file copy -force $flow_out/6_final.spef $flow_out/6_eco.spef
   exit
 }
 

@@ -52,7 +52,7 @@ define flow_stage
 	@grep 'stage time' $(FLOW_LOGS)/$(basename $(notdir $(2))).log
 endef
 
-.PHONY: synth floorplan pdn place flow-check flow-check-fault flow-image flow-clean
+.PHONY: synth floorplan pdn place flow-check flow-check-fault flow-image route-image flow-clean
 
 synth: $(FLOW_OUT)/1_synth.odb
 floorplan: $(FLOW_OUT)/2_scan.odb
@@ -109,11 +109,15 @@ flow-check-fault: $(FLOW_CHECK_DB)
 	@FLOW_FAULT_FROM=$(FLOW_CHECK_DB) $(FLOW_ENV) $(FLOW_PIN) openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/rotate_macro.tcl
 	@! FLOW_START_DB=$(FLOW_OUT)/2_scan.odb FLOW_PLACED_DB=$(FLOW_OUT)/check_fault.odb $(FLOW_CHECK)
 
-# Layout picture
-flow-image: $(FLOW_OUT)/4_place.odb
-	$(FLOW_ENV) $(FLOW_PIN) openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/write_def.tcl
-	$(FLOW_PIN) $(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/scripts/layout_image.py \
-	  $(FLOW_OUT)/4_place.def $(FLOW_OUT)/layout.png
+# Layout pictures
+$(FLOW_OUT)/4_place.def $(FLOW_OUT)/5_3_grt.def: $(FLOW_OUT)/%.def: $(FLOW_OUT)/%.odb $(FLOW_ROOT)/scripts/write_def.tcl
+	DEF_STAGE=$* $(FLOW_ENV) $(FLOW_PIN) openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/write_def.tcl
+
+$(FLOW_OUT)/%.png: $(FLOW_OUT)/%.def $(FLOW_ROOT)/scripts/layout_image.py
+	$(FLOW_PIN) $(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/scripts/layout_image.py $< $@
+
+flow-image: $(FLOW_OUT)/4_place.png
+route-image: $(FLOW_OUT)/6_eco.png
 
 flow-clean:
 	rm -rf $(FLOW_OUT)

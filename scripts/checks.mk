@@ -9,7 +9,7 @@ CHECK_NETLIST ?= $(CHECK_FLOW)/1_synth.v
 CHECK_SCAN_DB ?= $(firstword $(wildcard $(CHECK_FLOW)/6_eco.odb) $(CHECK_FLOW)/5_1_scan.odb)
 CHECK_SCAN_CHAINS ?= $(CHECK_FLOW)/scan_chains.txt
 CHECK_CTS_DB ?= $(firstword $(wildcard $(CHECK_FLOW)/6_eco.odb) $(CHECK_FLOW)/5_2_cts.odb)
-CHECK_SPEF ?=
+CHECK_SPEF ?= $(wildcard $(CHECK_FLOW)/6_eco.spef)
 CHECK_SLVT_DB ?= $(firstword $(wildcard $(addprefix $(CHECK_FLOW)/,6_eco.odb 5_2_cts.odb 5_1_scan.odb)) \
                    $(CHECK_FLOW)/4_place.odb)
 CHECK_PLACED_DB ?= $(CHECK_FLOW)/4_place.odb
@@ -42,7 +42,7 @@ endef
 .PHONY: checks checks-fault check-reset-x check-reset-x-fault check-reset-x-scan check-reset-x-rtl check-scan check-scan-fault \
         check-scan-small check-scan-small-fault check-clock check-clock-fault check-clock-small check-slvt check-slvt-fault
 
-checks: check-reset-x check-scan check-clock check-slvt
+checks: check-reset-x check-reset-x-scan check-scan check-clock check-slvt
 
 checks-fault: check-reset-x-fault check-scan-fault check-clock-fault check-slvt-fault
 

@@ -1,4 +1,4 @@
-# Bewick-CRE placed DEF
+# Bewick-CRE DEF of one stage
 
-read_db $::env(FLOW_OUT)/4_place.odb
-write_def $::env(FLOW_OUT)/4_place.def
+read_db $::env(FLOW_OUT)/$::env(DEF_STAGE).odb
+write_def $::env(FLOW_OUT)/$::env(DEF_STAGE).def
