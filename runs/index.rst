@@ -96,6 +96,16 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - not run
      - n/a
      - 5,527 (34,512 cells)
+   * - 09
+     - `09_hold_cells`_
+     - 993d4e2
+     - detailed route, first pass
+     - +5.97
+     - 0
+     - +5.41
+     - 0
+     - 13,118
+     - 6,100 (38,120 cells)
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
@@ -105,3 +115,4 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _06_early_signoff: 06_early_signoff.rst
 .. _07_detailed_route: 07_detailed_route.rst
 .. _08_scan_out_gate: 08_scan_out_gate.rst
+.. _09_hold_cells: 09_hold_cells.rst
