@@ -44,17 +44,68 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_utilization 75
 repair_hold 5 75
-detailed_placement
 
-# Drop the wires of every net whose pins changed or moved
-# The detailed router keeps old wires on a net whose pins moved, which leaves opens behind.
-set touched [dict create]
+# Place the new and resized cells only
+# Every other cell is locked, so that its routed pins stay where they are.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Find the changed cells and their neighbours
+# A new cell beside an old one can take the old pins' access points, and the router then
+# stops with DRT-1231 on a net that was not touched, so the neighbours' nets are routed
+# again too.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed $inst
   }
+}
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {round(1.0 * $dbu)}]
+set reach_y [expr {round(0.1 * $dbu)}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] $inst]
+}
+set neighbours {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach_x}]
+  set x1 [expr {[$box xMax] + $reach_x}]
+  set y0 [expr {[$box yMin] - $reach_y}]
+  set y1 [expr {[$box yMax] + $reach_y}]
+  dict for {row_y cells} $rows {
+    if {$row_y >= $y1 || $row_y < $y0 - $dbu} {
+      continue
+    }
+    foreach cell $cells {
+      lassign $cell cell_x0 cell_x1 cell_y1 other
+      if {$cell_x1 > $x0 && $cell_x0 < $x1 && $cell_y1 > $y0 && $row_y < $y1} {
+        lappend neighbours $other
+      }
+    }
+  }
+}
+puts "eco: [llength $changed] new or changed cells, [llength [lsort -unique $neighbours]] cells around them"
+
+# Drop the wires of every net on those cells
+# The detailed router keeps old wires on a net whose pins moved, which leaves opens behind.
+set touched [dict create]
+foreach inst [concat $changed $neighbours] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
