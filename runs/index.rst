@@ -106,6 +106,16 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - 0
      - 13,118
      - 6,100 (38,120 cells)
+   * - 10
+     - `10_routed`_
+     - 993d4e2
+     - detailed route, fill, sign-off
+     - +14.6
+     - 0
+     - -4.6
+     - 0
+     - 0
+     - 6,100 (38,120 cells)
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
@@ -116,3 +126,4 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _07_detailed_route: 07_detailed_route.rst
 .. _08_scan_out_gate: 08_scan_out_gate.rst
 .. _09_hold_cells: 09_hold_cells.rst
+.. _10_routed: 10_routed.rst

@@ -56,6 +56,7 @@ layers = {
     "cells": picture.layer(2, 0),
     "taps": picture.layer(3, 0),
     "macros": picture.layer(4, 0),
+    "wires": picture.layer(7, 0),
     "straps": picture.layer(5, 0),
     "pins": picture.layer(6, 0),
 }
@@ -66,6 +67,8 @@ for instance in top.each_inst():
     if name not in outlines:
         continue
     box = outlines[name].transformed(instance.trans)
+    if name.startswith(("FILLER", "DECAP")):
+        continue
     if name in MACROS:
         kind = "macros"
     elif name.startswith("TAPCELL"):
@@ -78,6 +81,8 @@ for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.name == "M9":
         canvas.shapes(layers["straps"]).insert(top.shapes(index))
+    elif info.name in ("M5", "M6", "M7"):
+        canvas.shapes(layers["wires"]).insert(top.shapes(index))
     elif info.name in ("M4.PIN", "M5.PIN"):
         for shape in top.shapes(index).each():
             canvas.shapes(layers["pins"]).insert(shape.bbox().enlarged(400, 400))
@@ -89,6 +94,7 @@ styles = {
     "cells": (0x7f9fd0, 0x9fb8e8, 0),
     "taps": (0xb0b0b0, 0xb0b0b0, 0),
     "macros": (0x806020, 0xe0b050, 0),
+    "wires": (0x60a060, 0x60a060, 1),
     "straps": (0xc0a0a0, 0xc0a0a0, 1),
     "pins": (0xd02020, 0xd02020, 0),
 }
