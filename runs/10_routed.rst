@@ -43,4 +43,19 @@ VSS       6.7% (42.3 mV)   same
 
 The eight worst points are the eight banks (10.6% to 12.1%), and the cells beside the north-west banks follow at 10.6%. The right half of the die, with the two master RAMs, still drops up to 6.2% (39 mV), so the whole grid is short, not only its part over the banks. Each bank draws about 10 mA through its M4 supply pins, the M5 straps of the macro grid and the core's M6 straps, and the feed points are only at the ends of the M9 straps on the north and south edges. A denser upper grid (M7 to M9) and more vias over the banks are the next things to try, from the drop map in ``ir/VDD.voltage.csv`` of the sign-off run. Either needs a new power grid, so placement and routing run again.
 
-Not run in this record: the routed repair and the sign-off on its result, the hand-off views.
+The run was repeated with ``--record`` once the open items were listed in ``signoff/pending`` (run by hand, not through ``make``: ``signoff run signoff/bewick_cre.toml -D final=6_final --record --out build/signoff/full -j 6``). It ended in SIGNOFF OPEN, with ``ir`` and ``slack`` open, the same figures, and wrote ``runs/signoff.csv``. Its worst path at each corner, from the sign-off's reports:
+
+====== ====== ============ ========================================================================
+Mode   Corner Slack        Path
+====== ====== ============ ========================================================================
+func   SS     setup +14.6  ``gen_lane[2].u_lane.context_base_select[10]`` to ``terms_base[7]/D``
+func   TT     setup +191.3 ``cdf_tvalid`` to ``u_builder.beat_data[24]/D``
+func   FF     setup +240.7 same
+func   SS     hold -3.4    ``scan_in[9]`` to ``u_tables.base_costs[705]/SI``
+func   TT     hold -1.2    same
+func   FF     hold -4.6    ``scan_in[1]`` to ``u_output_queue.complete_pointer[2]/SI``
+shift  SS     setup +745.8 ``u_status_crossing.request`` to ``u_sync_request.stage_1/D`` (5 ns ``pclk`` path)
+shift  all    hold         as in func mode
+====== ====== ============ ========================================================================
+
+The routed repair (``make eco``) was started on this database and added 23 hold buffers on the failing paths, with 345 nets routed again, but its detailed route had not converged when the session ended (2,325 markers after its first pass). Not run in this record: the sign-off on the repaired database, the hand-off views and ``make signoff`` from a clean checkout.

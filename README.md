@@ -8,7 +8,7 @@ The specification is `doc/plan.rst`, the ports and registers are in `doc/interfa
 
 ## Status
 
-The design is **not signed off**. It is placed, routed with no router violation and filled (run 10), and a whole `signoff run` in both modes on that routed database ended in SIGNOFF FAIL on `slack` (hold, 1 to 3 endpoints by up to 4.6 ps), `ir` and `record`. The figures below come from commit 993d4e2's flow run (runs 09 and 10) unless a row says otherwise. The level is flat, so its own timing is the flat timing.
+The design is **not signed off**. It is placed, routed with no router violation and filled (run 10), and a whole `signoff run` in both modes on that routed database ended in SIGNOFF OPEN: `ir` and `slack` (hold, 1 to 3 endpoints by up to 4.6 ps) fail and are listed in `signoff/pending`, and every other check passes or does not apply. That run wrote `runs/signoff.csv` (`signoff run --record`). The figures below come from commit 993d4e2's flow run (runs 09 and 10) unless a row says otherwise. The level is flat, so its own timing is the flat timing.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -44,8 +44,7 @@ Figures on paths that touch the macros rest on the macros' typical-only views, a
 - Hold: 1 to 3 endpoints from `scan_in` ports into the first flop of a chain miss by up to 4.6 ps at SS, TT and FF in both modes. The routed repair (`make eco`) adds buffers on them; its result has not been signed off yet.
 - Static IR drop of 12.1% (limit 3%). The eight banks are the worst points, and the cells of the right half still drop 6.2%, so the upper grid and the grid over the banks both need to be stronger. That needs a new power grid and another placement and route (`signoff/pending`).
 - Clock skew of 81.1 ps against 80 ps on the routed database, from the earliest bank clock pin (196.3 ps) to the latest flop (277.4 ps). The banks are clocked early on purpose, to keep hold buffers off their inputs. Their leaf drivers can give up the 1.1 ps.
-- `record`: `runs/signoff.csv` is written by the sign-off run on the repaired database, which has not run yet.
-- The hand-off views (`make views`) and `make signoff` from a clean checkout have not run. The detailed route alone took 2 hours 54 minutes on eight threads.
+- The routed repair (`make eco`) was started on the routed database and had not finished its detailed route when the session ended, so the repaired database, its GDS, the hand-off views (`make views`) and `make signoff` from a clean checkout have not run. The detailed route alone took 2 hours 54 minutes on eight threads.
 - The locked cycle goals (at most 280 and 7) are the four-lane figures. The lane count is 5 after the first synthesis, so the specification's figures are 231 and 7 (listed in `signoff/pending`).
 - A mutant that inverts the clock-gate enable of slot 13 of the builder's row packer survives. It changes only unused slots of flushed master rows, which no port can observe.
 - Icarus Verilog does not accept several SystemVerilog constructs of the RTL, so the four-state reset check (`scripts/reset_xcheck.sh`) runs on the gate netlists instead.
