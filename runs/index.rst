@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 30 ps of uncertainty, and hold slack at FF. Before the clock tree the clocks are ideal, so hold is not judged there. The standard-cell area includes the scan flops and excludes taps and macros. DRC counts the detailed router's violations.
+Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 30 ps of uncertainty, and hold slack at FF. Before the clock tree the clocks are ideal, so hold is not judged there. The standard-cell area includes the scan flops and excludes taps and macros. DRC counts the detailed router's violations. ``signoff.csv`` holds the main figures of the last recorded sign-off run and is written by ``signoff run --record`` (run 10), never by hand.
 
 .. list-table::
    :header-rows: 1
