@@ -4,7 +4,7 @@ source $::env(FLOW_ROOT)/flow/common.tcl
 set corner $::env(VIEW_CORNER)
 set views $flow_out/views
 file mkdir $views
-read_db $flow_out/6_eco.odb
+read_db $flow_out/$::env(VIEW_STAGE).odb
 
 # Read this corner's libraries only
 # With several corners loaded, the fast model would take the slow clock to output.

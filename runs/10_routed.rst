@@ -58,4 +58,4 @@ shift  SS     setup +745.8 ``u_status_crossing.request`` to ``u_sync_request.sta
 shift  all    hold         as in func mode
 ====== ====== ============ ========================================================================
 
-The routed repair (``make eco``) was started on this database and added 23 hold buffers on the failing paths, with 345 nets routed again, but it was stopped while its detailed route still reported 2,325 markers nine tenths of the way through its first pass, after 50 minutes. Not run in this record: the sign-off on the repaired database, the hand-off views and ``make signoff`` from a clean checkout.
+The routed repair (``make eco``) was started on this database and added 23 hold buffers on the failing paths, with 345 nets routed again, but it was stopped while its detailed route still reported 2,325 markers nine tenths of the way through its first pass, after 50 minutes. The hand-off views were then written from the same database (``make views VIEW_STAGE=6_final``, one corner a session): the ``hdr_ready`` clock-to-output arc reads 313 ps at SS and 184 ps at FF. Not run in this record: the sign-off on the repaired database, views of it and ``make signoff`` from a clean checkout.

@@ -37,6 +37,7 @@ Figures on paths that touch the macros rest on the macros' typical-only views, a
 - Placement, scan (16 chains), the clock tree, global and detailed routing with no violation, fill and GDS (runs 09 and 10).
 - On the routed database: gatesim (24 of 24), equiv, rtl, structure, crossings, placement, macros, grid, routing, DRC, LVS, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, power and goals pass (run 10).
 - The project's own checks on the routed database: scan shift through all 16 chains (519 cycles), no unknown control output after reset on the synthesized and the routed netlist, utilization, and the SLVT share (run 10).
+- Hand-off views of the routed database before the repair (`make views VIEW_STAGE=6_final`): Liberty at SS and FF, each written in a session with one corner from the SDC without a driving cell on the clocks (`hdr_ready` clock to output 313 ps at SS and 184 ps at FF), LEF, netlist, SPEF and SDC, in `build/flow/views`.
 - RTL freeze (below).
 
 ### Open
@@ -44,7 +45,7 @@ Figures on paths that touch the macros rest on the macros' typical-only views, a
 - Hold: 1 to 3 endpoints from `scan_in` ports into the first flop of a chain miss by up to 4.6 ps at SS, TT and FF in both modes. The routed repair (`make eco`) adds buffers on them; its result has not been signed off yet.
 - Static IR drop of 12.1% (limit 3%). The eight banks are the worst points, and the cells of the right half still drop 6.2%, so the upper grid and the grid over the banks both need to be stronger. That needs a new power grid and another placement and route (`signoff/pending`).
 - Clock skew of 81.1 ps against 80 ps on the routed database, from the earliest bank clock pin (196.3 ps) to the latest flop (277.4 ps). The banks are clocked early on purpose, to keep hold buffers off their inputs. A slower leaf driver for the earliest banks (an LVT cell of the same size, which needs no new routing) is the fix to try.
-- The routed repair (`make eco`) was started on the routed database, added 23 hold buffers and rerouted 345 nets, and was stopped while its detailed route still reported 2,325 markers nine tenths of the way through its first pass, so the repaired database, its GDS, the hand-off views (`make views`) and `make signoff` from a clean checkout have not run. The detailed route alone took 2 hours 54 minutes on eight threads.
+- The routed repair (`make eco`) was started on the routed database, added 23 hold buffers and rerouted 345 nets, and was stopped while its detailed route still reported 2,325 markers nine tenths of the way through its first pass, so the repaired database, its GDS, views of it and `make signoff` from a clean checkout have not run. The detailed route alone took 2 hours 54 minutes on eight threads.
 - The locked cycle goals (at most 280 and 7) are the four-lane figures. The lane count is 5 after the first synthesis, so the specification's figures are 231 and 7 (listed in `signoff/pending`).
 - A mutant that inverts the clock-gate enable of slot 13 of the builder's row packer survives. It changes only unused slots of flushed master rows, which no port can observe.
 - Icarus Verilog does not accept several SystemVerilog constructs of the RTL, so the four-state reset check (`scripts/reset_xcheck.sh`) runs on the gate netlists instead.
