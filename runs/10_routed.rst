@@ -58,6 +58,6 @@ shift  SS     setup +745.8 ``u_status_crossing.request`` to ``u_sync_request.sta
 shift  all    hold         as in func mode
 ====== ====== ============ ========================================================================
 
-The routed repair (``make eco``) was started on this database and added 23 hold buffers on the failing paths, with 345 nets routed again, but it was stopped while its detailed route still reported 2,325 markers nine tenths of the way through its first pass, after 50 minutes. The project's clock report on this database (``make check-clock`` with the flow's SPEF) reads 277.4 ps of insertion and 81.1 ps of skew, against 350 and 80: the earliest pin is bank 6's read clock at 196.3 ps, and the flops alone span 61.7 ps. As a trial outside the flow, the leaf drivers of banks 6 and 0 and of the wide master RAM were swapped from BUFx12 SLVT to LVT in a copy of the database (same footprint, so the wires stay), and the same report read 73.5 ps with bank 6 at 203.9 ps. Hold at those macros' inputs was not timed on that copy.
+The routed repair (``make eco``) was started on this database and added 23 hold buffers on the failing paths, with 345 nets routed again, but it was stopped while its detailed route still reported 2,325 markers nine tenths of the way through its first pass, after 50 minutes. The project's clock report on this database (``make check-clock`` with the flow's SPEF) reads 277.4 ps of insertion and 81.1 ps of skew, against 350 and 80: the earliest pin is bank 6's read clock at 196.3 ps, and the flops alone span 61.7 ps. As a trial outside the flow, the leaf drivers of banks 6 and 0 and of the wide master RAM were swapped from BUFx12 SLVT to LVT in a copy of the database (same footprint, so the wires stay), and the same report read 73.5 ps with bank 6 at 203.9 ps. With the flow's extraction at FF, the copy's hold into those macros fell from 11.5 to 8.8 ps (bank 6), 13.7 to 10.4 ps (bank 0) and 4.1 to 1.0 ps (wide RAM). Keeping the RAM's driver would leave the earliest pin at the RAM's 199.1 ps and, by the same latencies, 78.3 ps of skew. The swap is not a stage of the flow yet.
 
 The hand-off views were then written from the same database (``make views VIEW_STAGE=6_final``, one corner a session): the ``hdr_ready`` clock-to-output arc reads 313 ps at SS and 184 ps at FF. Not run in this record: the sign-off on the repaired database, views of it and ``make signoff`` from a clean checkout.

@@ -44,7 +44,7 @@ Figures on paths that touch the macros rest on the macros' typical-only views, a
 
 - Hold: 1 to 3 endpoints from `scan_in` ports into the first flop of a chain miss by up to 4.6 ps at SS, TT and FF in both modes. The routed repair (`make eco`) adds buffers on them; its result has not been signed off yet.
 - Static IR drop of 12.1% (limit 3%). The eight banks are the worst points, and the cells of the right half still drop 6.2%, so the upper grid and the grid over the banks both need to be stronger. That needs a new power grid and another placement and route (`signoff/pending`).
-- Clock skew of 81.1 ps against 80 ps on the routed database, from the earliest bank clock pin (196.3 ps) to the latest flop (277.4 ps). The banks are clocked early on purpose, to keep hold buffers off their inputs. A trial on the same database that swapped the leaf drivers of banks 6 and 0 and of the wide master RAM from SLVT to LVT (same footprint, so no new routing) read 73.5 ps of skew with `scripts/clock_report.tcl`. It delays those macros' clocks by about 8 ps, whose effect on hold at their inputs has not been timed, and it is not yet a stage of the flow.
+- Clock skew of 81.1 ps against 80 ps on the routed database, from the earliest bank clock pin (196.3 ps) to the latest flop (277.4 ps). The banks are clocked early on purpose, to keep hold buffers off their inputs. A trial on the same database that swapped the leaf drivers of banks 6 and 0 and of the wide master RAM from SLVT to LVT (same footprint, so no new routing) read 73.5 ps of skew with `scripts/clock_report.tcl`. With the flow's extraction, hold at FF into those macros fell from 11.5 to 8.8 ps (bank 6), 13.7 to 10.4 ps (bank 0) and 4.1 to 1.0 ps (wide RAM), so the RAM's driver is better left alone, which by the same latencies leaves 78.3 ps. This is not yet a stage of the flow and was not signed off.
 - The routed repair (`make eco`) was started on the routed database, added 23 hold buffers and rerouted 345 nets, and was stopped while its detailed route still reported 2,325 markers nine tenths of the way through its first pass, so the repaired database, its GDS, views of it and `make signoff` from a clean checkout have not run. The detailed route alone took 2 hours 54 minutes on eight threads.
 - The locked cycle goals (at most 280 and 7) are the four-lane figures. The lane count is 5 after the first synthesis, so the specification's figures are 231 and 7 (listed in `signoff/pending`).
 - A mutant that inverts the clock-gate enable of slot 13 of the builder's row packer survives. It changes only unused slots of flushed master rows, which no port can observe.
