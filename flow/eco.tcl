@@ -38,33 +38,126 @@ if {![report_violations "before repair"]} {
   finish_without_routing
 }
 
-# Clock macros with hold misses earlier
-# A macro's clock leaf driver swaps between its LVT and SLVT forms in place, with no new wire,
-# and the SLVT form clocks the macro about 7 ps earlier. Run 12 missed hold by 3.3 ps at three
-# address pins of one master RAM, and repairing them with buffers meant routing the whole block
-# again.
-set late_macros [dict create]
-foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  set inst [$block findInst [file dirname [get_full_name [$path_end pin]]]]
-  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-    dict set late_macros [$inst getName] $inst
+# Swap threshold-voltage flavours in place
+# An LVT cell and its SLVT twin share their layout but for the implant, so a swap between them
+# needs no new wire, only a new GDS. Run 12 missed hold by 3.3 ps at three address pins of one
+# master RAM, and repairing them with buffers meant routing the whole block again. For each
+# hold miss, a cell that only the capture clock passes through may go to SLVT (an earlier
+# capture edge), and one that only the launch side passes through, clock or data, may go to
+# LVT (a later arrival). Cells nearest the endpoint are tried first, since they reach the
+# fewest other paths. A swap stays only if it lowers the hold shortfall below the margin
+# without a new slew or capacitance violation, and leaves setup slack at 10 ps or more (or
+# where it was, if lower); otherwise it is undone.
+# Times are in ps, the unit of the constraints; a path end reports its slack in seconds.
+set swap_margin 2.5
+set swap_setup_floor 10.0
+proc hold_shortfall {margin} {
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set total [expr {$total + $margin - [$path_end slack] * 1e12}]
   }
+  return $total
 }
-dict for {name macro} $late_macros {
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match clknet_macro_* [$net getName]]} {
+proc electrical_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  return [regexp -all {VIOLATED} [sta::redirect_string_end]]
+}
+# Cells along a path, the one nearest the endpoint first
+proc path_cells {path} {
+  set names {}
+  foreach pin [lreverse [$path pins]] {
+    set pin_name [get_full_name $pin]
+    set slash [string last / $pin_name]
+    if {$slash < 0} {
       continue
     }
-    set driver [[$net getFirstOutput] getInst]
-    set master_name [[$driver getMaster] getName]
-    if {[regsub {_L$} $master_name _SL faster]} {
-      replace_cell [$driver getName] $faster
-      puts "eco: [$driver getName] on $name from $master_name to $faster"
+    set name [string range $pin_name 0 [expr {$slash - 1}]]
+    if {[lsearch -exact $names $name] < 0} {
+      lappend names $name
     }
   }
+  return $names
 }
-if {[dict size $late_macros] > 0 && ![report_violations "after the clock driver swap"]} {
+proc vt_twin {master_name to} {
+  if {$to eq "SL"} {
+    set twin [regsub {_L$} $master_name _SL]
+  } else {
+    set twin [regsub {_SL$} $master_name _L]
+  }
+  if {$twin eq $master_name || [[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+proc swap_vt_for_hold {margin setup_floor} {
+  set block [ord::get_db_block]
+  set setup_floor [expr {min($setup_floor, [sta::worst_slack_cmd max] * 1e12)}]
+  set swaps 0
+  set tried [dict create]
+  set electrical [electrical_violations]
+  set shortfall [hold_shortfall $margin]
+  while {$shortfall > 0} {
+    set progress 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+      set launch [path_cells [$path_end path]]
+      set capture [path_cells [$path_end target_clk_path]]
+      # Candidates nearest the endpoint first
+      set candidates {}
+      foreach name $capture {
+        if {[lsearch -exact $launch $name] < 0} {
+          lappend candidates [list $name SL]
+        }
+      }
+      foreach name $launch {
+        if {[lsearch -exact $capture $name] < 0} {
+          lappend candidates [list $name L]
+        }
+      }
+      foreach candidate $candidates {
+        lassign $candidate name to
+        if {[dict exists $tried $name]} {
+          continue
+        }
+        dict set tried $name 1
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set old [[$inst getMaster] getName]
+        set twin [vt_twin $old $to]
+        if {$twin eq ""} {
+          continue
+        }
+        replace_cell $name $twin
+        set new_shortfall [hold_shortfall $margin]
+        set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+        if {$new_shortfall < $shortfall - 0.05 && $setup >= $setup_floor &&
+            [electrical_violations] <= $electrical} {
+          puts [format "eco: %s from %s to %s, hold shortfall %.1f -> %.1f ps" \
+            $name $old $twin $shortfall $new_shortfall]
+          set shortfall $new_shortfall
+          incr swaps
+          set progress 1
+          break
+        }
+        replace_cell $name $old
+      }
+      if {$progress} {
+        break
+      }
+    }
+    if {!$progress} {
+      break
+    }
+  }
+  puts [format "eco: %d threshold-voltage swaps, hold shortfall below %.1f ps now %.1f ps" \
+    $swaps $margin $shortfall]
+  return $swaps
+}
+if {[swap_vt_for_hold $swap_margin $swap_setup_floor] > 0 && ![report_violations "after the threshold-voltage swaps"]} {
   puts "eco: repaired without routing"
   finish_without_routing
 }
