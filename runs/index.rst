@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 30 ps of uncertainty, and hold slack at FF. Before the clock tree the clocks are ideal, so hold is not judged there. The standard-cell area includes the scan flops and excludes taps and macros. DRC counts the detailed router's violations. ``signoff.csv`` holds the main figures of the last recorded sign-off run and is written by ``signoff run --record`` (run 10), never by hand.
+Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 30 ps of uncertainty, and hold slack at FF. Before the clock tree the clocks are ideal, so hold is not judged there. The standard-cell area includes the scan flops and excludes taps and macros. DRC counts the detailed router's violations. ``signoff.csv`` holds the main figures of the last recorded sign-off run and is written by ``signoff run --record`` (run 13), never by hand.
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +136,16 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - 0
      - 0
      - 6,101 (38,133 cells)
+   * - 13
+     - `13_swap_repair`_
+     - 12dcee7
+     - repair, sign-off (SIGNOFF PASS)
+     - +29.7
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 6,101 (38,133 cells)
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
@@ -149,3 +159,4 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _10_routed: 10_routed.rst
 .. _11_power_grid: 11_power_grid.rst
 .. _12_clean_checkout: 12_clean_checkout.rst
+.. _13_swap_repair: 13_swap_repair.rst

@@ -2,30 +2,30 @@
 
 Bewick-CRE is an AV1 coefficient rate estimator for the mode decision of a video transcoder. For each candidate transform block it returns the number of bits that the entropy coder would spend on the block's coefficients, in 1/512 bit, computed from the coder's current probabilities and bit-exact to the reference model in `model/`. It is one flat ASAP7 hard macro with ten SRAM macros and five lanes, clocked at 1.125 GHz at the slow corner, and it is placed twenty times in the transcoder.
 
-![Routed layout, run 12: cells without fill, macros, M5 to M7 wires and M9 straps](runs/12_clean_checkout.png)
+![Routed layout, runs 12 and 13 (the same routed database): cells without fill, macros, M5 to M7 wires and M9 straps](runs/12_clean_checkout.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the design review is in `doc/design_review.rst` and the integration notes are in `doc/integration.rst`. The run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. `make signoff` was run from a clean checkout of commit 9b3a52f (fast-forwarded to 72d5d0d, which changed only the repair stage, before that stage began) and rebuilt every result through the routed, filled database with no router violation (run 12). Its repair stage (`make eco`) was stopped in the second pass of its detailed route, so the rest of that target did not run. The whole `signoff run` in both modes was then run by hand on the routed, filled database (`-D final=6_final`), with the views and the project's checks on the same database. It passed 27 checks, including `record` against `runs/signoff.csv`, left `slack` open (hold at FF, 3 endpoints by up to 3.3 ps) and failed only `ir`, on the stale pending row of run 10, which is now removed. `signoff run --only power,ir` on the same database with the new pending list passes (1.70% on VDD, 1.44% on VSS). The figures below come from that run (run 12) unless a row says otherwise. The level is flat, so its own timing is the flat timing.
+`make signoff` from a clean checkout ran to its end in one go and the sign-off command's verdict is **SIGNOFF PASS** (run 13). The run was started from commit 0560516 with `build/` empty, and the checkout was fast-forwarded during the detailed route to commit 12dcee7, which changed only the repair stage (`flow/eco.tcl`) and the pending list; no stage before the repair stage reads either, so the results are those of a clean checkout of 12dcee7. The target rebuilt every result, repaired hold on the routed database by six threshold-voltage swaps of clock buffers (no new wire), streamed the GDS, wrote the views, ran the whole `signoff run` in both modes at the slow, typical and fast corners (29 checks pass, 5 not applicable) and the project's checks with their bad inputs, and exited 0 after 3 h 29 min. `signoff run --record` then wrote `runs/signoff.csv` from the same results. The figures below come from run 13 unless a row says otherwise. The level is flat, so its own timing is the flat timing.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 889 ps, 30 ps setup uncertainty | setup slack +29.7 ps (sign-off extraction, both modes) | run 12 |
-| Hold at SS, TT and FF | 8 ps uncertainty | -3.3 ps at FF on 3 address pins of the narrow master RAM (both modes); SS and TT met | run 12 |
-| APB clock | 5 ns, asynchronous | over 2 ns of setup slack | run 10 (not read out in run 12, where every pclk path met) |
-| Clock insertion and skew at SS | at most 350 ps and 80 ps | 279.8 ps and 72.2 ps over every flop and macro clock pin (62.1 ps over the flops alone), extracted | run 12, `make check-clock` |
-| Port budgets | 320, 355, 440 ps and 2.5 ns | `sdc`, `constrained`, `exceptions` and `clocks` pass | run 12 |
+| Core clock at SS, 5% OCV | 889 ps, 30 ps setup uncertainty | setup slack +29.7 ps (sign-off extraction, both modes) | run 13 |
+| Hold at SS, TT and FF | 8 ps uncertainty | +2.5 ps at FF (an address pin of the narrow master RAM), +11.9 ps at TT, +20.6 ps at SS, both modes | run 13 |
+| APB clock | 5 ns, asynchronous | over 2 ns of setup slack | run 10 (not read out in runs 12 and 13, where every pclk path met) |
+| Clock insertion and skew at SS | at most 350 ps and 80 ps | 279.6 ps and 70.6 ps over every flop and macro clock pin (59.2 ps over the flops alone), extracted | run 13, `make check-clock` |
+| Port budgets | 320, 355, 440 ps and 2.5 ns | `sdc`, `constrained`, `exceptions` and `clocks` pass | run 13 |
 | Outline | 3:2 at 46% starting utilization | 175.1 by 117.7 um core, 46.00% | run 09, `make flow-check` |
-| Routing layers | M1 to M7 | no overflow, no router violation, no open or short | run 12 |
-| Static IR drop | at most 3% per rail | 1.70% on VDD and 1.44% on VSS, fed only at the strap ends (estimate: typical-only macro views) | run 12 |
-| Power at SS | reported | 88.1 mW on the workload run: 66.1 mW from Liberty (55.9 mW of it in the macros) and the stated 22 mW of the ten macros (estimate) | run 12 |
-| SLVT share | at most 28% of cells | 10.4% | run 12, `make check-slvt` |
-| Full 32x32 | 231 cycles at five lanes | 231 on the RTL, the synthesized and the routed netlist | run 12 (bench, gatesim) |
+| Routing layers | M1 to M7 | no overflow, no router violation, no open or short | runs 12 and 13 (the same routed database) |
+| Static IR drop | at most 3% per rail | 1.70% on VDD and 1.44% on VSS, fed only at the strap ends (estimate: typical-only macro views) | run 13 |
+| Power at SS | reported | 88.1 mW on the workload run, 77.9 mW of it in the ten macros from their Liberty and stated power (estimate) | run 13 |
+| SLVT share | at most 28% of cells | 10.4% | run 13, `make check-slvt` |
+| Full 32x32 | 231 cycles at five lanes | 231 on the RTL, the synthesized and the routed netlist | run 13 (bench, gatesim) |
 | Full 4x4 | 7 cycles | 7 | same |
 | Last issue to rate | at most 10 cycles | 8 | same |
-| Placed cells | about 48,000 | 38,133 cells and 3,058 taps | run 12 |
+| Placed cells | about 48,000 | 38,133 cells and 3,058 taps | run 13 |
 
 Figures on paths that touch the macros rest on the macros' typical-only views, and power and IR drop on the macros' stated power added to their Liberty power, so they are estimates.
 
@@ -34,23 +34,25 @@ Figures on paths that touch the macros rest on the macros' typical-only views, a
 - The specification, the reference model and its tests, and the full RTL at five lanes.
 - The testbench: twelve runs, every rate checked against the model, the schedule checked against the issue rule, and a named run for each review finding, among them `hold_rule` and `reset_mark` for R19 and R21. `signoff run --only lock,design,bench` passes.
 - Coverage (99.7% of lines and branches) and mutants (30 of 30 over all modules, 19 of 20 in control logic), in CI.
-- Placement, scan (16 chains), the clock tree, global and detailed routing with no violation, fill and GDS, from a clean checkout (run 12).
-- Static IR drop, with a stronger upper grid (M7 straps every 2.7 um, M8 and M9 straps of 2 um every 6 um) fed only at the ends of the M8 and M9 straps (runs 11 and 12).
-- Clock skew, with LVT leaf drivers for the macros (72.2 ps, run 12).
-- On the routed database: gatesim (24 of 24), equiv, rtl, structure, crossings, placement, macros, grid, routing, DRC, LVS, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, bench, coverage, mutants, power, IR drop, goals and record pass (run 12).
-- The project's own checks on the routed database, each also seen failing on a bad input: scan shift through all 16 chains (519 cycles), no unknown control output after reset on the synthesized and the routed netlist, clock insertion and skew, utilization, and the SLVT share (run 12).
-- Hand-off views of the routed database (`make views VIEW_STAGE=6_final`): Liberty at SS and FF, each written in a session with one corner from the SDC without a driving cell on the clocks, LEF, netlist, SPEF and SDC, in `build/flow/views`.
+- `make signoff` from a clean checkout, in one go, to SIGNOFF PASS (run 13).
+- Placement, scan (16 chains), the clock tree, global and detailed routing with no violation, fill and GDS, from a clean checkout (runs 12 and 13).
+- Hold at FF, repaired on the routed database by six threshold-voltage swaps of clock buffers in place, with no new wire (run 13). The repair stage keeps buffer repair with a detailed route as its fallback; that route re-routed the whole block in run 12 and has not been run to its end.
+- Static IR drop, with a stronger upper grid (M7 straps every 2.7 um, M8 and M9 straps of 2 um every 6 um) fed only at the ends of the M8 and M9 straps (runs 11 to 13).
+- Clock skew, with LVT leaf drivers for the macros and the repair stage's swaps (70.6 ps, run 13).
+- On the repaired database: lock, slack, gatesim (24 of 24), equiv, rtl, structure, crossings, placement, size, design, macros, grid, routing, DRC, LVS, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, bench, coverage, mutants, power, IR drop, goals and record pass (run 13). Antenna, frozen, rebuilt, levels and faults are not applicable, for the reasons the command gives (the kit has no antenna rules; nothing is frozen, rebuilt or hardened below this level; no fault run is listed).
+- The project's own checks on the repaired database, each also seen failing on a bad input: scan shift through all 16 chains (519 cycles), no unknown control output after reset on the synthesized and the routed netlist, clock insertion and skew, utilization, and the SLVT share (run 13).
+- Hand-off views of the repaired database (`make views`, inside `make signoff`): Liberty at SS and FF, each written in a session with one corner from the SDC without a driving cell on the clocks, LEF, netlist, SPEF and SDC, in `build/flow/views`.
 - RTL freeze (below).
 
 ### Open
 
-- Hold: 3 address pins of the narrow master RAM miss by up to 3.3 ps at FF in both modes. The macros' clock drivers are LVT now, which clocks the RAM later. The repair stage added 5 hold buffers for them (17 new or resized cells), but its detailed route is in effect a new route of the whole block: its first pass took 49 minutes and left 2,465 markers, and it was stopped in its second pass (`signoff/pending`). The repair run before it ended the same way. The repair stage now first swaps the RAM's clock leaf driver to SLVT in place, which raised that hold from -3.3 to -0.9 ps on a copy of the routed database, not enough on its own. The next step is a repair that leaves the router less to do, such as delay cells placed in the cell gaps beside the RAM pins and routed with the rest of the block held.
-- `make signoff` has not yet run to its end in one go, because of the repair stage above. The detailed route alone took 2 hours 57 minutes on twelve threads.
+- Hold at FF is met by 2.5 ps, the repair stage's margin, on the narrow master RAM's address pins; the paths that touch the macros rest on their typical-only views, so this figure is an estimate. A top level that places the block twenty times should leave hold margin at those pins. The repair stage's fallback (buffers and a detailed route) re-routes the whole block in this OpenROAD and would not finish within a session; it did not run in run 13.
+- DRC: the sign-off deck ran on 44 of the die's 216 windows, which the command draws; the other windows have not been checked by it in this run.
 - The locked cycle goals (at most 280 and 7) are the four-lane figures. The lane count is 5 after the first synthesis, so the specification's figures are 231 and 7 (listed in `signoff/pending`).
 - A mutant that inverts the clock-gate enable of slot 13 of the builder's row packer survives. It changes only unused slots of flushed master rows, which no port can observe.
 - Icarus Verilog does not accept several SystemVerilog constructs of the RTL, so the four-state reset check (`scripts/reset_xcheck.sh`) runs on the gate netlists instead.
 - The scan order within the last coded diagonal follows the AV1 default scans as rules (zig-zag for square sizes, one direction for rectangular ones). The rules were written from the AV1 specification's tables and have not been compared with an AV1 decoder.
-- `duplicates` (run on the whole tree) finds, in `flow/` and `scripts/`, the utilization report of the placement and finish stages, the LEF reading of the two small-netlist check scripts, and a net-driver walk shared by scan stitching and the floorplan check. The flow scripts were left as run 12 used them, and the stage reports of the clock-tree, global-route and finish stages are now one procedure. The RTL pairs (builder, scan path, lanes) are left alone under the freeze.
+- `duplicates` (run on the whole tree) finds, in `flow/` and `scripts/`, the utilization report of the placement and finish stages, the LEF reading of the two small-netlist check scripts, and a net-driver walk shared by scan stitching and the floorplan check. The flow scripts were left as runs 12 and 13 used them, and the stage reports of the clock-tree, global-route and finish stages are now one procedure. The RTL pairs (builder, scan path, lanes) are left alone under the freeze.
 
 ## RTL freeze
 
