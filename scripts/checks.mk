@@ -98,7 +98,7 @@ CLOCK_SMALL := $(CHECK_OUT)/clock_small
 $(CLOCK_SMALL)/5_2_cts.odb: $(SCAN_SMALL)/5_1_scan.odb $(CHECK_ROOT)/scripts/small_cts.tcl
 	@mkdir -p $(CLOCK_SMALL)
 	@echo "checks: small clock tree database -> $@"
-	@CHECK_NETLIST=$(SCAN_SMALL)/scan_small.v CHECK_DB=$@ $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/small_cts.tcl \
+	@CHECK_SMALL_DB=$< CHECK_DB=$@ $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/small_cts.tcl \
 	  > $(CLOCK_SMALL)/small_cts.log 2>&1 || { tail -20 $(CLOCK_SMALL)/small_cts.log; exit 1; }
 
 check-clock-small: $(CLOCK_SMALL)/5_2_cts.odb

@@ -1,16 +1,10 @@
 # Small clock tree for the clock report
 
 source $::env(FLOW_ROOT)/flow/common.tcl
-set netlist_file $::env(CHECK_NETLIST)
 set db_file $::env(CHECK_DB)
 
-# Read the small scan netlist
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_verilog $netlist_file
-link_design bewick_cre
+# Read the small scan database, which small_db.tcl wrote from the netlist
+read_db $::env(CHECK_SMALL_DB)
 
 # Place it in a small core
 initialize_floorplan -die_area {0 0 60 40} -core_area {2 2 58 38} -site asap7sc7p5t

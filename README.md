@@ -52,7 +52,7 @@ Figures on paths that touch the macros rest on the macros' typical-only views, a
 - A mutant that inverts the clock-gate enable of slot 13 of the builder's row packer survives. It changes only unused slots of flushed master rows, which no port can observe.
 - Icarus Verilog does not accept several SystemVerilog constructs of the RTL, so the four-state reset check (`scripts/reset_xcheck.sh`) runs on the gate netlists instead.
 - The scan order within the last coded diagonal follows the AV1 default scans as rules (zig-zag for square sizes, one direction for rectangular ones). The rules were written from the AV1 specification's tables and have not been compared with an AV1 decoder.
-- `duplicates` (run on the whole tree) finds, in `flow/` and `scripts/`, the utilization report of the placement and finish stages, the LEF reading of the two small-netlist check scripts, and a net-driver walk shared by scan stitching and the floorplan check. The flow scripts were left as runs 12 and 13 used them, and the stage reports of the clock-tree, global-route and finish stages are now one procedure. The RTL pairs (builder, scan path, lanes) are left alone under the freeze.
+- `duplicates` (run on the whole tree) finds, in `flow/` and `scripts/`, the utilization report of the placement and finish stages and a net-driver walk shared by scan stitching and the floorplan check. The flow scripts were left as runs 12 and 13 used them. The stage reports of the clock-tree, global-route and finish stages are one procedure, and the small clock-tree check now reads the small scan database instead of reading the netlist a second time. The RTL pairs (builder, scan path, lanes) are left alone under the freeze.
 
 ## RTL freeze
 
