@@ -88,3 +88,5 @@ The project's checks
 The swaps lowered the skew from 72.2 to 70.6 ps: the earliest clock pin is now the wide master RAM's (209.0 ps, against bank 6's 207.6 ps in run 12), and the latest is a flop at 279.6 ps (279.8 ps in run 12).
 
 ``signoff run --record`` was then run once more on the same results (``build/signoff/record``, twelve jobs, 15 minutes). It gave the same figures and SIGNOFF PASS with 28 checks passed (``record`` writes rather than compares in that mode, so it is not applicable there), and wrote ``runs/signoff.csv``: hold slack -0.004625 to +0.002481 ns and setup slack +0.01463 to +0.029677 ns against run 10, the last recorded run, with area, power and wire length within 0.3%.
+
+Later draws of the DRC sample on these results (``--seed 2`` and ``--seed 3``) found the clock pin's width against M5.W.3, which the default draw had not reached; run 14 records them and the repair.

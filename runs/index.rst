@@ -146,6 +146,16 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - 0
      - 0
      - 6,101 (38,133 cells)
+   * - 14
+     - `14_clock_pin`_
+     - c77eca6
+     - repair (clock pin), sign-off (SIGNOFF PASS)
+     - +29.7
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 6,101 (38,133 cells)
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
@@ -160,3 +170,4 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _11_power_grid: 11_power_grid.rst
 .. _12_clean_checkout: 12_clean_checkout.rst
 .. _13_swap_repair: 13_swap_repair.rst
+.. _14_clock_pin: 14_clock_pin.rst

@@ -2,13 +2,15 @@
 
 Bewick-CRE is an AV1 coefficient rate estimator for the mode decision of a video transcoder. For each candidate transform block it returns the number of bits that the entropy coder would spend on the block's coefficients, in 1/512 bit, computed from the coder's current probabilities and bit-exact to the reference model in `model/`. It is one flat ASAP7 hard macro with ten SRAM macros and five lanes, clocked at 1.125 GHz at the slow corner, and it is placed twenty times in the transcoder.
 
-![Routed layout, runs 12 and 13 (the same routed database): cells without fill, macros, M5 to M7 wires and M9 straps](runs/12_clean_checkout.png)
+![Routed layout, runs 12 to 14 (the same routed database): cells without fill, macros, M5 to M7 wires and M9 straps](runs/12_clean_checkout.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the design review is in `doc/design_review.rst` and the integration notes are in `doc/integration.rst`. The run records are in `runs/`.
 
 ## Status
 
-`make signoff` from a clean checkout ran to its end in one go and the sign-off command's verdict is **SIGNOFF PASS** (run 13). The run was started from commit 0560516 with `build/` empty, and the checkout was fast-forwarded during the detailed route to commit 12dcee7, which changed only the repair stage (`flow/eco.tcl`) and the pending list; no stage before the repair stage reads either, so the results are those of a clean checkout of 12dcee7. The target rebuilt every result, repaired hold on the routed database by six threshold-voltage swaps of clock buffers (no new wire), streamed the GDS, wrote the views, ran the whole `signoff run` in both modes at the slow, typical and fast corners (29 checks pass, 5 not applicable) and the project's checks with their bad inputs, and exited 0 after 3 h 29 min. `signoff run --record` then wrote `runs/signoff.csv` from the same results. The figures below come from run 13 unless a row says otherwise. The level is flat, so its own timing is the flat timing.
+`make signoff` from a clean checkout ran to its end in one go and the sign-off command's verdict is **SIGNOFF PASS** (run 13). The run was started from commit 0560516 with `build/` empty, and the checkout was fast-forwarded during the detailed route to commit 12dcee7, which changed only the repair stage (`flow/eco.tcl`) and the pending list; no stage before the repair stage reads either, so the results are those of a clean checkout of 12dcee7. The target rebuilt every result, repaired hold on the routed database by six threshold-voltage swaps of clock buffers (no new wire), streamed the GDS, wrote the views, ran the whole `signoff run` in both modes at the slow, typical and fast corners (29 checks pass, 5 not applicable) and the project's checks with their bad inputs, and exited 0 after 3 h 29 min. `signoff run --record` then wrote `runs/signoff.csv` from the same results.
+
+Two further draws of the DRC sample then found the core clock pin 48 nm wide on M5, an even multiple of the minimum width (M5.W.3). The repair stage now trims it to 24 nm (commit c77eca6), and `make signoff` was run again in the same checkout from the repair stage on (run 14): SIGNOFF PASS again with the same figures, and the draws that had failed pass. The figures below come from runs 13 and 14, which agree to the last digit, unless a row says otherwise. The level is flat, so its own timing is the flat timing.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -34,20 +36,22 @@ Figures on paths that touch the macros rest on the macros' typical-only views, a
 - The specification, the reference model and its tests, and the full RTL at five lanes.
 - The testbench: twelve runs, every rate checked against the model, the schedule checked against the issue rule, and a named run for each review finding, among them `hold_rule` and `reset_mark` for R19 and R21. `signoff run --only lock,design,bench` passes.
 - Coverage (99.7% of lines and branches) and mutants (30 of 30 over all modules, 19 of 20 in control logic), in CI.
-- `make signoff` from a clean checkout, in one go, to SIGNOFF PASS (run 13).
+- `make signoff` from a clean checkout, in one go, to SIGNOFF PASS (run 13), and again from the repair stage after the clock pin trim (run 14).
 - Placement, scan (16 chains), the clock tree, global and detailed routing with no violation, fill and GDS, from a clean checkout (runs 12 and 13).
-- Hold at FF, repaired on the routed database by six threshold-voltage swaps of clock buffers in place, with no new wire (run 13). The repair stage keeps buffer repair with a detailed route as its fallback; that route re-routed the whole block in run 12 and has not been run to its end.
+- Hold at FF, repaired on the routed database by six threshold-voltage swaps of clock buffers in place, with no new wire (run 13).
+- The core clock pin, drawn 48 nm wide on M5 by the floorplan, trimmed to the 24 nm minimum width by the repair stage, which the deck's M5.W.3 asks (run 14). The repair stage keeps buffer repair with a detailed route as its fallback; that route re-routed the whole block in run 12 and has not been run to its end.
 - Static IR drop, with a stronger upper grid (M7 straps every 2.7 um, M8 and M9 straps of 2 um every 6 um) fed only at the ends of the M8 and M9 straps (runs 11 to 13).
 - Clock skew, with LVT leaf drivers for the macros and the repair stage's swaps (70.6 ps, run 13).
-- On the repaired database: lock, slack, gatesim (24 of 24), equiv, rtl, structure, crossings, placement, size, design, macros, grid, routing, DRC, LVS, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, bench, coverage, mutants, power, IR drop, goals and record pass (run 13). Antenna, frozen, rebuilt, levels and faults are not applicable, for the reasons the command gives (the kit has no antenna rules; nothing is frozen, rebuilt or hardened below this level; no fault run is listed).
-- The project's own checks on the repaired database, each also seen failing on a bad input: scan shift through all 16 chains (519 cycles), no unknown control output after reset on the synthesized and the routed netlist, clock insertion and skew, utilization, and the SLVT share (run 13).
+- On the repaired database: lock, slack, gatesim (24 of 24), equiv, rtl, structure, crossings, placement, size, design, macros, grid, routing, DRC, LVS, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, bench, coverage, mutants, power, IR drop, goals and record pass (runs 13 and 14). Antenna, frozen, rebuilt, levels and faults are not applicable, for the reasons the command gives (the kit has no antenna rules; nothing is frozen, rebuilt or hardened below this level; no fault run is listed).
+- The project's own checks on the repaired database, each also seen failing on a bad input: scan shift through all 16 chains (519 cycles), no unknown control output after reset on the synthesized and the routed netlist, clock insertion and skew, utilization, and the SLVT share (runs 13 and 14).
 - Hand-off views of the repaired database (`make views`, inside `make signoff`): Liberty at SS and FF, each written in a session with one corner from the SDC without a driving cell on the clocks, LEF, netlist, SPEF and SDC, in `build/flow/views`.
 - RTL freeze (below).
 
 ### Open
 
 - Hold at FF is met by 2.5 ps, the repair stage's margin, on the narrow master RAM's address pins; the paths that touch the macros rest on their typical-only views, so this figure is an estimate. A top level that places the block twenty times should leave hold margin at those pins. The repair stage's fallback (buffers and a detailed route) re-routes the whole block in this OpenROAD, which takes hours (the full detailed route took 2 h 41 min in run 13); it did not run in run 13.
-- DRC: the sign-off deck ran on 44 of the die's 216 windows, which the command draws; the other windows have not been checked by it in this run.
+- DRC: the sign-off deck runs on 44 of the die's 216 windows, which the command draws. The default draw and draws 2, 3 and 4 pass on the layout of run 14; the command does not name the windows, so the whole die has not been shown clean by the deck.
+- The floorplan script still draws the clk pin 48 nm wide, and the repair stage trims it. Drawing it 24 nm wide in `flow/floorplan.tcl` needs a new placement and route, which has not been run.
 - The locked cycle goals (at most 280 and 7) are the four-lane figures. The lane count is 5 after the first synthesis, so the specification's figures are 231 and 7 (listed in `signoff/pending`).
 - A mutant that inverts the clock-gate enable of slot 13 of the builder's row packer survives. It changes only unused slots of flushed master rows, which no port can observe.
 - Icarus Verilog does not accept several SystemVerilog constructs of the RTL, so the four-state reset check (`scripts/reset_xcheck.sh`) runs on the gate netlists instead.
