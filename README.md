@@ -51,6 +51,7 @@ Figures on paths that touch the macros rest on the macros' typical-only views, a
 
 - Hold at FF is met by 2.5 ps, the repair stage's margin, on the narrow master RAM's address pins; the paths that touch the macros rest on their typical-only views, so this figure is an estimate. A top level that places the block twenty times should leave hold margin at those pins. The repair stage's fallback (buffers and a detailed route) re-routes the whole block in this OpenROAD, which takes hours (the full detailed route took 2 h 41 min in run 13); it did not run in run 13.
 - DRC: the sign-off deck runs on 44 of the die's 216 windows, which the command draws. The default draw and draws 2, 3 and 4 pass on the layout of run 14; the command does not name the windows, so the whole die has not been shown clean by the deck.
+- The repair stage writes `6_eco.def` itself, and its make rule has no recipe of its own. Whether make streams the GDS again when only the repair stage is rerun was not tested; run 14 deleted `6_eco.gds` first. A build from an empty `build/` is not affected.
 - The floorplan script still draws the clk pin 48 nm wide, and the repair stage trims it. Drawing it 24 nm wide in `flow/floorplan.tcl` needs a new placement and route, which has not been run.
 - The locked cycle goals (at most 280 and 7) are the four-lane figures. The lane count is 5 after the first synthesis, so the specification's figures are 231 and 7 (listed in `signoff/pending`).
 - A mutant that inverts the clock-gate enable of slot 13 of the builder's row packer survives. It changes only unused slots of flushed master rows, which no port can observe.
