@@ -13,35 +13,6 @@ set dbu [$block getDbUnitsPerMicron]
 read_spef -corner ss $flow_out/6_final.spef
 read_spef -corner ff $flow_out/6_final.spef
 
-# Trim the core clock pin to the M5 minimum width
-# The floorplan draws the clk pin 48 nm wide, twice the M5 minimum width, and the deck's M5.W.3
-# forbids an M5 shape whose horizontal width is an even multiple of that minimum. The sign-off
-# run of run 13 passed on its sample of the die, but two other samples found both of the pin's
-# horizontal edges. The router reaches the pin by one VIA56, whose M5 part is 24 nm wide on the
-# pin's centre, so a pin of 24 nm on the same centre keeps that connection and changes no wire.
-proc trim_clock_pin {} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm clk]
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [$box getTechLayer]
-      set width [expr {[$box xMax] - [$box xMin]}]
-      set min_width [$layer getWidth]
-      if {[$layer getName] ne "M5" || $width == $min_width} {
-        continue
-      }
-      set x_mid [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y0 [$box yMin]
-      set y1 [$box yMax]
-      odb::dbBox_destroy $box
-      odb::dbBox_create $bpin $layer [expr {$x_mid - $min_width / 2}] $y0 \
-        [expr {$x_mid + $min_width / 2}] $y1
-      puts "eco: clk pin on M5 trimmed from $width to $min_width database units wide"
-    }
-  }
-}
-trim_clock_pin
-
 # Count what is left
 # The slack commands answer in seconds, so they are scaled to ps.
 proc report_violations {title} {
@@ -253,7 +224,8 @@ foreach cell $fill {
 puts "eco: [llength $windows] new or resized cells, [dict size $restored] of [llength $fill] fill cells put back"
 
 # Place the new and resized cells only
-# Every other cell is locked, so that its routed pins stay where they are.
+# Every other cell is locked, so that its routed pins stay where they are. The padding of the
+# earlier stages is dropped, because fill now abuts every routed cell.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -266,6 +238,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set_placement_padding -global -left 0 -right 0
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -28,17 +28,13 @@ foreach inst [$block getInsts] {
 }
 set start_area [expr {$cell_area + $scan_growth + $macro_area}]
 
-# Size the core
-# The core gives 46% utilization at the start, counted as cells after scan replacement plus
-# macros over the core area. Height is a whole number of rail pairs and width of sites.
-set utilization 0.46
-set aspect 1.5
-set rail_pitch 0.54
-set site_width 0.054
+# Set the frozen outline
+# The outline was fixed at the RTL freeze, where it gave 46.00% starting utilization. It is
+# not derived from the netlist again, so a later netlist change moves neither the outline nor
+# the macros. The floorplan check holds the utilization that results to 46 +-1%.
+set core_width 175.122
+set core_height 117.720
 set margin 1.08
-set core_target [expr {$start_area / $utilization}]
-set core_height [expr {ceil(sqrt($core_target / $aspect) / $rail_pitch) * $rail_pitch}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
@@ -162,7 +158,9 @@ set_io_pin_constraint -pin_names $north_pins -region [format "top:%.3f-%.3f" [ex
 set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.3f-%.3f" [expr {$die_width / 3 + 1}] [expr {2 * $die_width / 3 - 1}]]
 
 # Put the core clock pin in the middle of the south edge
-place_pin -pin_name clk -layer M5 -location [list $middle_x 0] -pin_size {0.048 0.48} -force_to_die_boundary
+# The pin is one M5 minimum width wide, because the deck forbids M5 widths of an even multiple
+# of the minimum. It is longer than the signal pins, to give the tree's root buffer a short reach.
+place_pin -pin_name clk -layer M5 -location [list $middle_x 0] -pin_size {0.024 0.48} -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 write_db $flow_out/2_floorplan.odb
