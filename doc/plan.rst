@@ -298,3 +298,24 @@ Interface             Budget outside the block
 ``cdf_*``             440 ps, both directions
 ``apb_*``             2.5 ns, both directions (on ``pclk``)
 ===================== ==================================
+
+Hold margin before routing
+--------------------------
+
+Hold is repaired at FF before routing, on estimated parasitics: after the clock tree on the placement estimate and after global routing on the global-route estimate. In run 13 the margins were 10 ps and 5 ps at every endpoint, and routing took more hold from some endpoints than that. The figures below compare the estimates of run 13 with the sign-off extraction of its routed database, endpoint by endpoint, under the functional constraints with scan enable released. The shift is the extracted slack less the estimated one, so a loss is negative. It is taken over the endpoints that the estimate puts under 20 ps, because those are the ones that repair leaves at or near its margin.
+
+================== ========= ======================== ======================== ==========
+Class              Endpoints Worst shift, placement   Worst shift, global      Extracted
+                             estimate (ps)            route estimate (ps)      worst (ps)
+================== ========= ======================== ======================== ==========
+Flop to flop       3,877     -8.4                     -5.4                     +3.3
+Macro inputs       1,338     -19.1                    -15.4                    -3.3
+Scan               6,925     -8.3                     -6.9                     +3.8
+Ports              377       -0.9                     -1.8                     +10.1
+================== ========= ======================== ======================== ==========
+
+The flow's own extraction of the routed database gives the same slack at every endpoint as the sign-off extraction. Both clock trees arrive about 9 ps earlier in the extraction than in the estimate, at the launching and the capturing register alike, so the clock change cancels on most paths. The loss at the macro inputs is on the data side, on the long wires that reach the macro pins (a mean of 5.6 ps, and up to 14 ps on the address pins of ``fakeram_256x64``), with up to 2 ps more where the macro's own leaf driver speeds up less than the launching flop's leaf. The repair therefore has to add data delay at the macro pins, and it needs a larger requirement there than at the flops.
+
+Each stage's margin for a class is the worst shift plus a residual of 3 ps, which covers the hold that timing the block flat at the top level takes away. The flop-to-flop and scan endpoints share the repair's global margin, which is set by the larger of the two: 12 ps after the clock tree (8.4 + 3, rounded up) and 10 ps after global routing (6.9 + 3, rounded up). For the macro inputs the rule gives 23 ps after the clock tree (19.1 + 3) and 19 ps after global routing (15.4 + 3). The repair sessions add the difference to the global margin (11 ps and 9 ps) as hold uncertainty on the macros' clock pins, on top of the clock's own 8 ps. OpenSTA applies a pin's uncertainty in place of the clock's to every hold check at that macro, and the flow checks at each macro that the hold slack moves by exactly the added amount. Setup and the sign-off constraints are unchanged, and the scan inputs also keep their 15 ps of tighter input delay. What routing still takes beyond these margins is left to the routed repair stage, which swaps clock buffers between threshold voltages.
+
+You can measure the shift again with ``scripts/hold_correlation.tcl``. It writes one table of hold endpoints for each view (an estimate on a pre-route database or a SPEF on a routed one), and compares two tables by class.

@@ -173,8 +173,11 @@ report_slack "cts: before repair"
 report_cell_mix "after clock tree"
 
 # Repair setup at SS, then hold at FF
+# The hold margins are 12 ps at the flops and 23 ps at the macro pins, because the placement
+# estimate read up to 8.4 ps and 19.1 ps more hold there than the sign-off extraction in run 13.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
-repair_hold 10 70
+tighten_macro_hold 11
+repair_hold 12 70
 detailed_placement
 check_placement -verbose
 

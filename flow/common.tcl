@@ -6,6 +6,12 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 file mkdir $flow_out/reports
 set_thread_count $::env(FLOW_THREADS)
 
+# Pad cells for pin access
+# The router's first pass in run 13 left its markers in proportion to the local cell density,
+# most of them M2 end-of-line keep-outs between the pins of abutting cells. One free site on
+# each side of every cell gives the pins' M2 access room. Placement and legalization obey it.
+set_placement_padding -global -left 1 -right 1
+
 # Cells the flow never picks
 # Non-scan flops and latches are barred, so no later step brings back an unscanned register.
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*}
@@ -105,6 +111,77 @@ proc tighten_scan_hold {} {
   set_input_delay {*}[at_mean_arrival pclk] -min -15 [get_ports {scan_in[15]}]
 }
 
+# Ask more hold of the memory inputs
+# Routing took up to 19 ps of hold from the memories' address and data pins in run 13, against
+# 8 ps at the flops, mostly on the long wires to the macro pins. Their clock pins get the
+# clock's hold uncertainty plus extra, which OpenSTA applies in place of the clock's own value
+# to every check at the macro. The repair sessions set it, and the sign-off constraints keep
+# the clock's value.
+proc tighten_macro_hold {extra} {
+  set channel [open $::env(FLOW_SDC) r]
+  set constraints [read $channel]
+  close $channel
+  set found [regexp -all -inline {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $constraints]
+  if {[llength $found] != 2} {
+    error "tighten_macro_hold: no single hold uncertainty for all clocks in $::env(FLOW_SDC)"
+  }
+  set uncertainty [expr {[lindex $found 1] + $extra}]
+
+  # Find the macros' clock and input pins
+  set macros [dict create]
+  foreach cell [get_cells *] {
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    set clock_pins {}
+    set data_pins {}
+    foreach pin [get_pins -of_objects $cell] {
+      if {[sta::is_clock $pin]} {
+        lappend clock_pins $pin
+      } elseif {[get_property $pin direction] eq "input"} {
+        lappend data_pins $pin
+      }
+    }
+    set name [get_full_name $cell]
+    if {[llength $clock_pins] == 0 || [llength $data_pins] == 0} {
+      error "tighten_macro_hold: $name has no clock or no input pins"
+    }
+    dict set macros $name [list $clock_pins $data_pins]
+  }
+  if {[dict size $macros] == 0} {
+    error "tighten_macro_hold: no macros"
+  }
+
+  # Set it and check that each macro's hold slack moved by the extra
+  # The slack is read from the pins, because a path query with -to times the block again.
+  set before [dict create]
+  dict for {name pins} $macros {
+    dict set before $name [macro_hold_slack $name [lindex $pins 1]]
+  }
+  dict for {name pins} $macros {
+    set_clock_uncertainty -hold $uncertainty [lindex $pins 0]
+  }
+  dict for {name pins} $macros {
+    set slack [dict get $before $name]
+    set after [macro_hold_slack $name [lindex $pins 1]]
+    if {abs($slack - $after - $extra) > 0.01} {
+      error [format "tighten_macro_hold: hold slack at %s moved from %.2f to %.2f, not by %.2f" \
+        $name $slack $after $extra]
+    }
+    puts [format "tighten_macro_hold: %s hold uncertainty %.1f, slack %.2f -> %.2f" \
+      $name $uncertainty $slack $after]
+  }
+}
+
+# Worst hold slack over a macro's input pins
+proc macro_hold_slack {name pins} {
+  set worst [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]]
+  if {$worst > 1e6} {
+    error "tighten_macro_hold: no hold check at $name"
+  }
+  return $worst
+}
+
 # Print the worst slack and total negative slack
 proc report_slack {title} {
   puts $title
@@ -126,6 +203,23 @@ proc report_stage {report} {
   report_checks -path_delay max -fields {slew capacitance fanout} -scenes ss >> $report
   report_checks -path_delay min -fields {slew capacitance fanout} -scenes ff >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+# Report the utilization without fill
+proc report_utilization {title} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER"} {
+      set used [expr {$used + [master_area $master]}]
+    }
+  }
+  puts [format "%s utilization %.2f%% (cells, taps and macros over core, no fill)" $title \
+    [expr {100.0 * $used / $core_area}]]
 }
 
 # Count cells by threshold voltage and kind

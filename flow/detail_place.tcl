@@ -21,15 +21,7 @@ report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fan
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 
 # Report area and utilization
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
-set used 0.0
-foreach inst [$block getInsts] {
-  set used [expr {$used + [master_area [$inst getMaster]]}]
-}
-puts [format "placed utilization %.2f%% (cells, taps and macros over core)" [expr {100.0 * $used / $core_area}]]
+report_utilization "placed"
 report_cell_mix "after detailed placement"
 
 # Check the supply connections

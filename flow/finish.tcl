@@ -27,17 +27,6 @@ report_slack "final: extracted"
 report_clock_skew -setup
 report_check_types -max_slew -max_capacitance -max_fanout -violators -format slack_only
 
-# Report area and wires
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE_SPACER"} {
-    set used [expr {$used + [master_area $master]}]
-  }
-}
-puts [format "final utilization %.2f%% (cells, taps and macros over core, no fill)" [expr {100.0 * $used / $core_area}]]
+# Report area
+report_utilization "final"
 report_cell_mix "final"

@@ -9,8 +9,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 # Place
 # A target density of 0.55 leaves room in the center, where the lanes, the table array and the
-# reduction tree meet, for the repair and clock buffers that follow.
-global_placement -timing_driven -routability_driven -density 0.55
+# reduction tree meet, for the repair and clock buffers that follow. The cells are spread with
+# the same one-site padding that legalization keeps.
+global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -30,7 +30,12 @@ report_slack "grt: after global routing"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
-repair_hold 5 70
+
+# Repair hold at FF
+# The hold margins are 10 ps at the flops and 19 ps at the macro pins, because the global-route
+# estimate read up to 6.9 ps and 15.4 ps more hold there than the sign-off extraction in run 13.
+tighten_macro_hold 9
+repair_hold 10 70
 detailed_placement
 check_placement -verbose
 
