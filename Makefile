@@ -40,17 +40,19 @@ ci: model-test
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/4_place.odb --out $(BUILD)/signoff/early -j 8
 
-# every result from a clean checkout, then the full sign-off and the project's own checks
+# every result from a clean checkout, the hand-off folder, then the full sign-off and the
+# project's own checks, the hand-off check among them
 # The project's checks run whatever the verdict, and the target fails if either fails.
 SIGNOFF_FAILED := $(BUILD)/signoff/full_failed
 
-signoff: eco views
+signoff: eco views route-image handoff
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full -j 8 || touch $(SIGNOFF_FAILED)
-	$(MAKE) -k flow-check checks checks-fault
+	$(MAKE) -k flow-check checks checks-fault handoff-check handoff-check-fault
 	@test ! -e $(SIGNOFF_FAILED) || { echo "signoff: the sign-off run did not pass"; exit 1; }
 
 include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 include scripts/checks.mk
+include flow/handoff.mk

@@ -1,21 +1,27 @@
 Integration notes
 =================
 
-Bewick-CRE is delivered as a hard macro with its GDS, abstract LEF, Liberty models at SS and FF, the final netlist, SPEF and SDC (``make views`` writes them under ``build/flow/views``). Each encoder core holds two copies. This page tells you what the neighbours of the macro must do and what they can expect from it.
+Bewick-CRE is delivered as a hard macro, placed twenty times in the transcoder and twice in each encoder core. ``make handoff`` gathers its views from the repaired database (``6_eco``) into ``build/handoff``, and ``make handoff-check`` reads them back as a top level does. This page tells you what the neighbours of the macro must do, what they can expect from it, and how to use each view.
 
 Placement and pins
 ------------------
 
-The macro is a rectangle of aspect 3:2 with its pins on all four edges, on layers up to M7:
+The macro is a rectangle of 177.120 by 119.880 um (run 13), of aspect 3:2, with its signal pins on four edges, on M4 at the west and east edges and on M5 at the north and south edges. The table gives each port group's edge and layer, and the span of its pin centres along that edge in run 13's abstract LEF. ``make handoff-check`` reads the first three columns, so keep one row per port group and write a new group's row above any wider pattern that would also match it.
 
-============= ============================================================================
-Edge          Pins
-============= ============================================================================
-West          level stream and header (``lvl_*``, ``hdr_*``), facing the quantizer
-East          rate port (``rate_*``), low on the edge, facing the comparator
-North         CDF stream (``cdf_*``), from the entropy coder
-South         ``clk``, ``pclk``, ``rst_n``, ``presetn``, APB and scan, near the middle
-============= ============================================================================
+============= ====== ====== ============================================================
+Ports         Edge   Layer  Pin centres in run 13 (um), facing
+============= ====== ====== ============================================================
+``lvl_*``     west   M4     y 62.748 to 75.228, the quantizer
+``hdr_*``     west   M4     y 59.292 to 75.324, the quantizer
+``rate_*``    east   M4     y 26.076 to 30.780, low on the edge, the comparator
+``cdf_*``     north  M5     x 82.236 to 126.588, the entropy coder
+``apb_*``     south  M5     x 60.060 to 92.124
+``scan_*``    south  M5     x 62.652 to 91.932
+``clk``       south  M5     x 88.572, 0.48 um deep
+``pclk``      south  M5     x 86.172
+``rst_n``     south  M5     x 91.164
+``presetn``   south  M5     x 89.916
+============= ====== ====== ============================================================
 
 Place the macro so that the quantizer abuts its west edge and the comparator its east edge, because the port budgets assume short wires on those interfaces. Both copies in a core can be placed in R0 or MY. A mirrored copy swaps west and east, so the neighbours must follow.
 
@@ -40,7 +46,77 @@ Snapshots
 
 Send a snapshot once a superblock. It takes about 1,560 cycles, because the builder converts one CDF value a cycle. While it arrives, headers of the current table set are still accepted, and a header of another set is held until the snapshot's final beat. Rates of candidates accepted before the final beat use the previous snapshot. A snapshot can only start once every candidate of the previous epoch has issued.
 
+Hand-off folder
+---------------
+
+``make handoff`` empties ``build/handoff`` and copies into it the views below. Nothing in the folder is committed. The views are written by ``flow/views.tcl`` from the repaired database in one OpenROAD session for each corner, so that the fast model never takes the slow clock to output, and one more for the shift constraints.
+
+=========================== =====================================================================
+File                        Contents
+=========================== =====================================================================
+``bewick_cre.gds``          layout of the repaired database, with the ten memories as empty cells
+``bewick_cre.lef``          abstract: outline, signal and supply pins, obstructions
+``bewick_cre_SS.lib``       functional timing model at SS (0.63 V, 100 C)
+``bewick_cre_FF.lib``       functional timing model at FF (0.77 V, 0 C)
+``bewick_cre.v``            final netlist
+``bewick_cre.spef``         parasitics of the final routing, for both corners
+``bewick_cre_func.sdc``     functional constraints as written for the built block
+``bewick_cre_shift.sdc``    scan shift constraints as written for the built block
+``MANIFEST``                each file with its stage, commit, writer, sha256 and size
+``SHA256SUMS``              the same sums, for ``sha256sum -c SHA256SUMS``
+=========================== =====================================================================
+
+The manifest names the database and its sha256, and the commit of the checkout when the folder was gathered, with the number of tracked files that differed from it. A build from a clean checkout by ``make signoff`` gives a manifest whose commit is the one that every view was made from.
+
+Using the views
+---------------
+
+Floorplan and route the top level with the ASAP7 tech LEF and ``bewick_cre.lef``. The abstract obstructs M1 to M9 over the whole outline, so no top-level wire crosses the macro, and every signal pin is reached at its edge. The supply pins are the block's M8 and M9 straps. In run 13 they stop 1.080 um inside the outline on M8 (x 1.080 to 176.040 um) and 1.071 um inside on M9 (y 1.071 to 118.809 um), so your straps must be extended onto the pin ends.
+
+Time the top level in functional mode with ``bewick_cre_SS.lib`` and ``bewick_cre_FF.lib``, one per corner. Each model is a cell ``bewick_cre`` in a library of the file's name. The models carry the macro's clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``pclk``, which OpenSTA counts into each check and each clock to output, and which a clock tree tool can balance against. Clock to output is tabulated against load. Setup and hold are single values, computed with the ``BUFx2_ASAP7_75t_L`` driver that the SDC puts on every input but the clocks. ``scan_en`` has no arc, because the functional SDC holds it at 0 by case analysis (and the shift SDC at 1), so keep it static while a mode runs. ``scan_out`` has no arc either, because it is held low in functional mode.
+
+There is no timing model for scan shift. With ``scan_en`` held at 1, OpenSTA finds no path from or to registers behind some clock gates (the APB read data registers among them), so a shift model of run 13 would lack the arcs of 107 ports (``apb_prdata``, ``apb_pslverr``, ``rate_data``, 12 ``scan_in`` and 14 ``scan_out`` bits). The same happens when you time the netlist under ``bewick_cre_shift.sdc`` in a plain OpenSTA session, so do not take its slack as a check of those ports. The sign-off's own shift run times them, for example ``apb_prdata[3]`` with 5.859 ns of output setup slack at SS in run 13.
+
+To time the block inside its neighbours, read ``bewick_cre.v`` with the ASAP7 and memory Liberty views, ``bewick_cre.spef`` and one of the two SDC files. The SDC files need nothing else: each input and output delay counts from the clock pin of the register nearest the mean clock arrival (``-reference_pin``), which is how the budgets below are defined. In run 13 this gives the sign-off's worst setup slack at SS in functional mode, 29.7 ps.
+
+ASAP7 has a single set of extraction rules (``rcx_patterns.rules``, with one density model) and no rules for a slow or fast corner. The SPEF is therefore one extraction, to be read at both corners. In run 13 it is the same as the sign-off's own extraction apart from its header.
+
+Merge ``bewick_cre.gds`` with the memories' layouts before you run DRC or LVS at the top level. The block's GDS holds them as empty cells, as the memory kit ships no layout.
+
 Timing views
 ------------
 
-The Liberty models are written one corner at a time, without a driving cell on the clock ports. The port budgets count from the mean clock arrival at the port registers, so the outside of the macro has 320 ps on the level and header interfaces, 355 ps on the rate port, 440 ps on the CDF stream and 2.5 ns on APB.
+The port budgets count from the mean clock arrival at the port registers. The outside of the macro has 320 ps on the level and header interfaces, 355 ps on the rate port, 440 ps on the CDF stream, 356 ps on the scan ports and 2.5 ns on APB in functional mode, and 4 ns on every port in scan shift mode. The models are written without a driving cell on the clock ports, because a driver would add about 25 ps to every arc. ``flow/views.tcl`` stops if the functional SDC gives a clock port a driver.
+
+``make handoff-check`` checks at SS that the functional model leaves the outside these shares. A top level can balance the clock pin anywhere between the model's minimum and maximum clock tree path (``Lmin``, ``Lmax``), so the check takes the worse end for each direction. With ``P`` the period, ``U`` the setup uncertainty (30 ps), ``S`` the model's setup time and ``C`` its clock to output at 3 fF, the outside has ``P - U - S - Lmax`` on an input and ``P - U - (C - Lmin)`` on an output. OpenSTA, timing the model with an ideal clock, counts ``Lmin`` at capture and ``Lmax`` at launch, so a port passes when its slack against its share is at least ``Lmax - Lmin``. Run 13's functional model at SS gives, for the worst port of each interface:
+
+=========== ==== ===== ============ ================ ============= ==========
+Ports       Dir  Clock S or C (ps)  Lmin to Lmax     Outside (ps)  Share (ps)
+=========== ==== ===== ============ ================ ============= ==========
+``lvl_*``   in   clk   121.6        118.1 to 191.5   545.9         320
+``lvl_*``   out  clk   326.7        118.1 to 191.5   650.3         320
+``hdr_*``   in   clk   129.1        118.1 to 191.5   538.4         320
+``hdr_*``   out  clk   326.2        118.1 to 191.5   650.9         320
+``rate_*``  in   clk   161.6        118.1 to 191.5   506.0         355
+``rate_*``  out  clk   297.0        118.1 to 191.5   680.0         355
+``cdf_*``   in   clk   72.5         118.1 to 191.5   595.1         440
+``cdf_*``   out  clk   281.3        118.1 to 191.5   695.8         440
+``scan_in`` in   clk   -23.8        118.1 to 191.5   691.3         356
+``scan_in`` in   pclk  17.8         94.1 to 101.4    4,850.8       356
+``apb_*``   in   pclk  251.0        94.1 to 101.4    4,617.6       2,500
+``apb_*``   out  pclk  207.9        94.1 to 101.4    4,856.2       2,500
+=========== ==== ===== ============ ================ ============= ==========
+
+Checking the hand-off
+---------------------
+
+``make handoff-check`` runs four OpenROAD sessions on ``build/handoff`` and prints a line for each item and a summary for each session. It fails if any item fails or if a session can't read what it needs. The sessions at SS and at FF read the ASAP7 tech and cell LEFs, ``bewick_cre.lef`` and the corner's model, and link a top level with one instance of the block. They check that:
+
+- the LEF macro is the size of the die in the final DEF (at SS),
+- every port of the netlist has a LEF pin on the edge and layer that the pin table gives, and the LEF has no other signal pin (at SS),
+- every port has a Liberty pin with arcs from its clock: setup and hold on an input, clock to output on an output and a clock tree path on a clock. ``rst_n`` and ``presetn`` need only setup, as they have no hold check. Inputs that the sign-off configuration lists as unread, ``scan_en`` and ``scan_out`` may lack arcs, and each is reported,
+- each interface leaves the outside its share, as derived above (at SS).
+
+The other two sessions read ``bewick_cre.v`` with the ASAP7 and memory views at SS, check that every object that each SDC file names is in the netlist and that the file reads no other file, and time the netlist with the SPEF under that SDC. Each fails on negative setup slack at SS.
+
+``make handoff-check-fault`` moves ``rate_valid`` 1 um in from the east edge in a copy of the LEF, and names a register that the netlist lacks in a copy of the functional SDC. Each check must fail for that reason.

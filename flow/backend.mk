@@ -8,14 +8,13 @@ global-route: $(FLOW_OUT)/5_3_grt.odb
 route: $(FLOW_OUT)/5_4_route.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
-eco: $(FLOW_OUT)/6_eco.odb $(FLOW_OUT)/6_eco.gds
+eco: $(FLOW_OUT)/6_eco.odb $(FLOW_OUT)/6_eco.spef $(FLOW_OUT)/6_eco.gds
 
 # Scan chains, clock tree and timing repair
-$(FLOW_OUT)/5_1_scan.odb: $(FLOW_OUT)/4_place.odb $(FLOW_ROOT)/flow/scan_stitch.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/5_1_scan.odb: $(FLOW_OUT)/4_place.odb $(FLOW_STAMPS)/scan_stitch.md5
 	$(call flow_stage,scan_stitch,$@)
 
-$(FLOW_OUT)/5_2_cts.odb: $(FLOW_OUT)/5_1_scan.odb $(FLOW_ROOT)/flow/clock_tree.tcl $(FLOW_COMMON) \
-                         $(FLOW_ROOT)/constraints/bewick_cre_func.sdc
+$(FLOW_OUT)/5_2_cts.odb: $(FLOW_OUT)/5_1_scan.odb $(FLOW_STAMPS)/clock_tree.md5
 	$(call flow_stage,clock_tree,$@)
 
 # Routing
@@ -29,25 +28,35 @@ ROUTE_OPENROAD := $(subst FLOW_THREADS=$(FLOW_THREADS),FLOW_THREADS=$(ROUTE_THRE
                   ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
                   taskset -c $(ROUTE_CPUS) $(FLOW_TIME) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
-$(FLOW_OUT)/5_3_grt.odb: $(FLOW_OUT)/5_2_cts.odb $(FLOW_ROOT)/flow/global_route.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/5_3_grt.odb: $(FLOW_OUT)/5_2_cts.odb $(FLOW_STAMPS)/global_route.md5
 	$(call flow_stage,global_route,$@)
 
 $(FLOW_OUT)/5_4_route.odb: private FLOW_OPENROAD = $(ROUTE_OPENROAD)
-$(FLOW_OUT)/5_4_route.odb: $(FLOW_OUT)/5_3_grt.odb $(FLOW_ROOT)/flow/detail_route.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/5_4_route.odb: $(FLOW_OUT)/5_3_grt.odb $(FLOW_STAMPS)/detail_route.md5
 	$(call flow_stage,detail_route,$@)
 
 # Fill and final database
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_4_route.odb $(FLOW_ROOT)/flow/finish.tcl $(FLOW_COMMON)
-	$(call flow_stage,finish,$@)
+FINAL_FILES := $(addprefix $(FLOW_OUT)/6_final.,odb def spef)
 
-$(FLOW_OUT)/6_final.def: $(FLOW_OUT)/6_final.odb
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_4_route.odb $(FLOW_STAMPS)/finish.md5
+	@rm -f $(FINAL_FILES)
+	$(call flow_stage,finish,$@)
+	$(call flow_files_written,$(FINAL_FILES))
+
+$(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.spef: $(FLOW_OUT)/6_final.odb
+	$(flow_side_check)
 
 # Repair what routing left
-$(FLOW_OUT)/6_eco.odb: private FLOW_OPENROAD = $(ROUTE_OPENROAD)
-$(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_final.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_COMMON)
-	$(call flow_stage,eco,$@)
+ECO_FILES := $(addprefix $(FLOW_OUT)/6_eco.,odb def spef)
 
-$(FLOW_OUT)/6_eco.def: $(FLOW_OUT)/6_eco.odb
+$(FLOW_OUT)/6_eco.odb: private FLOW_OPENROAD = $(ROUTE_OPENROAD)
+$(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef $(FLOW_STAMPS)/eco.md5
+	@rm -f $(ECO_FILES)
+	$(call flow_stage,eco,$@)
+	$(call flow_files_written,$(ECO_FILES))
+
+$(FLOW_OUT)/6_eco.def $(FLOW_OUT)/6_eco.spef: $(FLOW_OUT)/6_eco.odb
+	$(flow_side_check)
 
 # Stream out
 # The .lyt names its LEFs relative to the DEF's folder, so it is written beside the DEF.

@@ -52,19 +52,68 @@ define flow_stage
 	@grep 'stage time' $(FLOW_LOGS)/$(basename $(notdir $(2))).log
 endef
 
-.PHONY: synth floorplan pdn place flow-check flow-check-fault flow-image route-image feed-points flow-clean
+# Files that a stage writes beside its database
+# Each gets a rule that only checks it, rather than a grouped target, because make -n drops
+# the new date of grouped targets and would hide the GDS and picture made from them. They are
+# dated together, because the repair stage copies the final SPEF with its old date.
+define flow_files_written
+	@for file in $(1); do test -s $$file || { echo "flow: $$file was not written"; exit 1; }; done
+	@touch $(1)
+endef
+flow_side_check = @test -s $@ -a ! $@ -ot $< \
+                    || { echo "flow: $@ is missing or older than $<, so remove $(notdir $<) to run its stage again"; exit 1; }
+
+.PHONY: synth floorplan pdn place flow-check flow-check-fault flow-image route-image route-markers feed-points flow-clean \
+        flow-adopt FORCE
 
 synth: $(FLOW_OUT)/1_synth.odb
 floorplan: $(FLOW_OUT)/2_scan.odb
 pdn: $(FLOW_OUT)/3_pdn.odb
 place: $(FLOW_OUT)/4_place.odb
 
-$(FLOW_OUT)/1_synth.odb: $(wildcard $(FLOW_RTL_DIR)/*.sv) $(FLOW_ROOT)/flow/config.mk \
-                         $(FLOW_ROOT)/constraints/bewick_cre_func.sdc
+# Stage sources by content
+# Each stage depends on a stamp of its sources' checksums, which is rewritten only when they
+# change, so a checkout with fresh dates reruns nothing. The stamp is written as make expands
+# the recipe, and the + has make do that under -n and -q too and then read its date again.
+FLOW_STAMPS := $(FLOW_OUT)/stamps
+content_stamp = $(shell $(FLOW_ROOT)/scripts/content_stamp.sh $(STAMP_ADOPT) $@ $(FLOW_ROOT) \
+                  $(abspath $(filter-out FORCE,$^)) >&2)$(if $(filter 0,$(.SHELLSTATUS)),,\
+                  $(error stamp: the sources of $@ could not be checked))
+flow_stamps = $(patsubst %,$(FLOW_STAMPS)/%.md5,$(1))
+
+FORCE:
+
+$(FLOW_STAMPS)/%.md5: FORCE
+	+$(content_stamp)
+
+# Sources of each stage
+# The functional constraints source the sign-off command's helper, which counts as one of them.
+FLOW_COMMON := $(FLOW_ROOT)/flow/common.tcl
+FLOW_SDC_FILES := $(FLOW_ROOT)/constraints/bewick_cre_func.sdc /opt/signoff/sdc.tcl
+FLOW_TCL_STAGES := floorplan scan_replace tapcell pdn global_place repair_design detail_place \
+                   scan_stitch clock_tree global_route detail_route finish eco views
+FLOW_TIMED_STAGES := global_place repair_design detail_place scan_stitch clock_tree global_route \
+                     finish eco views
+
+$(FLOW_STAMPS)/synth.md5: $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv)) $(FLOW_ROOT)/flow/config.mk $(FLOW_SDC_FILES)
+$(call flow_stamps,$(FLOW_TCL_STAGES)): $(FLOW_STAMPS)/%.md5: $(FLOW_ROOT)/flow/%.tcl $(FLOW_COMMON)
+$(call flow_stamps,$(FLOW_TIMED_STAGES)): $(FLOW_SDC_FILES)
+$(FLOW_STAMPS)/write_def.md5: $(FLOW_ROOT)/scripts/write_def.tcl
+$(FLOW_STAMPS)/layout_image.md5: $(FLOW_ROOT)/scripts/layout_image.py
+
+# Take a build folder from before the stamps as made from the current sources
+# Missing stamps are dated 1970, so nothing reruns. Use it once, on a folder known to match.
+flow-adopt: STAMP_ADOPT := --adopt
+flow-adopt: $(call flow_stamps,synth $(FLOW_TCL_STAGES) write_def layout_image)
+
+# Synthesis
+# ORFS's own results go first, because its make goes by dates and would keep them after a
+# change to flow/config.mk alone.
+$(FLOW_OUT)/1_synth.odb: $(FLOW_STAMPS)/synth.md5
 	@mkdir -p $(FLOW_LOGS) $(ORFS_WORK)
 	@echo "flow: ORFS synthesis -> $@"
 	@cd $(FLOW_RTL_DIR) && md5sum *.sv > $(FLOW_OUT)/1_synth_rtl.md5
-	@cd $(ORFS_WORK) && $(FLOW_TIME) $(ORFS_MAKE) synth > $(FLOW_LOGS)/1_synth.log 2>&1 \
+	@cd $(ORFS_WORK) && { $(ORFS_MAKE) clean_synth && $(FLOW_TIME) $(ORFS_MAKE) synth; } > $(FLOW_LOGS)/1_synth.log 2>&1 \
 	  || { tail -30 $(FLOW_LOGS)/1_synth.log; exit 1; }
 	@grep 'stage time' $(FLOW_LOGS)/1_synth.log
 	@cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_OUT)/1_synth.v
@@ -72,27 +121,25 @@ $(FLOW_OUT)/1_synth.odb: $(wildcard $(FLOW_RTL_DIR)/*.sv) $(FLOW_ROOT)/flow/conf
 	@cp $(ORFS_RESULTS)/1_synth.odb $@
 
 # Each stage reads the database before it
-FLOW_COMMON := $(FLOW_ROOT)/flow/common.tcl
-
-$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/1_synth.odb $(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/1_synth.odb $(FLOW_STAMPS)/floorplan.md5
 	$(call flow_stage,floorplan,$@)
 
-$(FLOW_OUT)/2_scan.odb: $(FLOW_OUT)/2_floorplan.odb $(FLOW_ROOT)/flow/scan_replace.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/2_scan.odb: $(FLOW_OUT)/2_floorplan.odb $(FLOW_STAMPS)/scan_replace.md5
 	$(call flow_stage,scan_replace,$@)
 
-$(FLOW_OUT)/3_tap.odb: $(FLOW_OUT)/2_scan.odb $(FLOW_ROOT)/flow/tapcell.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/3_tap.odb: $(FLOW_OUT)/2_scan.odb $(FLOW_STAMPS)/tapcell.md5
 	$(call flow_stage,tapcell,$@)
 
-$(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/3_tap.odb $(FLOW_ROOT)/flow/pdn.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/3_tap.odb $(FLOW_STAMPS)/pdn.md5
 	$(call flow_stage,pdn,$@)
 
-$(FLOW_OUT)/4_global.odb: $(FLOW_OUT)/3_pdn.odb $(FLOW_ROOT)/flow/global_place.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/4_global.odb: $(FLOW_OUT)/3_pdn.odb $(FLOW_STAMPS)/global_place.md5
 	$(call flow_stage,global_place,$@)
 
-$(FLOW_OUT)/4_repair.odb: $(FLOW_OUT)/4_global.odb $(FLOW_ROOT)/flow/repair_design.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/4_repair.odb: $(FLOW_OUT)/4_global.odb $(FLOW_STAMPS)/repair_design.md5
 	$(call flow_stage,repair_design,$@)
 
-$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/4_repair.odb $(FLOW_ROOT)/flow/detail_place.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/4_repair.odb $(FLOW_STAMPS)/detail_place.md5
 	$(call flow_stage,detail_place,$@)
 
 # Floorplan and scan check
@@ -110,10 +157,11 @@ flow-check-fault: $(FLOW_CHECK_DB)
 	@! FLOW_START_DB=$(FLOW_OUT)/2_scan.odb FLOW_PLACED_DB=$(FLOW_OUT)/check_fault.odb $(FLOW_CHECK)
 
 # Layout pictures
-$(FLOW_OUT)/4_place.def $(FLOW_OUT)/5_3_grt.def: $(FLOW_OUT)/%.def: $(FLOW_OUT)/%.odb $(FLOW_ROOT)/scripts/write_def.tcl
+# The finish and repair stages write their own DEF.
+$(FLOW_OUT)/4_place.def $(FLOW_OUT)/5_3_grt.def: $(FLOW_OUT)/%.def: $(FLOW_OUT)/%.odb $(FLOW_STAMPS)/write_def.md5
 	DEF_STAGE=$* $(FLOW_ENV) $(FLOW_PIN) openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/write_def.tcl
 
-$(FLOW_OUT)/%.png: $(FLOW_OUT)/%.def $(FLOW_ROOT)/scripts/layout_image.py
+$(FLOW_OUT)/%.png: $(FLOW_OUT)/%.def $(FLOW_STAMPS)/layout_image.md5
 	$(FLOW_PIN) $(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/scripts/layout_image.py $< $@
 
 flow-image: $(FLOW_OUT)/4_place.png
@@ -122,6 +170,11 @@ flow-image: $(FLOW_OUT)/4_place.png
 feed-points: $(FLOW_OUT)/3_pdn.odb
 	@FEED_DB=$< $(FLOW_PIN) openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/feed_points.tcl | grep '^sources'
 route-image: $(FLOW_OUT)/6_eco.png
+
+# Markers of the router's first pass by rule, layer and place
+route-markers: $(FLOW_OUT)/6_final.def
+	$(FLOW_PIN) $(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/scripts/route_markers.py \
+	  $(FLOW_OUT)/reports/5_4_route_drc.rpt-0.rpt $< $(FLOW_OUT)/5_4_route_pass0.png
 
 flow-clean:
 	rm -rf $(FLOW_OUT)

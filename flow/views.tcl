@@ -2,6 +2,11 @@
 
 source $::env(FLOW_ROOT)/flow/common.tcl
 set corner $::env(VIEW_CORNER)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+if {$corner ni {SS FF} || $mode ni {func shift}} {
+  puts "views: ERROR: VIEW_CORNER must be SS or FF and VIEW_MODE func or shift"
+  exit 1
+}
 set views $flow_out/views
 file mkdir $views
 read_db $flow_out/$::env(VIEW_STAGE).odb
@@ -20,24 +25,62 @@ foreach macro {fakeregfile_64x64 fakeram_256x128 fakeram_256x64} {
   read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
 
-# Read the functional constraints for the built tree
+# Read the mode's constraints for the built tree
 set ::clock_tree_built 1
 set ::views_without_clock_driver 1
-read_sdc $flow_root/constraints/bewick_cre_func.sdc
+set sdc $flow_root/constraints/bewick_cre_$mode.sdc
+read_sdc $sdc
 source $platform_dir/setRC.tcl
 
-# Extract and write the parasitics
+# Write the shift constraints alone
+# The shift mode gets no timing model. With scan_en held at 1, OpenSTA finds no path from the
+# registers behind clock gates, so a model would lack the arcs of 107 ports in run 13.
+if {$mode eq "shift"} {
+  write_sdc -no_timestamp $views/bewick_cre_shift.sdc
+  puts "views: wrote bewick_cre_shift.sdc"
+  exit 0
+}
+
+# Refuse a driving cell on a clock port
+# write_timing_model would add that driver's delay, about 25 ps at SS, to every arc of the
+# model. OpenSTA cannot remove a driving cell, so the SDC itself must leave the clocks out.
+set probe [file join $views .clock_driver_${mode}_$corner.sdc]
+write_sdc -no_timestamp $probe
+set probe_file [open $probe]
+set probe_lines [split [read $probe_file] "\n"]
+close $probe_file
+file delete $probe
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+if {![llength $clock_ports]} {
+  puts "views: ERROR: $sdc defines no clock on a port"
+  exit 1
+}
+foreach port $clock_ports {
+  if {[llength [lsearch -all -glob $probe_lines "set_driving_cell *\\\[get_ports {$port}\\\]"]]} {
+    puts "views: ERROR: $sdc gives clock port $port a driving cell, so it ignores views_without_clock_driver"
+    exit 1
+  }
+}
+puts "views: the functional constraints leave the clock ports ($clock_ports) without a driving cell"
+
+# Extract the parasitics
+# ASAP7 has one rules file with one density model, so the SPEF of both corners is the same.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/bewick_cre_$corner.spef
 
 # Write the timing model
-write_timing_model $views/bewick_cre_$corner.lib
+write_timing_model -library_name bewick_cre_$corner -cell_name bewick_cre $views/bewick_cre_$corner.lib
+write_spef $views/bewick_cre_$corner.spef
 puts "views: wrote bewick_cre_$corner.lib and bewick_cre_$corner.spef"
 
 # Write the corner-free views once
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/bewick_cre.lef
   write_verilog $views/bewick_cre.v
-  write_sdc $views/bewick_cre.sdc
+  write_sdc -no_timestamp $views/bewick_cre.sdc
   puts "views: wrote bewick_cre.lef, bewick_cre.v and bewick_cre.sdc"
 }

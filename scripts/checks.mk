@@ -72,10 +72,19 @@ check-scan:
 check-scan-fault:
 	$(call check_fault,scan_shift,$(CHECK_PIN) $(CHECK_ROOT)/scripts/scan_shift.sh --fault --db $(CHECK_SCAN_DB) --chains $(CHECK_SCAN_CHAINS) --work $(CHECK_OUT)/scan_shift_fault,scan_out does not follow the chain list)
 
+# Sources of the small databases, by content as for the flow's stages
+CHECK_STAMPS := $(CHECK_OUT)/stamps
+
+$(CHECK_STAMPS)/%.md5: FORCE
+	+$(content_stamp)
+
+$(CHECK_STAMPS)/scan_small.md5: $(CHECK_ROOT)/scripts/scan_small.py $(CHECK_ROOT)/scripts/small_db.tcl
+$(CHECK_STAMPS)/clock_small.md5: $(CHECK_ROOT)/scripts/small_cts.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES)
+
 # Small stitched netlist of the same ports
 SCAN_SMALL := $(CHECK_OUT)/scan_small
 
-$(SCAN_SMALL)/5_1_scan.odb: $(CHECK_ROOT)/scripts/scan_small.py $(CHECK_ROOT)/scripts/small_db.tcl
+$(SCAN_SMALL)/5_1_scan.odb: $(CHECK_STAMPS)/scan_small.md5
 	@python3 $(CHECK_ROOT)/scripts/scan_small.py $(SCAN_SMALL)
 	@echo "checks: small scan database -> $@"
 	@CHECK_NETLIST=$(SCAN_SMALL)/scan_small.v CHECK_DB=$@ $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/small_db.tcl \
@@ -95,7 +104,7 @@ check-clock:
 # Same small netlist with a clock tree, where only flops are clocked
 CLOCK_SMALL := $(CHECK_OUT)/clock_small
 
-$(CLOCK_SMALL)/5_2_cts.odb: $(SCAN_SMALL)/5_1_scan.odb $(CHECK_ROOT)/scripts/small_cts.tcl
+$(CLOCK_SMALL)/5_2_cts.odb: $(SCAN_SMALL)/5_1_scan.odb $(CHECK_STAMPS)/clock_small.md5
 	@mkdir -p $(CLOCK_SMALL)
 	@echo "checks: small clock tree database -> $@"
 	@CHECK_SMALL_DB=$< CHECK_DB=$@ $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/small_cts.tcl \

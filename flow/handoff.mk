@@ -1,0 +1,110 @@
+# Bewick-CRE hand-off to chip integration
+
+.PHONY: handoff handoff-check handoff-check-fault
+
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_OUT := $(abspath $(HANDOFF_DIR))
+HANDOFF_VIEWS := $(FLOW_OUT)/views
+HANDOFF_SHIFT_SDC := $(HANDOFF_VIEWS)/bewick_cre_shift.sdc
+
+# Sources of the shift constraints
+# They go by a content stamp where the flow keeps stamps, and by date otherwise.
+HANDOFF_SHIFT_SOURCES := $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/common.tcl \
+                         $(FLOW_ROOT)/constraints/bewick_cre_shift.sdc /opt/signoff/sdc.tcl
+
+ifdef FLOW_STAMPS
+$(FLOW_STAMPS)/views_shift.md5: $(HANDOFF_SHIFT_SOURCES)
+HANDOFF_SHIFT_DEPENDS := $(FLOW_STAMPS)/views_shift.md5
+else
+HANDOFF_SHIFT_DEPENDS := $(HANDOFF_SHIFT_SOURCES)
+endif
+
+# Write the shift constraints for the built block
+$(HANDOFF_SHIFT_SDC): $(FLOW_OUT)/$(VIEW_STAGE).odb $(HANDOFF_SHIFT_DEPENDS)
+	@mkdir -p $(FLOW_LOGS)
+	@rm -f $@
+	@echo "flow: shift constraints -> $@"
+	@VIEW_MODE=shift VIEW_CORNER=SS VIEW_STAGE=$(VIEW_STAGE) \
+	  $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/views.tcl > $(FLOW_LOGS)/views_shift.log 2>&1 \
+	  || { tail -30 $(FLOW_LOGS)/views_shift.log; exit 1; }
+	@test -s $@ || { echo "handoff: $@ was not written"; exit 1; }
+
+# Gather the views of the final database and write the manifest
+# The folder is emptied and gathered again on every call, so the manifest names the checkout
+# as it is now.
+HANDOFF_SOURCES := $(FLOW_OUT)/$(VIEW_STAGE).gds $(HANDOFF_VIEWS)/bewick_cre_SS.lib \
+                   $(HANDOFF_VIEWS)/bewick_cre_FF.lib $(HANDOFF_SHIFT_SDC)
+
+handoff: $(HANDOFF_SOURCES)
+	@echo "handoff: $(VIEW_STAGE) views -> $(HANDOFF_OUT)"
+	@$(FLOW_PIN) python3 $(FLOW_ROOT)/scripts/handoff_manifest.py --flow $(FLOW_OUT) --stage $(VIEW_STAGE) \
+	  --root $(FLOW_ROOT) --out $(HANDOFF_OUT)
+
+# Read the views as a top level does
+# One session for each corner, with the layout and the port budgets checked at SS. Two more
+# sessions time the netlist under each mode's constraints.
+HANDOFF_CHECK_OUT = $(abspath $(CHECK_OUT))/handoff
+HANDOFF_BUDGETS = $(HANDOFF_CHECK_OUT)/budgets.tcl
+HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF_OUT) HANDOFF_PINS=$(FLOW_ROOT)/doc/integration.rst \
+                HANDOFF_DEF=$(FLOW_OUT)/$(VIEW_STAGE).def HANDOFF_BUDGETS=$(HANDOFF_BUDGETS) \
+                HANDOFF_WORK=$(HANDOFF_CHECK_OUT) FLOW_HOME=$(FLOW_HOME) \
+                $(CHECK_PIN) timeout 900 openroad -no_init -no_splash -exit -threads 1 \
+                $(FLOW_ROOT)/scripts/handoff_check.tcl
+HANDOFF_SDC_CHECK = HANDOFF_DIR=$(HANDOFF_OUT) FLOW_HOME=$(FLOW_HOME) \
+                    $(CHECK_PIN) timeout 900 openroad -no_init -no_splash -exit -threads 1 \
+                    $(FLOW_ROOT)/scripts/handoff_sdc.tcl
+
+$(HANDOFF_BUDGETS): $(FLOW_ROOT)/signoff/bewick_cre.toml $(FLOW_ROOT)/signoff/bewick_cre.limits.toml \
+                    $(FLOW_ROOT)/scripts/handoff_limits.py
+	@mkdir -p $(HANDOFF_CHECK_OUT)
+	@cd $(FLOW_ROOT) && python3 scripts/handoff_limits.py signoff/bewick_cre.toml $@
+
+handoff-check: handoff $(HANDOFF_BUDGETS) $(FLOW_OUT)/$(VIEW_STAGE).def
+	@mkdir -p $(HANDOFF_CHECK_OUT)
+	@failed=""; \
+	for corner in SS FF; do \
+	  echo "handoff: check the views at $$corner"; \
+	  HANDOFF_CORNER=$$corner $(HANDOFF_CHECK) > $(HANDOFF_CHECK_OUT)/views_$$corner.txt 2>&1; \
+	  status=$$?; \
+	  grep -v '^\[INFO' $(HANDOFF_CHECK_OUT)/views_$$corner.txt; \
+	  if [ $$status -ne 0 ]; then failed="$$failed $$corner-views"; fi; \
+	done; \
+	for mode in func shift; do \
+	  echo "handoff: check the $$mode constraints on the netlist"; \
+	  HANDOFF_MODE=$$mode $(HANDOFF_SDC_CHECK) > $(HANDOFF_CHECK_OUT)/constraints_$$mode.txt 2>&1; \
+	  status=$$?; \
+	  grep -v '^\[INFO\|^\[WARNING ORD-2011' $(HANDOFF_CHECK_OUT)/constraints_$$mode.txt; \
+	  if [ $$status -ne 0 ]; then failed="$$failed $$mode-constraints"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-check: FAIL in$$failed"; exit 1; fi; \
+	echo "handoff-check: pass in all four sessions"
+
+# Check a bad input, which must fail for the stated reason
+define handoff_fault
+	@mkdir -p $(HANDOFF_CHECK_OUT)
+	@echo "handoff: $(1) on a bad input must fail"
+	@$(2) > $(HANDOFF_CHECK_OUT)/$(1)_fault.txt 2>&1; status=$$?; grep -v '^\[INFO' $(HANDOFF_CHECK_OUT)/$(1)_fault.txt; \
+	  if [ $$status -eq 0 ]; then echo "handoff: FAIL: $(1) passed a bad input"; exit 1; fi; \
+	  if ! grep -q '$(3)' $(HANDOFF_CHECK_OUT)/$(1)_fault.txt; then echo "handoff: FAIL: $(1) failed for another reason"; exit 1; fi; \
+	  echo "handoff: $(1) failed as expected ($(3))" | tee -a $(HANDOFF_CHECK_OUT)/$(1)_fault.txt
+endef
+
+# Move rate_valid 1 um in from the east edge in a copy of the LEF, and name a register that
+# the netlist lacks in a copy of the functional constraints
+HANDOFF_FAULT_DIR = $(HANDOFF_CHECK_OUT)/fault
+HANDOFF_FAULT_LEF = $(HANDOFF_FAULT_DIR)/bewick_cre.lef
+
+handoff-check-fault: handoff $(HANDOFF_BUDGETS) $(FLOW_OUT)/$(VIEW_STAGE).def
+	@mkdir -p $(dir $(HANDOFF_FAULT_LEF))
+	@awk '$$1 == "PIN" && $$2 == "rate_valid" { inside = 1 } \
+	      inside && $$1 == "RECT" { $$2 -= 1; $$4 -= 1 } \
+	      $$1 == "END" && $$2 == "rate_valid" { inside = 0 } { print }' \
+	  $(HANDOFF_OUT)/bewick_cre.lef > $(HANDOFF_FAULT_LEF)
+	@! cmp -s $(HANDOFF_OUT)/bewick_cre.lef $(HANDOFF_FAULT_LEF) || { echo "handoff: the fault left the LEF unchanged"; exit 1; }
+	$(call handoff_fault,handoff_check,HANDOFF_CORNER=SS HANDOFF_LEF=$(HANDOFF_FAULT_LEF) $(HANDOFF_CHECK),rate_valid does not reach the east edge)
+	@ln -sf $(HANDOFF_OUT)/bewick_cre.v $(HANDOFF_OUT)/bewick_cre.spef $(HANDOFF_FAULT_DIR)/
+	@sed '0,/-reference_pin \[get_pins {/s//-reference_pin [get_pins {missing_register\//' \
+	  $(HANDOFF_OUT)/bewick_cre_func.sdc > $(HANDOFF_FAULT_DIR)/bewick_cre_func.sdc
+	@! cmp -s $(HANDOFF_OUT)/bewick_cre_func.sdc $(HANDOFF_FAULT_DIR)/bewick_cre_func.sdc \
+	  || { echo "handoff: the fault left the constraints unchanged"; exit 1; }
+	$(call handoff_fault,handoff_sdc,HANDOFF_MODE=func $(subst HANDOFF_DIR=$(HANDOFF_OUT),HANDOFF_DIR=$(HANDOFF_FAULT_DIR),$(HANDOFF_SDC_CHECK)),are not in the netlist)

@@ -1,0 +1,102 @@
+# Bewick-CRE hand-off constraints check
+
+set handoff $::env(HANDOFF_DIR)
+set mode $::env(HANDOFF_MODE)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set sdc $handoff/bewick_cre_$mode.sdc
+set failed 0
+
+proc fail {text} {
+  incr ::failed
+  puts "handoff: FAIL  $text"
+}
+
+if {[catch {
+
+  # Read the kit, the memories and the block's netlist at SS
+  foreach path [list $sdc $handoff/bewick_cre.v $handoff/bewick_cre.spef] {
+    if {![file readable $path]} {
+      error "cannot read $path"
+    }
+  }
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  set macros {fakeregfile_64x64 fakeram_256x128 fakeram_256x64}
+  foreach macro $macros {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  source $platform_dir/liberty_suppressions.tcl
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] {
+        read_liberty $lib
+      }
+    }
+  }
+  foreach macro $macros {
+    read_liberty $platform_dir/lib/NLDM/$macro.lib
+  }
+  read_verilog $handoff/bewick_cre.v
+  link_design bewick_cre
+
+  # Refuse a file that the constraints would read
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  if {[regexp -line {^\s*(source|package require)\s.*$} $text line]} {
+    fail "$mode: [file tail $sdc] reads another file: $line"
+  }
+
+  # Find every object that the constraints name
+  # Clocks are looked up once the constraints have made them.
+  set named 0
+  set missing {}
+  set clock_names {}
+  foreach {match kind names} [regexp -all -inline {\[get_(ports|pins|cells|nets|clocks|lib_cells) \{([^\}]*)\}\]} $text] {
+    if {$kind eq "clocks"} {
+      lappend clock_names {*}$names
+      continue
+    }
+    foreach name $names {
+      incr named
+      if {![llength [get_$kind -quiet $name]]} {
+        lappend missing "$kind $name"
+      }
+    }
+  }
+  if {!$named} {
+    fail "$mode: [file tail $sdc] names no object"
+  } elseif {[llength $missing]} {
+    fail "$mode: [llength $missing] of $named objects that [file tail $sdc] names are not in the netlist: [lrange $missing 0 9]"
+  } else {
+    puts "handoff: ok    $mode: all $named objects that [file tail $sdc] names are in bewick_cre.v"
+  }
+
+  # Time the netlist with the hand-off SPEF
+  read_sdc $sdc
+  set clocks_missing {}
+  foreach name [lsort -unique $clock_names] {
+    if {![llength [get_clocks -quiet $name]]} {
+      lappend clocks_missing $name
+    }
+  }
+  if {[llength $clocks_missing]} {
+    fail "$mode: [file tail $sdc] refers to clocks it does not make: $clocks_missing"
+  }
+  read_spef $handoff/bewick_cre.spef
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "handoff: note  %s: worst setup slack at SS %.1f ps with bewick_cre.spef" $mode $setup]
+  if {$setup < 0} {
+    fail [format "%s: the netlist misses setup at SS by %.1f ps under [file tail $sdc]" $mode [expr {-$setup}]]
+  } else {
+    puts [format "handoff: ok    %s: the netlist meets setup at SS under [file tail $sdc]" $mode]
+  }
+
+} message]} {
+  fail "$mode: could not read the constraints with the netlist: $message"
+}
+
+puts "handoff: SS $mode constraints: $failed failed"
+exit [expr {$failed ? 1 : 0}]
