@@ -11,9 +11,12 @@ global_connect
 check_placement -verbose
 
 # Route
+# The router's report debug level writes the markers of every pass, the first pass among them,
+# which -drc_report_iter_step leaves out.
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_debug_level DRT report 1
 detailed_route -output_drc $flow_out/reports/5_4_route_drc.rpt \
   -output_maze $flow_out/logs/5_4_maze.log \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 write_db $flow_out/5_4_route.odb
