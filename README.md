@@ -49,11 +49,9 @@ Figures on paths that touch the macros rest on the macros' typical-only views, a
 
 ### Open
 
+- The flow after run 14 has not yet run to its end. It holds the frozen outline as fixed figures (a 175.122 by 117.720 um core; run 13 had derived a 174.960 um wide core from its netlist), draws the clk pin 24 nm wide in the floorplan instead of trimming it in the repair stage, pads every cell by one site for pin access, sets the hold margins before routing per endpoint class from run 13's correlation (`doc/plan.rst`, Hold margin before routing), reruns a stage on the content of its sources, builds the hand-off folder and checks it, and draws the layout by unit. The figures above are those of runs 13 and 14.
 - Hold at FF is met by 2.5 ps, the repair stage's margin, on the narrow master RAM's address pins; the paths that touch the macros rest on their typical-only views, so this figure is an estimate. A top level that places the block twenty times should leave hold margin at those pins. The repair stage's fallback (buffers and a detailed route) re-routes the whole block in this OpenROAD, which takes hours (the full detailed route took 2 h 41 min in run 13); it did not run in run 13.
 - DRC: the sign-off deck runs on 44 of the die's 216 windows, which the command draws. The default draw and draws 2, 3 and 4 pass on the layout of run 14; the command does not name the windows, so the whole die has not been shown clean by the deck.
-- The repair stage writes `6_eco.def` itself, and its make rule has no recipe of its own. Whether make streams the GDS again when only the repair stage is rerun was not tested; run 14 deleted `6_eco.gds` first. A build from an empty `build/` is not affected.
-- The floorplan script still draws the clk pin 48 nm wide, and the repair stage trims it. Drawing it 24 nm wide in `flow/floorplan.tcl` needs a new placement and route, which has not been run.
-- The locked cycle goals (at most 280 and 7) are the four-lane figures. The lane count is 5 after the first synthesis, so the specification's figures are 231 and 7 (listed in `signoff/pending`).
 - A mutant that inverts the clock-gate enable of slot 13 of the builder's row packer survives. It changes only unused slots of flushed master rows, which no port can observe.
 - Icarus Verilog does not accept several SystemVerilog constructs of the RTL, so the four-state reset check (`scripts/reset_xcheck.sh`) runs on the gate netlists instead.
 - The scan order within the last coded diagonal follows the AV1 default scans as rules (zig-zag for square sizes, one direction for rectangular ones). The rules were written from the AV1 specification's tables and have not been compared with an AV1 decoder.
@@ -75,6 +73,10 @@ You need the machine's EDA tools on `PATH` (Verilator, Icarus Verilog, Yosys, Op
 | `make synth floorplan pdn place` | the front of the flow, each stage saving a database under `build/flow` |
 | `make scan cts global-route route final gds eco` | the back end, to the routed and repaired database and its GDS |
 | `make views` | the hand-off views: Liberty at SS and FF, LEF, netlist, SPEF and SDC |
+| `make handoff` | gathers the views of the repaired database, the GDS and both modes' SDC into `build/handoff` with a manifest |
+| `make handoff-check` | reads the hand-off views as a top level does and checks outline, pins, arcs and port budgets (`make handoff-check-fault` shows it failing) |
+| `make route-image route-markers` | the layout picture by unit, and the map of the router's first-pass markers |
+| `make flow-adopt` | stamps an existing build folder as made from the sources now checked out, so that only changed stages rerun |
 | `make checks` | the project's own checks: reset X, scan shift, clock insertion and skew, SLVT share (`make checks-fault` shows each failing on a bad input) |
 | `make signoff` | every result from a clean checkout, the full `signoff run` and the project's own checks |
 
