@@ -93,7 +93,7 @@
   },
   "goal": {
     "figure": "bench_cycles_32x32",
-    "claimed": 280
+    "claimed": 231
   },
   "lineage": {
     "kind": "own",
