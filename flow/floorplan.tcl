@@ -161,6 +161,11 @@ set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.3f-%.3f" 
 # The pin is one M5 minimum width wide, because the deck forbids M5 widths of an even multiple
 # of the minimum. It is longer than the signal pins, to give the tree's root buffer a short reach.
 place_pin -pin_name clk -layer M5 -location [list $middle_x 0] -pin_size {0.024 0.48} -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Keep the tracks beside clk free
+# The clock tree's rule spaces clk at twice the LEF's spacing, which a pin on the next track
+# can't meet and the router can't mend (run 15).
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+  -exclude [format "bottom:%.3f-%.3f" [expr {$middle_x - 0.25}] [expr {$middle_x + 0.25}]]
 
 write_db $flow_out/2_floorplan.odb
