@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 30 ps of uncertainty, and hold slack at FF. Before the clock tree the clocks are ideal, so hold is not judged there. The standard-cell area includes the scan flops and excludes taps and macros. DRC counts the detailed router's violations. ``signoff.csv`` holds the main figures of the last recorded sign-off run and is written by ``signoff run --record`` (run 13), never by hand.
+Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 30 ps of uncertainty, and hold slack at FF. Before the clock tree the clocks are ideal, so hold is not judged there. The standard-cell area includes the scan flops and excludes taps and macros. DRC counts the detailed router's violations. ``signoff.csv`` holds the main figures of the last recorded sign-off run and is written by ``signoff run --record`` (run 15), never by hand.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +156,16 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - 0
      - 0
      - 6,101 (38,133 cells)
+   * - 15
+     - `15_closure`_
+     - 46a5934
+     - clean checkout to sign-off (SIGNOFF FAIL: clock pin slew at TT, record)
+     - +18.8
+     - 0
+     - +5.4
+     - 0
+     - 0 (2 router markers under the clock rule)
+     - 6,183 (38,950 cells)
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
@@ -171,3 +181,4 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _12_clean_checkout: 12_clean_checkout.rst
 .. _13_swap_repair: 13_swap_repair.rst
 .. _14_clock_pin: 14_clock_pin.rst
+.. _15_closure: 15_closure.rst
