@@ -96,6 +96,50 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
+# Keep the registers off the trunk
+# In run 15 the tree builder hung two registers straight on a level-3 buffer whose net also
+# feeds seven leaf buffers; the farther register sat 65 um from it, and its clock pin slewed
+# 69.3 ps at TT against the 60 ps limit, while no register on a leaf net passed 28 ps. Each
+# register whose clock net also drives buffers or gates gets a leaf buffer of its own, halfway
+# between the trunk buffer and the register, so that both halves of the wire stay short.
+set trunk_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set tree_loads 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|CKINV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      incr tree_loads
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {$tree_loads == 0 || [llength $registers] == 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "cts: clock net [$net getName] drives registers and buffers from a port"
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set inst_name [[$iterm getInst] getName]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins "$inst_name/[[$iterm getMTerm] getName]"] \
+      -location [list [expr {($driver_x + $pin_x) / 2.0 / $dbu}] [expr {($driver_y + $pin_y) / 2.0 / $dbu}]] \
+      -buffer_name clkbuf_trunk_$trunk_registers -net_name clknet_trunk_$trunk_registers
+    puts [format "cts: %s taken off trunk net %s (%.1f um from %s)" $inst_name [$net getName] \
+      [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}] [[$driver getInst] getName]]
+    incr trunk_registers
+  }
+}
+puts "cts: $trunk_registers registers taken off trunk nets"
+
 # Clock gate on the clk tree nearest a point
 proc nearest_gate {x y} {
   set best ""

@@ -40,11 +40,12 @@ define check_fault
 endef
 
 .PHONY: checks checks-fault check-reset-x check-reset-x-fault check-reset-x-scan check-reset-x-rtl check-scan check-scan-fault \
-        check-scan-small check-scan-small-fault check-clock check-clock-fault check-clock-small check-slvt check-slvt-fault
+        check-scan-small check-scan-small-fault check-clock check-clock-fault check-clock-small check-clock-slew \
+        check-clock-slew-fault check-slvt check-slvt-fault
 
-checks: check-reset-x check-reset-x-scan check-scan check-clock check-slvt
+checks: check-reset-x check-reset-x-scan check-scan check-clock check-clock-slew check-slvt
 
-checks-fault: check-reset-x-fault check-scan-fault check-clock-fault check-slvt-fault
+checks-fault: check-reset-x-fault check-scan-fault check-clock-fault check-clock-slew-fault check-slvt-fault
 
 # Four-state reset
 check-reset-x:
@@ -115,6 +116,14 @@ check-clock-small: $(CLOCK_SMALL)/5_2_cts.odb
 
 check-clock-fault:
 	$(call check_fault,clock_report,CHECK_DB=$(CHECK_PLACED_DB) CHECK_LATENCY_FILE=$(CHECK_OUT)/clock_latency_fault.txt $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/clock_report.tcl,no clock tree on clk)
+
+# Clock-pin slew at TT, on the extracted SPEF once the repair stage has run
+# The fault run hangs a far register on a trunk net of the same database.
+check-clock-slew:
+	$(call check_run,clock_slew,CHECK_DB=$(CHECK_CTS_DB) CHECK_SPEF=$(CHECK_SPEF) $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/clock_slew.tcl)
+
+check-clock-slew-fault:
+	$(call check_fault,clock_slew,CHECK_DB=$(CHECK_CTS_DB) CHECK_FAULT=1 $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/clock_slew.tcl,clock-pin slew over the limit at TT)
 
 # SLVT share
 check-slvt:
