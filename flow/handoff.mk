@@ -89,9 +89,11 @@ define handoff_fault
 	  echo "handoff: $(1) failed as expected ($(3))" | tee -a $(HANDOFF_CHECK_OUT)/$(1)_fault.txt
 endef
 
-# Move rate_valid 1 um in from the east edge in a copy of the LEF, and name a register that
-# the netlist lacks in a copy of the functional constraints
+# Move rate_valid 1 um in from the east edge in a copy of the LEF, name a register that the
+# netlist lacks in a copy of the functional constraints, and shorten the clock tree paths by
+# 30% in a copy of the SS model
 HANDOFF_FAULT_DIR = $(HANDOFF_CHECK_OUT)/fault
+HANDOFF_MODEL_FAULT_DIR = $(HANDOFF_CHECK_OUT)/fault_model
 HANDOFF_FAULT_LEF = $(HANDOFF_FAULT_DIR)/bewick_cre.lef
 
 handoff-check-fault: handoff $(HANDOFF_BUDGETS) $(FLOW_OUT)/$(VIEW_STAGE).def
@@ -108,3 +110,11 @@ handoff-check-fault: handoff $(HANDOFF_BUDGETS) $(FLOW_OUT)/$(VIEW_STAGE).def
 	@! cmp -s $(HANDOFF_OUT)/bewick_cre_func.sdc $(HANDOFF_FAULT_DIR)/bewick_cre_func.sdc \
 	  || { echo "handoff: the fault left the constraints unchanged"; exit 1; }
 	$(call handoff_fault,handoff_sdc,HANDOFF_MODE=func $(subst HANDOFF_DIR=$(HANDOFF_OUT),HANDOFF_DIR=$(HANDOFF_FAULT_DIR),$(HANDOFF_SDC_CHECK)),are not in the netlist)
+	@mkdir -p $(HANDOFF_MODEL_FAULT_DIR)
+	@ln -sf $(HANDOFF_OUT)/bewick_cre.v $(HANDOFF_OUT)/bewick_cre.spef $(HANDOFF_OUT)/bewick_cre_func.sdc $(HANDOFF_MODEL_FAULT_DIR)/
+	@awk '/_clock_tree_path;/ { path = 1 } \
+	      path && /values\("/ { split($$0, parts, "\""); sub(parts[2], sprintf("%.5f", parts[2] * 0.7)); path = 0 } { print }' \
+	  $(HANDOFF_OUT)/bewick_cre_SS.lib > $(HANDOFF_MODEL_FAULT_DIR)/bewick_cre_SS.lib
+	@! cmp -s $(HANDOFF_OUT)/bewick_cre_SS.lib $(HANDOFF_MODEL_FAULT_DIR)/bewick_cre_SS.lib \
+	  || { echo "handoff: the fault left the model unchanged"; exit 1; }
+	$(call handoff_fault,handoff_model,HANDOFF_MODE=func $(subst HANDOFF_DIR=$(HANDOFF_OUT),HANDOFF_DIR=$(HANDOFF_MODEL_FAULT_DIR),$(HANDOFF_SDC_CHECK)),model: clk clock tree path)

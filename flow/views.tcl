@@ -25,6 +25,16 @@ foreach macro {fakeregfile_64x64 fakeram_256x128 fakeram_256x64} {
   read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
 
+# Extract the parasitics and time with them
+# ASAP7 has one rules file with one density model, so the SPEF of both corners is the same.
+# The timer uses extracted parasitics only once they are read back, and the constraints pick
+# their reference register by its wired clock arrival, so the SPEF is read before them. The
+# models of runs 13 to 15 were written without reading it back, and so timed without wires.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [expr {$mode eq "func" ? "$views/bewick_cre_$corner.spef" : "$views/.shift_$corner.spef"}]
+write_spef $spef
+read_spef $spef
+
 # Read the mode's constraints for the built tree
 set ::clock_tree_built 1
 set ::views_without_clock_driver 1
@@ -37,6 +47,7 @@ source $platform_dir/setRC.tcl
 # registers behind clock gates, so a model would lack the arcs of 107 ports in run 13.
 if {$mode eq "shift"} {
   write_sdc -no_timestamp $views/bewick_cre_shift.sdc
+  file delete $spef
   puts "views: wrote bewick_cre_shift.sdc"
   exit 0
 }
@@ -68,13 +79,11 @@ foreach port $clock_ports {
 }
 puts "views: the functional constraints leave the clock ports ($clock_ports) without a driving cell"
 
-# Extract the parasitics
-# ASAP7 has one rules file with one density model, so the SPEF of both corners is the same.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-
 # Write the timing model
+# The SPEF is read once more, because the port loads that the constraints set are timed only
+# with parasitics read after them.
+read_spef $spef
 write_timing_model -library_name bewick_cre_$corner -cell_name bewick_cre $views/bewick_cre_$corner.lib
-write_spef $views/bewick_cre_$corner.spef
 puts "views: wrote bewick_cre_$corner.lib and bewick_cre_$corner.spef"
 
 # Write the corner-free views once

@@ -1,10 +1,4 @@
-# Clock-pin slew at the typical corner
-# The requirements hold every register's clock pin to 60 ps at typical in this kit, and the flow
-# times SS and FF only. This check reads the TT views with the database and its extracted SPEF
-# (or the placement estimate when CHECK_SPEF is empty) and fails on any clock pin of a register
-# or memory over the limit. With CHECK_FAULT=1 it first hangs the register farthest from the
-# tree's busiest trunk buffer on that buffer's net, as the tree builder did in run 15, and
-# times that with the placement estimate; it must then fail.
+# Clock-pin slew at TT
 
 foreach name {CHECK_DB FLOW_ROOT FLOW_HOME FLOW_LIBS FLOW_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -30,6 +24,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Hang the farthest register on the busiest trunk net
+# The fault input repeats run 15's tree, where a register hung on a level-3 buffer's net, and
+# is timed with the placement estimate, since the SPEF has no wire to the moved pin.
 if {$fault} {
   set trunk ""
   set trunk_loads 0
@@ -99,7 +95,7 @@ if {$spef_file ne ""} {
   estimate_parasitics -placement
 }
 
-# Worst rise or fall slew at each register clock pin
+# Hold every register clock pin to the requirements' 60 ps at TT
 set rows {}
 foreach pin [all_registers -clock_pins] {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]

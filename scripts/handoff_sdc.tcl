@@ -94,6 +94,43 @@ if {[catch {
     puts [format "handoff: ok    %s: the netlist meets setup at SS under [file tail $sdc]" $mode]
   }
 
+  # Compare the model's clock tree paths with the netlist
+  # The model is written without derates, so they are taken off here too. Runs 13 to 15 wrote
+  # models without reading the extracted SPEF back, and their clock tree paths fell about 60 ps
+  # short of the netlist's.
+  if {$mode eq "func"} {
+    set handle [open $handoff/bewick_cre_SS.lib]
+    set model [read $handle]
+    close $handle
+    unset_timing_derate
+    foreach clock {clk pclk} {
+      if {![regexp "pin\\(\"?$clock\"?\\) \\x7b(.*?)\n    \\x7d" $model match pin_text]} {
+        error "bewick_cre_SS.lib has no pin $clock"
+      }
+      set model_path {}
+      foreach kind {min max} {
+        if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+                $pin_text match value]} {
+          error "bewick_cre_SS.lib has no $kind clock tree path on $clock"
+        }
+        lappend model_path $value
+      }
+      sta::redirect_string_begin
+      report_clock_latency -clock [get_clocks $clock] -digits 2
+      set report [sta::redirect_string_end]
+      if {![regexp {rise -> rise\n.*?\n *([0-9.]+) +([0-9.]+) latency} $report match netlist_min netlist_max]} {
+        error "no rise latency for $clock in report_clock_latency"
+      }
+      set text [format "%s clock tree path %.1f to %.1f ps in bewick_cre_SS.lib, %.1f to %.1f ps on the netlist" \
+        $clock {*}$model_path $netlist_min $netlist_max]
+      if {abs([lindex $model_path 0] - $netlist_min) > 2.0 || abs([lindex $model_path 1] - $netlist_max) > 2.0} {
+        fail "model: $text"
+      } else {
+        puts "handoff: ok    model: $text"
+      }
+    }
+  }
+
 } message]} {
   fail "$mode: could not read the constraints with the netlist: $message"
 }
