@@ -6,21 +6,21 @@ Bewick-CRE is delivered as a hard macro, placed twenty times in the transcoder a
 Placement and pins
 ------------------
 
-The macro is a rectangle of 177.282 by 119.880 um, of aspect 3:2, with its signal pins on four edges, on M4 at the west and east edges and on M5 at the north and south edges. The table gives each port group's edge and layer, and the span of its pin centres along that edge in run 15's abstract LEF. ``make handoff-check`` reads the first three columns, so keep one row per port group and write a new group's row above any wider pattern that would also match it.
+The macro is a rectangle of 177.282 by 119.880 um, of aspect 3:2, with its signal pins on four edges, on M4 at the west and east edges and on M5 at the north and south edges. The table gives each port group's edge and layer, and the span of its pin centres along that edge in run 16's abstract LEF. ``make handoff-check`` reads the first three columns, so keep one row per port group and write a new group's row above any wider pattern that would also match it.
 
 ============= ====== ====== ============================================================
-Ports         Edge   Layer  Pin centres in run 15 (um), facing
+Ports         Edge   Layer  Pin centres in run 16 (um), facing
 ============= ====== ====== ============================================================
 ``lvl_*``     west   M4     y 62.748 to 75.228, the quantizer
 ``hdr_*``     west   M4     y 59.292 to 75.324, the quantizer
 ``rate_*``    east   M4     y 26.076 to 30.780, low on the edge, the comparator
 ``cdf_*``     north  M5     x 82.332 to 126.684, the entropy coder
-``apb_*``     south  M5     x 60.156 to 92.124
-``scan_*``    south  M5     x 62.748 to 91.740
+``apb_*``     south  M5     x 60.156 to 92.412
+``scan_*``    south  M5     x 62.748 to 92.220
 ``clk``       south  M5     x 88.620, 0.48 um deep
-``pclk``      south  M5     x 86.268
-``rst_n``     south  M5     x 88.188
-``presetn``   south  M5     x 85.500
+``pclk``      south  M5     x 86.076
+``rst_n``     south  M5     x 91.452
+``presetn``   south  M5     x 90.204
 ============= ====== ====== ============================================================
 
 Place the macro so that the quantizer abuts its west edge and the comparator its east edge, because the port budgets assume short wires on those interfaces. Both copies in a core can be placed in R0 or MY. A mirrored copy swaps west and east, so the neighbours must follow.
@@ -28,23 +28,25 @@ Place the macro so that the quantizer abuts its west edge and the comparator its
 Abutment and keep-out
 ---------------------
 
-The core stands 1.080 um inside the die on every side. That ring holds only the pins, which reach 84 nm in from the die edge (``clk`` 480 nm), and the ends of the block's straps, so the block needs no halo of its own and a neighbour's cells may abut the die edge where no pins are. Every edge carries pins, so leave a routing channel in front of each pin group for its top-level wires, and route into each pin along its own track, because neighbouring pins stand 96 nm apart (72 nm between their edges). The abstract obstructs M1 to M9 over the whole outline, so no top-level wire or cell crosses the block.
+The core stands 1.080 um inside the die on every side. That ring holds only the pins, which reach 84 nm in from the die edge (``clk`` 480 nm), and the ends of the block's straps, so the block needs no halo of its own and a neighbour's cells may abut the die edge where no pins are. The M5 tracks on either side of ``clk`` carry no pin, so that the clock's wider spacing is kept. Every edge carries pins, so leave a routing channel in front of each pin group for its top-level wires, and route into each pin along its own track, because neighbouring pins stand 96 nm apart (72 nm between their edges). The abstract obstructs M1 to M9 over the whole outline, so no top-level wire or cell crosses the block.
 
 Supplies
 --------
 
-The block's grid has M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 straps, with its ``VDD`` and ``VSS`` pins on M8 and M9 (2 um straps every 6 um for each net). Continue your M8 and M9 straps on the same tracks across the macro's edges. The block's own drop is computed with the supplies fed only at the ends of those straps, at the block's edges, and no bump over the block. In run 15 that drop is 1.71% of the supply on VDD (10.7 mV, at bank 2) and 1.44% on VSS (9.1 mV, at bank 3), so about 1.3% of the 3% is left for the path from the bump to the block's edge. These figures are estimates, because the memories' power is their stated figure added to their Liberty power. The static IR-drop limit of 3% applies to the whole path from the bump, so the drop inside the macro must be subtracted from your own budget.
+The block's grid has M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 straps, with its ``VDD`` and ``VSS`` pins on M8 and M9 (2 um straps every 6 um for each net). Continue your M8 and M9 straps on the same tracks across the macro's edges. The block's own drop is computed with the supplies fed only at the ends of those straps, at the block's edges, and no bump over the block. In run 16 that drop is 1.71% of the supply on VDD (10.8 mV, at bank 2) and 1.44% on VSS (9.1 mV, at bank 3), so about 1.3% of the 3% is left for the path from the bump to the block's edge. These figures are estimates, because the memories' power is their stated figure added to their Liberty power. The static IR-drop limit of 3% applies to the whole path from the bump, so the drop inside the macro must be subtracted from your own budget.
 
-Each instance draws 88.1 mW at SS on the workload run of run 15, 77.9 mW of it in the ten memories (an estimate for the same reason), so the twenty instances draw about 1.76 W.
+Each instance draws 88.3 mW at SS on the workload run of run 16, 77.9 mW of it in the ten memories (an estimate for the same reason), so the twenty instances draw about 1.76 W.
 
 Clocks and resets
 -----------------
 
 ``clk`` must come from the same balanced tree that clocks the quantizer and the comparator, with the macro's own insertion delay (at most 350 ps at SS) balanced against theirs. ``pclk`` is asynchronous to ``clk`` and may be stopped while no register access is made.
 
-In run 15 the insertion from the ``clk`` pin to every flop and memory clock pin is 216.4 to 274.8 ps at SS (skew 58.4 ps), from the project's clock report on the extracted database, without derates. The timing models carry the clock tree path of the interface registers as 122.5 to 171.7 ps at SS and 76.6 to 108.4 ps at FF (rising edge), and ``pclk``'s as 94.1 to 101.4 ps at SS. Balance the quantizer's and the comparator's clock against the models' values, because they are the ones that the port timing uses. The two sets of figures were not reconciled further than that.
+In run 16 the timing models carry the clock tree path from the ``clk`` pin as 183.7 to 248.0 ps at SS and 119.9 to 162.1 ps at FF (rising edge), and ``pclk``'s as 96.4 to 110.3 ps at SS and 64.0 to 70.0 ps at FF. They cover every flop and memory clock pin, without derates, and ``make handoff-check`` finds them within 2 ps of the hand-off netlist timed with its SPEF. Balance the quantizer's and the comparator's clock against these values. The project's clock report gives 217.7 to 283.7 ps at SS (skew 66.0 ps), because it counts the driving cell that the sign-off constraints put on the ``clk`` port (about 34 ps), which the models leave out for your own tree to supply.
 
-At FF, hold into the block from its input ports has at least 16.8 ps of slack with the port budgets of the constraints, and hold at the outputs at least 39.2 ps (``apb_prdata[13]``), in run 15. The block keeps 5.4 ps of hold at its worst internal endpoint and 9.7 ps at the memory pins, so a top level that times the block flat loses that margin first.
+Runs 13 to 15 wrote their models without reading the extracted parasitics back, so their clock tree paths (122.5 to 171.7 ps at SS in run 15) and their arcs lacked the wires. Do not use views from those runs.
+
+At FF, hold into the block from its input ports has at least 12.4 ps of slack with the port budgets of the constraints, and hold at the outputs at least 40.8 ps (``apb_prdata[6]``), in run 16. The block keeps 7.9 ps of hold at its worst internal endpoint and 12.5 ps at the memory pins, so a top level that times the block flat loses that margin first.
 
 ``rst_n`` is the ARESETn of the level, header, CDF and rate streams. When you assert it, the quantizer must restart at a candidate boundary, the entropy coder at a snapshot boundary, and the comparator must drop any rate that it has not taken. The master tables survive the reset, and the block accepts headers again as soon as its state mark says that the last snapshot was complete. ``presetn`` resets only the registers.
 
@@ -54,7 +56,7 @@ Scan
 The block has 16 scan chains, stitched in placement order, with one ``scan_en`` for all of them. Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``pclk`` registers. In scan shift mode every port gets 4 ns of its 10 ns period on each side.
 
 ====== ======== ===============================
-Chains Clock    Flops in each chain (run 15)
+Chains Clock    Flops in each chain (run 16)
 ====== ======== ===============================
 0-14   ``clk``  454, and 455 in chains 7 and 14
 15     ``pclk`` 113
@@ -77,7 +79,7 @@ Send a snapshot once a superblock. It takes about 1,560 cycles, because the buil
 Hand-off folder
 ---------------
 
-``make handoff`` empties ``build/handoff`` and copies into it the views below. Nothing in the folder is committed. The views are written by ``flow/views.tcl`` from the repaired database in one OpenROAD session for each corner, so that the fast model never takes the slow clock to output, and one more for the shift constraints.
+``make handoff`` empties ``build/handoff`` and copies into it the views below. Nothing in the folder is committed. The views are written by ``flow/views.tcl`` from the repaired database in one OpenROAD session for each corner, so that the fast model never takes the slow clock to output, and one more for the shift constraints. Each session extracts the parasitics and reads them back before it reads the constraints, so that the models and the constraints' reference registers are timed with the wires.
 
 =========================== =====================================================================
 File                        Contents
@@ -99,15 +101,15 @@ The manifest names the database and its sha256, and the commit of the checkout w
 Using the views
 ---------------
 
-Floorplan and route the top level with the ASAP7 tech LEF and ``bewick_cre.lef``. The abstract obstructs M1 to M9 over the whole outline, so no top-level wire crosses the macro, and every signal pin is reached at its edge. The supply pins are the block's M8 and M9 straps. In run 15 they stop 1.080 um inside the outline on M8 (x 1.080 to 176.202 um) and 1.071 um inside on M9 (y 1.071 to 118.809 um), so your straps must be extended onto the pin ends.
+Floorplan and route the top level with the ASAP7 tech LEF and ``bewick_cre.lef``. The abstract obstructs M1 to M9 over the whole outline, so no top-level wire crosses the macro, and every signal pin is reached at its edge. The supply pins are the block's M8 and M9 straps. In run 16 they stop 1.080 um inside the outline on M8 (x 1.080 to 176.202 um) and 1.071 um inside on M9 (y 1.071 to 118.809 um), so your straps must be extended onto the pin ends.
 
 Time the top level in functional mode with ``bewick_cre_SS.lib`` and ``bewick_cre_FF.lib``, one per corner. Each model is a cell ``bewick_cre`` in a library of the file's name. The models carry the macro's clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``pclk``, which OpenSTA counts into each check and each clock to output, and which a clock tree tool can balance against. Clock to output is tabulated against load. Setup and hold are single values, computed with the ``BUFx2_ASAP7_75t_L`` driver that the SDC puts on every input but the clocks. ``scan_en`` has no arc, because the functional SDC holds it at 0 by case analysis (and the shift SDC at 1), so keep it static while a mode runs. ``scan_out`` has no arc either, because it is held low in functional mode.
 
-There is no timing model for scan shift. With ``scan_en`` held at 1, OpenSTA finds no path from or to registers behind some clock gates (the APB read data registers among them), so a shift model would lack the arcs of 107 ports (``apb_prdata``, ``apb_pslverr``, ``rate_data``, 12 ``scan_in`` and 14 ``scan_out`` bits). The same happens when you time the netlist under ``bewick_cre_shift.sdc`` in a plain OpenSTA session, so do not take its slack as a check of those ports. The sign-off's own shift run times them (5.67 ns of output setup slack at SS in run 15 at the worst output).
+There is no timing model for scan shift. With ``scan_en`` held at 1, OpenSTA finds no path from or to registers behind some clock gates (the APB read data registers among them), so a shift model would lack the arcs of 107 ports (``apb_prdata``, ``apb_pslverr``, ``rate_data``, 12 ``scan_in`` and 14 ``scan_out`` bits). The same happens when you time the netlist under ``bewick_cre_shift.sdc`` in a plain OpenSTA session, so do not take its slack as a check of those ports. The sign-off's own shift run times them (5.67 ns of output setup slack at SS in run 16 at the worst output).
 
-To time the block inside its neighbours, read ``bewick_cre.v`` with the ASAP7 and memory Liberty views, ``bewick_cre.spef`` and one of the two SDC files. The SDC files need nothing else: each input and output delay counts from the clock pin of the register nearest the mean clock arrival (``-reference_pin``), which is how the budgets below are defined. In run 13 this gave the sign-off's worst setup slack at SS in functional mode to the last digit. In run 15 it gives 26.5 ps against the sign-off's 18.8 ps, whose worst path starts at the input ``cdf_tvalid``; the difference was not traced, so take the sign-off's figure.
+To time the block inside its neighbours, read ``bewick_cre.v`` with the ASAP7 and memory Liberty views, ``bewick_cre.spef`` and one of the two SDC files. The SDC files need nothing else: each input and output delay counts from the clock pin of the register nearest the mean clock arrival (``-reference_pin``), which is how the budgets below are defined. In run 16 the functional SDC gives 28.3 ps of setup at SS on the netlist and SPEF, the sign-off's own figure, on a path inside lane 0. On a path from an input port the two differ by the clock port's driving cell. The hand-off SDC has none, while the sign-off times ``clk`` through a ``BUFx2_ASAP7_75t_L`` driver, whose late delay on the way to the reference register and early delay on the capture clock differ by about 9 ps, and no reconvergence credit removes that, because the input delay counts from another register. That was the difference in run 15, whose worst path started at ``cdf_tvalid`` (26.5 against 18.8 ps). Take the sign-off's figure for the block alone.
 
-ASAP7 has a single set of extraction rules (``rcx_patterns.rules``, with one density model) and no rules for a slow or fast corner. The SPEF is therefore one extraction, to be read at both corners. In runs 13 and 15 it is the same as the sign-off's own extraction apart from its header.
+ASAP7 has a single set of extraction rules (``rcx_patterns.rules``, with one density model) and no rules for a slow or fast corner. The SPEF is therefore one extraction, to be read at both corners. In runs 13, 15 and 16 it is the same as the sign-off's own extraction apart from its header.
 
 Merge ``bewick_cre.gds`` with the memories' layouts before you run DRC or LVS at the top level. The block's GDS holds them as empty cells, as the memory kit ships no layout.
 
@@ -116,24 +118,26 @@ Timing views
 
 The port budgets count from the mean clock arrival at the port registers. The outside of the macro has 320 ps on the level and header interfaces, 355 ps on the rate port, 440 ps on the CDF stream, 356 ps on the scan ports and 2.5 ns on APB in functional mode, and 4 ns on every port in scan shift mode. The models are written without a driving cell on the clock ports, because a driver would add about 25 ps to every arc. ``flow/views.tcl`` stops if the functional SDC gives a clock port a driver.
 
-``make handoff-check`` checks at SS that the functional model leaves the outside these shares. A top level can balance the clock pin anywhere between the model's minimum and maximum clock tree path (``Lmin``, ``Lmax``), so the check takes the worse end for each direction. With ``P`` the period, ``U`` the setup uncertainty (30 ps), ``S`` the model's setup time and ``C`` its clock to output at 3 fF, the outside has ``P - U - S - Lmax`` on an input and ``P - U - (C - Lmin)`` on an output. OpenSTA, timing the model with an ideal clock, counts ``Lmin`` at capture and ``Lmax`` at launch, so a port passes when its slack against its share is at least ``Lmax - Lmin``. Run 15's functional model at SS gives, for the worst port of each interface (``make handoff-check``):
+``make handoff-check`` checks at SS that the functional model leaves the outside these shares. A top level can balance the clock pin anywhere between the model's minimum and maximum clock tree path (``Lmin``, ``Lmax``), so the check takes the worse end for each direction. With ``P`` the period, ``U`` the setup uncertainty (30 ps), ``S`` the model's setup time and ``C`` its clock to output at 3 fF, the outside has ``P - U - S - Lmax`` on an input and ``P - U - (C - Lmin)`` on an output. OpenSTA, timing the model with an ideal clock, counts ``Lmin`` at capture and ``Lmax`` at launch, so a port passes when its slack against its share is at least ``Lmax - Lmin``. Run 16's functional model at SS gives, for the worst port of each interface (``make handoff-check``):
 
 =========== ==== ===== ============ ================ ============= ==========
 Ports       Dir  Clock S or C (ps)  Lmin to Lmax     Outside (ps)  Share (ps)
 =========== ==== ===== ============ ================ ============= ==========
-``lvl_*``   in   clk   130.1        122.5 to 171.7   557.2         320
-``lvl_*``   out  clk   324.7        122.5 to 171.7   656.9         320
-``hdr_*``   in   clk   136.9        122.5 to 171.7   550.3         320
-``hdr_*``   out  clk   320.2        122.5 to 171.7   661.4         320
-``rate_*``  in   clk   158.2        122.5 to 171.7   529.1         355
-``rate_*``  out  clk   290.3        122.5 to 171.7   691.2         355
-``cdf_*``   in   clk   136.6        122.5 to 171.7   550.7         440
-``cdf_*``   out  clk   272.3        122.5 to 171.7   709.3         440
-``scan_in`` in   clk   108.3        122.5 to 171.7   579.0         356
-``scan_in`` in   pclk  18.1         94.1 to 101.4    4,850.5       356
-``apb_*``   in   pclk  200.3        94.1 to 101.4    4,668.3       2,500
-``apb_*``   out  pclk  209.2        94.1 to 101.4    4,854.9       2,500
+``lvl_*``   in   clk   150.6        183.7 to 248.0   460.4         320
+``lvl_*``   out  clk   501.5        183.7 to 248.0   541.3         320
+``hdr_*``   in   clk   158.4        183.7 to 248.0   452.6         320
+``hdr_*``   out  clk   473.6        183.7 to 248.0   569.1         320
+``rate_*``  in   clk   159.9        183.7 to 248.0   451.1         355
+``rate_*``  out  clk   400.6        183.7 to 248.0   642.2         355
+``cdf_*``   in   clk   65.6         183.7 to 248.0   545.4         440
+``cdf_*``   out  clk   380.0        183.7 to 248.0   662.8         440
+``scan_in`` in   clk   -9.6         183.7 to 248.0   620.6         356
+``scan_in`` in   pclk  30.5         96.4 to 110.3    4,829.2       356
+``apb_*``   in   pclk  299.2        96.4 to 110.3    4,560.5       2,500
+``apb_*``   out  pclk  239.8        96.4 to 110.3    4,826.6       2,500
 =========== ==== ===== ============ ================ ============= ==========
+
+A negative setup time means that the input may change after the clock edge at the pin, because the clock reaches the capturing register later than the data.
 
 Checking the hand-off
 ---------------------
@@ -145,6 +149,6 @@ Checking the hand-off
 - every port has a Liberty pin with arcs from its clock: setup and hold on an input, clock to output on an output and a clock tree path on a clock. ``rst_n`` and ``presetn`` need only setup, as they have no hold check. Inputs that the sign-off configuration lists as unread, ``scan_en`` and ``scan_out`` may lack arcs, and each is reported,
 - each interface leaves the outside its share, as derived above (at SS).
 
-The other two sessions read ``bewick_cre.v`` with the ASAP7 and memory views at SS, check that every object that each SDC file names is in the netlist and that the file reads no other file, and time the netlist with the SPEF under that SDC. Each fails on negative setup slack at SS.
+The other two sessions read ``bewick_cre.v`` with the ASAP7 and memory views at SS, check that every object that each SDC file names is in the netlist and that the file reads no other file, and time the netlist with the SPEF under that SDC. Each fails on negative setup slack at SS. The functional session also compares the clock tree paths of ``bewick_cre_SS.lib`` with the netlist's clock latency (rising edge, without derates) and fails if either end differs by more than 2 ps.
 
-``make handoff-check-fault`` moves ``rate_valid`` 1 um in from the east edge in a copy of the LEF, and names a register that the netlist lacks in a copy of the functional SDC. Each check must fail for that reason.
+``make handoff-check-fault`` moves ``rate_valid`` 1 um in from the east edge in a copy of the LEF, names a register that the netlist lacks in a copy of the functional SDC, and shortens the clock tree paths of a copy of the SS model by 30%. Each check must fail for that reason.

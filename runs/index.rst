@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 30 ps of uncertainty, and hold slack at FF. Before the clock tree the clocks are ideal, so hold is not judged there. The standard-cell area includes the scan flops and excludes taps and macros. DRC counts the detailed router's violations. ``signoff.csv`` holds the main figures of the last recorded sign-off run and is written by ``signoff run --record`` (run 15), never by hand.
+Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 30 ps of uncertainty, and hold slack at FF. Before the clock tree the clocks are ideal, so hold is not judged there. The standard-cell area includes the scan flops and excludes taps and macros. DRC counts the detailed router's violations. ``signoff.csv`` holds the main figures of the last recorded sign-off run and is written by ``signoff run --record`` (run 16), never by hand.
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +166,16 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - 0
      - 0 (2 router markers under the clock rule)
      - 6,183 (38,950 cells)
+   * - 16
+     - `16_release`_
+     - 5706c02
+     - clean checkout to sign-off (SIGNOFF PASS, release 1.0)
+     - +28.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 6,185 (38,970 cells)
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
@@ -182,3 +192,4 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _13_swap_repair: 13_swap_repair.rst
 .. _14_clock_pin: 14_clock_pin.rst
 .. _15_closure: 15_closure.rst
+.. _16_release: 16_release.rst
