@@ -41,11 +41,12 @@ endef
 
 .PHONY: checks checks-fault check-reset-x check-reset-x-fault check-reset-x-scan check-reset-x-rtl check-scan check-scan-fault \
         check-scan-small check-scan-small-fault check-clock check-clock-fault check-clock-small check-clock-slew \
-        check-clock-slew-fault check-slvt check-slvt-fault
+        check-clock-slew-fault check-slvt check-slvt-fault check-master-rows check-master-rows-fault
 
-checks: check-reset-x check-reset-x-scan check-scan check-clock check-clock-slew check-slvt
+checks: check-reset-x check-reset-x-scan check-scan check-clock check-clock-slew check-slvt check-master-rows
 
-checks-fault: check-reset-x-fault check-scan-fault check-clock-fault check-clock-slew-fault check-slvt-fault
+checks-fault: check-reset-x-fault check-scan-fault check-clock-fault check-clock-slew-fault check-slvt-fault \
+              check-master-rows-fault
 
 # Four-state reset
 check-reset-x:
@@ -131,3 +132,11 @@ check-slvt:
 
 check-slvt-fault:
 	$(call check_fault,slvt_share,CHECK_DB=$(CHECK_PLACED_DB) CHECK_SLVT_LIMIT=1 $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/slvt_share.tcl,SLVT share over the limit)
+
+# Master rows against the model, on the bench with tb/master_rows.sv
+# The fault run builds from a copy of rtl/ with the clock enable of slot 13 of the row packer inverted.
+check-master-rows:
+	$(call check_run,master_rows,$(CHECK_PIN) $(CHECK_ROOT)/scripts/master_rows.sh --work $(abspath $(CHECK_OUT))/master_rows)
+
+check-master-rows-fault:
+	$(call check_fault,master_rows,$(CHECK_PIN) $(CHECK_ROOT)/scripts/master_rows.sh --fault --work $(abspath $(CHECK_OUT))/master_rows_fault,slot 13 holds)

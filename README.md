@@ -8,7 +8,7 @@ The specification is `doc/plan.rst`, the ports and registers are in `doc/interfa
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`. Its design, flow and checks are those of commit 5706c02, which run 16 signed off: `make signoff` in a fresh clone of 5706c02 with `build/` empty, with no change to the checkout during the run, rebuilt every result from synthesis to the hand-off folder in 3 h 55 min, and the sign-off command's verdict was **SIGNOFF PASS** (29 checks passed, five not applicable). `signoff run --release` passed on the same build with nothing open, and `signoff run --record` wrote `runs/signoff.csv` from it. The tagged commit adds only the run's record and the documents. The run record is `runs/16_release.rst`.
+Release 1.0 is tag `v1.0`. Its design, flow and checks are those of commit 5706c02, which run 16 signed off: `make signoff` in a fresh clone of 5706c02 with `build/` empty, with no change to the checkout during the run, rebuilt every result from synthesis to the hand-off folder in 3 h 55 min, and the sign-off command's verdict was **SIGNOFF PASS** (29 checks passed, five not applicable). `signoff run --release` passed on the same build with nothing open, and `signoff run --record` wrote `runs/signoff.csv` from it. The tagged commit adds only the run's record and the documents. The run record is `runs/16_release.rst`. Later commits add only checks and documents (the master-row check below); the flow and the design are as released.
 
 | Target | Required | Run 16 | Source |
 |---|---|---|---|
@@ -43,7 +43,7 @@ Figures on paths that touch the memories rest on their typical-only timing views
 - DRC runs on a draw of 44 of the die's 216 windows, so the whole die has not been shown clean by the deck.
 - The repair stage's buffer path (hold buffers and a detailed route on the routed database) has never run to its end. A detailed route on the routed block covers every tile whatever nets it is given, so any functional ECO costs at least one whole-block router pass, an estimate from two stopped attempts (run 15 record).
 - There is no timing model for scan shift: with `scan_en` held at 1, OpenSTA finds no path through some clock gates, so such a model would lack the arcs of 107 ports. The shift SDC is delivered, and the sign-off times shift mode.
-- A mutant that inverts the clock-gate enable of slot 13 of the builder's row packer survives the testbench. It leaves a stale cost in an unused slot of a flushed master row, which no port can observe, and the sign-off's bench may not reach inside the block.
+- A mutant that inverts the clock-gate enable of slot 13 of the builder's row packer survives the sign-off's testbench. It leaves a stale cost in an unused slot of a flushed master row, which no port can observe, and that bench may not reach inside the block. Since the release, the project's own master-row check (`make check-master-rows`, in `make checks` and CI) compares every write to the master memories with the model's rows, zeros in unused slots included, and catches this mutant in all twelve runs.
 - Icarus Verilog does not accept several SystemVerilog constructs of the RTL, so the four-state reset check runs on the gate netlists instead.
 - The scan order within the last coded diagonal follows the AV1 default scans as rules written from the AV1 specification's tables, and has not been compared with an AV1 decoder.
 - `duplicates` still finds a net-driver walk shared by scan stitching and the floorplan check, the argument checks of the clock report and the clock-slew check, and the RTL pairs (builder, scan path, lanes), which are left alone under the freeze.
@@ -59,7 +59,7 @@ You need the machine's EDA tools on `PATH` (Verilator, Icarus Verilog, Yosys, Op
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement and stitching with the floorplan check and its planted fault, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the master-row check and its mutant, the flow through placement and stitching with the floorplan check and its planted fault, and `signoff run --early` on the placed database |
 | `make model-test` | the reference model's own tests |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make synth floorplan pdn place` | the front of the flow, each stage saving a database under `build/flow` |
@@ -69,7 +69,7 @@ You need the machine's EDA tools on `PATH` (Verilator, Icarus Verilog, Yosys, Op
 | `make handoff-check` | reads the hand-off views as a top level does and checks outline, pins, arcs, port budgets and the models' clock tree paths against the netlist (`make handoff-check-fault` shows it failing) |
 | `make route-image route-markers` | the layout picture by unit, and the map of the router's first-pass markers |
 | `make flow-adopt` | stamps an existing build folder as made from the sources now checked out, so that only changed stages rerun |
-| `make checks` | the project's own checks: reset X, scan shift, clock insertion and skew, clock-pin slew at TT, SLVT share (`make checks-fault` shows each failing on a bad input) |
+| `make checks` | the project's own checks: reset X, scan shift, clock insertion and skew, clock-pin slew at TT, SLVT share, and every master-row write against the model's rows (`make checks-fault` shows each failing on a bad input) |
 | `make signoff` | every result from a clean checkout, the full `signoff run` and the project's own checks |
 
 `build/` holds every result and is not committed.
