@@ -46,7 +46,7 @@ Figures on paths that touch the memories rest on their typical-only timing views
 - A mutant that inverts the clock-gate enable of slot 13 of the builder's row packer survives the sign-off's testbench. It leaves a stale cost in an unused slot of a flushed master row, which no port can observe, and that bench may not reach inside the block. Since the release, the project's own master-row check (`make check-master-rows`, in `make checks` and CI) compares every write to the master memories with the model's rows, zeros in unused slots included, and catches this mutant in all twelve runs.
 - Icarus Verilog does not accept several SystemVerilog constructs of the RTL, so the four-state reset check runs on the gate netlists instead.
 - The scan order within the last coded diagonal follows the AV1 default scans as rules written from the AV1 specification's tables, and has not been compared with an AV1 decoder.
-- `duplicates` still finds a net-driver walk shared by scan stitching and the floorplan check, the argument checks of the clock report and the clock-slew check, and the RTL pairs (builder, scan path, lanes), which are left alone under the freeze.
+- `duplicates` still finds a net-driver walk shared by scan stitching and the floorplan check, the argument checks of the clock report and the clock-slew check, the option parsing of the two shell checks, the case-file reading of the testbench and the master-row check (the testbench stays as signed off), and the RTL pairs (builder, scan path, lanes), which are left alone under the freeze.
 - Runs 13 to 15 wrote hand-off models without the extracted wires. Use only views from run 16 on.
 
 ## RTL freeze
