@@ -30,6 +30,12 @@ module cre_apb
   localparam logic [11:0] ADDRESS_RATE_COUNT = 12'h00C;
   localparam logic [11:0] ADDRESS_SNAPSHOT_COUNT = 12'h010;
   localparam logic [11:0] ADDRESS_CONFIG = 12'h014;
+  localparam logic [11:0] ADDRESS_ID = 12'h018;
+
+  // Identification: the block code, then the release's major and minor numbers
+  localparam logic [15:0] ID_BLOCK_CODE = 16'h0C2E;
+  localparam logic [7:0] ID_MAJOR = 8'd1;
+  localparam logic [7:0] ID_MINOR = 8'd1;
 
   logic       pready_q;
   logic       write;
@@ -88,6 +94,9 @@ module cre_apb
       end
       ADDRESS_CONFIG: begin
         read_data = 32'(LANES);
+      end
+      ADDRESS_ID: begin
+        read_data = {ID_BLOCK_CODE, ID_MAJOR, ID_MINOR};
       end
       default: begin
         unmapped = 1'b1;
