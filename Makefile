@@ -34,8 +34,8 @@ CI_FLOW := $(BUILD)/ci_flow
 ci: model-test
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 8
 	$(MAKE) check-master-rows check-master-rows-fault CHECK_CPUS=$(FLOW_CPUS)
-	$(MAKE) place flow-check flow-check-fault FLOW_BUILD=$(CI_FLOW)
-	$(MAKE) early FLOW_BUILD=$(CI_FLOW)
+	$(MAKE) place flow-check flow-check-fault FLOW_BUILD=$(CI_FLOW) FLOW_BASE=
+	$(MAKE) early FLOW_BUILD=$(CI_FLOW) FLOW_BASE=
 
 # constraints and taps on the placed database
 early:
@@ -46,12 +46,13 @@ early:
 # The project's checks run whatever the verdict, and the target fails if either fails.
 SIGNOFF_FAILED := $(BUILD)/signoff/full_failed
 
-signoff: eco views route-image handoff
+signoff: synth eco views route-image handoff
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full -j 8 || touch $(SIGNOFF_FAILED)
 	$(MAKE) -k flow-check checks checks-fault handoff-check handoff-check-fault
 	@test ! -e $(SIGNOFF_FAILED) || { echo "signoff: the sign-off run did not pass"; exit 1; }
 
+include flow/release.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk

@@ -1,23 +1,16 @@
 # Bewick-CRE back end
 
-.PHONY: scan cts global-route route final gds eco
+.PHONY: scan cts global-route route final gds eco eco-cost
 
-scan: $(FLOW_OUT)/5_1_scan.odb
-cts: $(FLOW_OUT)/5_2_cts.odb
-global-route: $(FLOW_OUT)/5_3_grt.odb
-route: $(FLOW_OUT)/5_4_route.odb
+scan: $(FLOW_STAGE_OUT)/5_1_scan.odb
+cts: $(FLOW_STAGE_OUT)/5_2_cts.odb
+global-route: $(FLOW_STAGE_OUT)/5_3_grt.odb
+route: $(FLOW_STAGE_OUT)/5_4_route.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 eco: $(FLOW_OUT)/6_eco.odb $(FLOW_OUT)/6_eco.spef $(FLOW_OUT)/6_eco.gds
 
-# Scan chains, clock tree and timing repair
-$(FLOW_OUT)/5_1_scan.odb: $(FLOW_OUT)/4_place.odb $(FLOW_STAMPS)/scan_stitch.md5
-	$(call flow_stage,scan_stitch,$@)
-
-$(FLOW_OUT)/5_2_cts.odb: $(FLOW_OUT)/5_1_scan.odb $(FLOW_STAMPS)/clock_tree.md5
-	$(call flow_stage,clock_tree,$@)
-
-# Routing
+# Router settings
 # The detailed router always gets 12 threads on cores of its own, whatever the other stages use.
 # Its first pass took about 40 minutes on eight threads, so ROUTE_ITERATIONS can cut a run short.
 # The router counts passes from 0, so a value of 1 runs two.
@@ -27,7 +20,19 @@ ROUTE_ITERATIONS ?= 20
 ROUTE_OPENROAD := $(subst FLOW_THREADS=$(FLOW_THREADS),FLOW_THREADS=$(ROUTE_THREADS),$(FLOW_ENV)) \
                   ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
                   taskset -c $(ROUTE_CPUS) $(FLOW_TIME) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+FINAL_FILES := $(addprefix $(FLOW_OUT)/6_final.,odb def spef)
 
+# Built on release 1.0's layout, the flow takes the stages up to routing from its build.
+ifeq ($(FLOW_BASE),)
+
+# Scan chains and clock tree
+$(FLOW_OUT)/5_1_scan.odb: $(FLOW_OUT)/4_place.odb $(FLOW_STAMPS)/scan_stitch.md5
+	$(call flow_stage,scan_stitch,$@)
+
+$(FLOW_OUT)/5_2_cts.odb: $(FLOW_OUT)/5_1_scan.odb $(FLOW_STAMPS)/clock_tree.md5
+	$(call flow_stage,clock_tree,$@)
+
+# Routing
 $(FLOW_OUT)/5_3_grt.odb: $(FLOW_OUT)/5_2_cts.odb $(FLOW_STAMPS)/global_route.md5
 	$(call flow_stage,global_route,$@)
 
@@ -36,12 +41,23 @@ $(FLOW_OUT)/5_4_route.odb: $(FLOW_OUT)/5_3_grt.odb $(FLOW_STAMPS)/detail_route.m
 	$(call flow_stage,detail_route,$@)
 
 # Fill and final database
-FINAL_FILES := $(addprefix $(FLOW_OUT)/6_final.,odb def spef)
-
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_4_route.odb $(FLOW_STAMPS)/finish.md5
 	@rm -f $(FINAL_FILES)
 	$(call flow_stage,finish,$@)
 	$(call flow_files_written,$(FINAL_FILES))
+
+else
+
+# Add the ID register to release 1.0's repaired database
+# The stage routes only the new nets and those around the new cells, so it takes the router.
+$(FLOW_OUT)/6_final.odb: private FLOW_OPENROAD = ECO_START_DB=$(FLOW_BASE)/6_eco.odb \
+                                                 ECO_START_SPEF=$(FLOW_BASE)/6_eco.spef $(ROUTE_OPENROAD)
+$(FLOW_OUT)/6_final.odb: $(FLOW_BASE)/6_eco.odb $(FLOW_BASE)/6_eco.spef $(FLOW_STAMPS)/eco_id.md5
+	@rm -f $(FINAL_FILES)
+	$(call flow_stage,eco_id,$@)
+	$(call flow_files_written,$(FINAL_FILES))
+
+endif
 
 $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.spef: $(FLOW_OUT)/6_final.odb
 	$(flow_side_check)
@@ -57,6 +73,20 @@ $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef $(FLOW_S
 
 $(FLOW_OUT)/6_eco.def $(FLOW_OUT)/6_eco.spef: $(FLOW_OUT)/6_eco.odb
 	$(flow_side_check)
+
+# Cost of a routed repair
+# The stage above repairs with buffers only where hold or setup is missed. On a copy of its
+# start, a hold margin of ECO_COST_MARGIN ps makes it insert hold buffers and route them.
+ECO_COST_MARGIN ?= 12
+ECO_COST_OUT := $(FLOW_OUT)/eco_cost
+
+eco-cost: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef $(FLOW_STAMPS)/eco.md5
+	@rm -rf $(ECO_COST_OUT) && mkdir -p $(ECO_COST_OUT)/logs
+	@cp $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef $(ECO_COST_OUT)/
+	@echo "flow: eco with a hold margin of $(ECO_COST_MARGIN) ps -> $(ECO_COST_OUT)/6_eco.odb"
+	@ECO_HOLD_MARGIN=$(ECO_COST_MARGIN) $(subst FLOW_OUT=$(FLOW_OUT),FLOW_OUT=$(ECO_COST_OUT),$(ROUTE_OPENROAD)) \
+	  $(FLOW_ROOT)/flow/eco.tcl > $(ECO_COST_OUT)/logs/6_eco.log 2>&1 || { tail -30 $(ECO_COST_OUT)/logs/6_eco.log; exit 1; }
+	@grep -E '^eco: |stage time' $(ECO_COST_OUT)/logs/6_eco.log
 
 # Stream out
 # The .lyt names its LEFs relative to the DEF's folder, so it is written beside the DEF.

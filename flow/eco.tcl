@@ -1,6 +1,7 @@
 # Bewick-CRE routed repair
 
 source $::env(FLOW_ROOT)/flow/common.tcl
+source $::env(FLOW_ROOT)/flow/eco_common.tcl
 read_db $flow_out/6_final.odb
 set ::clock_tree_built 1
 load_corners
@@ -13,9 +14,15 @@ set dbu [$block getDbUnitsPerMicron]
 read_spef -corner ss $flow_out/6_final.spef
 read_spef -corner ff $flow_out/6_final.spef
 
+# Hold margin
+# A margin above 0 ps, for a copy only, makes the stage repair hold with buffers and route
+# them, so that the cost of a routed repair can be measured on a block that needs none.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
+
 # Count what is left
 # The slack commands answer in seconds, so they are scaled to ps.
 proc report_violations {title} {
+  global hold_margin
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   sta::redirect_string_begin
@@ -23,7 +30,7 @@ proc report_violations {title} {
   set electrical [regexp -all {VIOLATED} [sta::redirect_string_end]]
   puts [format "eco: %s: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" \
     $title $setup $hold $electrical]
-  return [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+  return [expr {$setup < 0 || $hold < $hold_margin || $electrical > 0}]
 }
 # Write the database unchanged in wires, when nothing is left to repair
 proc finish_without_routing {} {
@@ -157,22 +164,14 @@ proc swap_vt_for_hold {margin setup_floor} {
     $swaps $margin $shortfall]
   return $swaps
 }
-if {[swap_vt_for_hold $swap_margin $swap_setup_floor] > 0 && ![report_violations "after the threshold-voltage swaps"]} {
+if {$hold_margin == 0 && [swap_vt_for_hold $swap_margin $swap_setup_floor] > 0 &&
+    ![report_violations "after the threshold-voltage swaps"]} {
   puts "eco: repaired without routing"
   finish_without_routing
 }
 
 # Remember every cell's place and master, and the fill
-set before [dict create]
-set fill {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} {
-    lappend fill [list [$inst getName] [$master getName] [$inst getLocation] [$inst getOrient]]
-    continue
-  }
-  dict set before [$inst getName] [list [$inst getLocation] [$master getName]]
-}
+lassign [eco_snapshot] before fill
 
 # Repair with incremental routing
 # The fill comes out first, because repair counts it against the utilization limit.
@@ -180,146 +179,16 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_utilization 75
-repair_hold 5 75
+repair_hold [expr {5 + $hold_margin}] 75
 
-# Put the old fill back away from the new and resized cells
-# The routed wires respect the decap cells' M1 shapes. Fill placed anew would break spacing to
-# them all over the block, and the last repair run left 2,325 markers after one router pass
-# with it, so the old fill stays wherever no new cell needs room.
-set reach_x [expr {round(5.0 * $dbu)}]
-set reach_y [expr {round(0.6 * $dbu)}]
-set windows {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
-    set box [$inst getBBox]
-    lappend windows [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
-      [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
-  }
-}
-set restored [dict create]
-set db [ord::get_db]
-foreach cell $fill {
-  lassign $cell name master_name location orient
-  set master [$db findMaster $master_name]
-  lassign $location x0 y0
-  set x1 [expr {$x0 + [$master getWidth]}]
-  set y1 [expr {$y0 + [$master getHeight]}]
-  set clear 1
-  foreach window $windows {
-    lassign $window wx0 wy0 wx1 wy1
-    if {$x0 < $wx1 && $x1 > $wx0 && $y0 < $wy1 && $y1 > $wy0} {
-      set clear 0
-      break
-    }
-  }
-  if {$clear} {
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x0 $y0
-    $inst setPlacementStatus PLACED
-    dict set restored $name 1
-  }
-}
-puts "eco: [llength $windows] new or resized cells, [dict size $restored] of [llength $fill] fill cells put back"
-
-# Place the new and resized cells only
-# Every other cell is locked, so that its routed pins stay where they are. The padding of the
-# earlier stages is dropped, because fill now abuts every routed cell.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  if {[dict exists $restored $name] ||
-      ([dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]])} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+# Place the new and resized cells, then route them
+# The padding of the earlier stages is dropped, because fill now abuts every routed cell.
+set restored [eco_restore_fill $before $fill]
 set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Fill the gaps around them with plain filler
-# Plain filler has only the rails on M1, so it can't break spacing to a routed wire.
-set plain_fill {}
-foreach vt {L SL} {
-  lappend plain_fill FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $plain_fill
-global_connect
-
-# Find the changed cells and their neighbours
-# A new cell beside an old one can take the old pins' access points, and the router then
-# stops with DRT-1231 on a net that was not touched, so the neighbours' nets are routed
-# again too.
-set changed {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    lappend changed $inst
-  }
-}
-set reach_x [expr {round(1.0 * $dbu)}]
-set reach_y [expr {round(0.1 * $dbu)}]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] $inst]
-}
-set neighbours {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach_x}]
-  set x1 [expr {[$box xMax] + $reach_x}]
-  set y0 [expr {[$box yMin] - $reach_y}]
-  set y1 [expr {[$box yMax] + $reach_y}]
-  dict for {row_y cells} $rows {
-    if {$row_y >= $y1 || $row_y < $y0 - $dbu} {
-      continue
-    }
-    foreach cell $cells {
-      lassign $cell cell_x0 cell_x1 cell_y1 other
-      if {$cell_x1 > $x0 && $cell_x0 < $x1 && $cell_y1 > $y0 && $row_y < $y1} {
-        lappend neighbours $other
-      }
-    }
-  }
-}
-puts "eco: [llength $changed] new or changed cells, [llength [lsort -unique $neighbours]] cells around them"
-
-# Drop the wires of every net on those cells
-# The detailed router keeps old wires on a net whose pins moved, which leaves opens behind.
-set touched [dict create]
-foreach inst [concat $changed $neighbours] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $flow_out/reports/6_eco_congestion.rpt
-
-# Route
-check_placement -verbose
-detailed_route -output_drc $flow_out/reports/6_eco_drc.rpt \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
+eco_legalize $before $restored
+eco_plain_fill
+eco_drop_wires $before
+eco_route 6_eco
 
 write_db $flow_out/6_eco.odb
 write_def $flow_out/6_eco.def

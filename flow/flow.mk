@@ -11,6 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 FLOW_OUT := $(abspath $(FLOW_BUILD))
 FLOW_LOGS := $(FLOW_OUT)/logs
+FLOW_STAGE_OUT := $(or $(FLOW_BASE),$(FLOW_OUT))
 FLOW_PIN := taskset -c $(FLOW_CPUS)
 FLOW_TIME := env time -f 'stage time: %e s, peak memory: %M KB'
 
@@ -67,9 +68,9 @@ flow_side_check = @test -s $@ -a ! $@ -ot $< \
         flow-adopt FORCE
 
 synth: $(FLOW_OUT)/1_synth.odb
-floorplan: $(FLOW_OUT)/2_scan.odb
-pdn: $(FLOW_OUT)/3_pdn.odb
-place: $(FLOW_OUT)/4_place.odb
+floorplan: $(FLOW_STAGE_OUT)/2_scan.odb
+pdn: $(FLOW_STAGE_OUT)/3_pdn.odb
+place: $(FLOW_STAGE_OUT)/4_place.odb
 
 # Stage sources by content
 # Each stage depends on a stamp of its sources' checksums, which is rewritten only when they
@@ -91,13 +92,15 @@ $(FLOW_STAMPS)/%.md5: FORCE
 FLOW_COMMON := $(FLOW_ROOT)/flow/common.tcl
 FLOW_SDC_FILES := $(FLOW_ROOT)/constraints/bewick_cre_func.sdc /opt/signoff/sdc.tcl
 FLOW_TCL_STAGES := floorplan scan_replace tapcell pdn global_place repair_design detail_place \
-                   scan_stitch clock_tree global_route detail_route finish eco views
+                   scan_stitch clock_tree global_route detail_route finish eco_id eco views
 FLOW_TIMED_STAGES := global_place repair_design detail_place scan_stitch clock_tree global_route \
-                     finish eco views
+                     finish eco_id eco views
 
 $(FLOW_STAMPS)/synth.md5: $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv)) $(FLOW_ROOT)/flow/config.mk $(FLOW_SDC_FILES)
 $(call flow_stamps,$(FLOW_TCL_STAGES)): $(FLOW_STAMPS)/%.md5: $(FLOW_ROOT)/flow/%.tcl $(FLOW_COMMON)
 $(call flow_stamps,$(FLOW_TIMED_STAGES)): $(FLOW_SDC_FILES)
+$(call flow_stamps,eco_id eco): $(FLOW_ROOT)/flow/eco_common.tcl
+$(FLOW_STAMPS)/eco_id.md5: $(FLOW_ROOT)/rtl/cre_apb.sv
 $(FLOW_STAMPS)/write_def.md5: $(FLOW_ROOT)/scripts/write_def.tcl
 $(FLOW_STAMPS)/layout_image.md5: $(FLOW_ROOT)/scripts/layout_image.py
 
@@ -121,6 +124,8 @@ $(FLOW_OUT)/1_synth.odb: $(FLOW_STAMPS)/synth.md5
 	@cp $(ORFS_RESULTS)/1_synth.odb $@
 
 # Each stage reads the database before it
+# Built on release 1.0's layout, the flow takes these stages from its build.
+ifeq ($(FLOW_BASE),)
 $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/1_synth.odb $(FLOW_STAMPS)/floorplan.md5
 	$(call flow_stage,floorplan,$@)
 
@@ -141,20 +146,21 @@ $(FLOW_OUT)/4_repair.odb: $(FLOW_OUT)/4_global.odb $(FLOW_STAMPS)/repair_design.
 
 $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/4_repair.odb $(FLOW_STAMPS)/detail_place.md5
 	$(call flow_stage,detail_place,$@)
+endif
 
 # Floorplan and scan check
 FLOW_CHECK := $(FLOW_ENV) $(FLOW_PIN) openroad -no_init -no_splash -exit -threads 1 $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 # Check the stitched database once the flow stitches chains.
-FLOW_CHECK_DB := $(if $(wildcard $(FLOW_ROOT)/flow/scan_stitch.tcl),$(FLOW_OUT)/5_1_scan.odb,$(FLOW_OUT)/4_place.odb)
+FLOW_CHECK_DB := $(if $(wildcard $(FLOW_ROOT)/flow/scan_stitch.tcl),$(FLOW_STAGE_OUT)/5_1_scan.odb,$(FLOW_STAGE_OUT)/4_place.odb)
 
 flow-check: $(FLOW_CHECK_DB)
-	@FLOW_START_DB=$(FLOW_OUT)/2_scan.odb FLOW_PLACED_DB=$(FLOW_CHECK_DB) $(FLOW_CHECK)
+	@FLOW_START_DB=$(FLOW_STAGE_OUT)/2_scan.odb FLOW_PLACED_DB=$(FLOW_CHECK_DB) $(FLOW_CHECK)
 
 # Rotate one bank in a copy of the checked database, which the check must refuse
 flow-check-fault: $(FLOW_CHECK_DB)
 	@FLOW_FAULT_FROM=$(FLOW_CHECK_DB) $(FLOW_ENV) $(FLOW_PIN) openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/rotate_macro.tcl
-	@! FLOW_START_DB=$(FLOW_OUT)/2_scan.odb FLOW_PLACED_DB=$(FLOW_OUT)/check_fault.odb $(FLOW_CHECK)
+	@! FLOW_START_DB=$(FLOW_STAGE_OUT)/2_scan.odb FLOW_PLACED_DB=$(FLOW_OUT)/check_fault.odb $(FLOW_CHECK)
 
 # Layout pictures
 # The finish and repair stages write their own DEF.
@@ -172,9 +178,9 @@ feed-points: $(FLOW_OUT)/3_pdn.odb
 route-image: $(FLOW_OUT)/6_eco.png
 
 # Markers of the router's first pass by rule, layer and place
-route-markers: $(FLOW_OUT)/6_final.def
+route-markers: $(FLOW_STAGE_OUT)/6_final.def
 	$(FLOW_PIN) $(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/scripts/route_markers.py \
-	  $(FLOW_OUT)/reports/5_4_route_drc.rpt-0.rpt $< $(FLOW_OUT)/5_4_route_pass0.png
+	  $(FLOW_STAGE_OUT)/reports/5_4_route_drc.rpt-0.rpt $< $(FLOW_OUT)/5_4_route_pass0.png
 
 flow-clean:
 	rm -rf $(FLOW_OUT)

@@ -1,0 +1,174 @@
+# Bewick-CRE routed edits
+
+# Every cell's place and master, and the fill
+proc eco_snapshot {} {
+  set before [dict create]
+  set fill {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend fill [list [$inst getName] [$master getName] [$inst getLocation] [$inst getOrient]]
+      continue
+    }
+    dict set before [$inst getName] [list [$inst getLocation] [$master getName]]
+  }
+  return [list $before $fill]
+}
+
+# Cells that are new, resized or moved since the snapshot
+proc eco_changed {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Put the old fill back away from the new and resized cells
+# The routed wires respect the decap cells' M1 shapes. Fill placed anew would break spacing to
+# them all over the block, and the first routed repair left 2,325 markers after one router
+# pass with it, so the old fill stays wherever no new cell needs room. Returns the names put back.
+proc eco_restore_fill {before fill} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach_x [expr {round(5.0 * $dbu)}]
+  set reach_y [expr {round(0.6 * $dbu)}]
+  set windows {}
+  foreach inst [eco_changed $before] {
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+      [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+  }
+  set restored [dict create]
+  set db [ord::get_db]
+  foreach cell $fill {
+    lassign $cell name master_name location orient
+    set master [$db findMaster $master_name]
+    lassign $location x0 y0
+    set x1 [expr {$x0 + [$master getWidth]}]
+    set y1 [expr {$y0 + [$master getHeight]}]
+    set clear 1
+    foreach window $windows {
+      lassign $window wx0 wy0 wx1 wy1
+      if {$x0 < $wx1 && $x1 > $wx0 && $y0 < $wy1 && $y1 > $wy0} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x0 $y0
+      $inst setPlacementStatus PLACED
+      dict set restored $name 1
+    }
+  }
+  puts "eco: [llength $windows] new or resized cells, [dict size $restored] of [llength $fill] fill cells put back"
+  return $restored
+}
+
+# Legalize the new and resized cells only
+# Every other cell is locked, so that its routed pins stay where they are.
+proc eco_legalize {before restored} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $restored $name] ||
+        ([dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]])} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Fill the gaps around them with plain filler
+# Plain filler has only the rails on M1, so it can't break spacing to a routed wire.
+proc eco_plain_fill {} {
+  set plain_fill {}
+  foreach vt {L SL} {
+    lappend plain_fill FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $plain_fill
+  global_connect
+}
+
+# Drop the wires of every net on the changed cells and their neighbours
+# A new cell beside an old one can take the old pins' access points, and the router then
+# stops with DRT-1231 on a net that was not touched, so the nets of every cell within 1 um in
+# the same or the next row are routed again too. Returns the names of the nets.
+proc eco_drop_wires {before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set changed [eco_changed $before]
+  set reach_x [expr {round(1.0 * $dbu)}]
+  set reach_y [expr {round(0.1 * $dbu)}]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] $inst]
+  }
+  set neighbours {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    set y0 [expr {[$box yMin] - $reach_y}]
+    set y1 [expr {[$box yMax] + $reach_y}]
+    dict for {row_y cells} $rows {
+      if {$row_y >= $y1 || $row_y < $y0 - $dbu} {
+        continue
+      }
+      foreach cell $cells {
+        lassign $cell cell_x0 cell_x1 cell_y1 other
+        if {$cell_x1 > $x0 && $cell_x0 < $x1 && $cell_y1 > $y0 && $row_y < $y1} {
+          lappend neighbours $other
+        }
+      }
+    }
+  }
+  set neighbours [lsort -unique $neighbours]
+  puts "eco: [llength $changed] new or changed cells, [llength $neighbours] cells around them"
+
+  set touched [dict create]
+  foreach inst [concat $changed $neighbours] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  return [dict keys $touched]
+}
+
+# Route the dropped nets
+proc eco_route {name} {
+  global flow_out
+  global_route -end_incremental -congestion_report_file $flow_out/reports/${name}_congestion.rpt
+  check_placement -verbose
+  set start [clock seconds]
+  detailed_route -output_drc $flow_out/reports/${name}_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
+  puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
+}
