@@ -15,8 +15,8 @@ read_spef -corner ss $flow_out/6_final.spef
 read_spef -corner ff $flow_out/6_final.spef
 
 # Hold margin
-# A margin above 0 ps, for a copy only, makes the stage repair hold with buffers and route
-# them, so that the cost of a routed repair can be measured on a block that needs none.
+# A margin above 0 ps, given to a copy only, makes the stage repair hold up to it with buffers
+# and route them, so that the cost of a routed repair can be measured on a block that needs none.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
 
 # Count what is left
@@ -179,7 +179,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_utilization 75
-repair_hold [expr {5 + $hold_margin}] 75
+repair_hold [expr {$hold_margin > 0 ? $hold_margin : 5}] 75
 
 # Place the new and resized cells, then route them
 # The padding of the earlier stages is dropped, because fill now abuts every routed cell.
