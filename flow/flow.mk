@@ -167,8 +167,11 @@ flow-check-fault: $(FLOW_CHECK_DB)
 $(FLOW_OUT)/4_place.def $(FLOW_OUT)/5_3_grt.def: $(FLOW_OUT)/%.def: $(FLOW_OUT)/%.odb $(FLOW_STAMPS)/write_def.md5
 	DEF_STAGE=$* $(FLOW_ENV) $(FLOW_PIN) openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/write_def.tcl
 
+# Cells that the ID register's ECO adds are ringed.
+LAYOUT_MARK ?= $(if $(FLOW_BASE),^eco_id_)
+
 $(FLOW_OUT)/%.png: $(FLOW_OUT)/%.def $(FLOW_STAMPS)/layout_image.md5
-	$(FLOW_PIN) $(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/scripts/layout_image.py $< $@
+	LAYOUT_MARK='$(LAYOUT_MARK)' $(FLOW_PIN) $(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/scripts/layout_image.py $< $@
 
 flow-image: $(FLOW_OUT)/4_place.png
 
