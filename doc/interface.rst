@@ -116,7 +116,7 @@ A snapshot is delivered once ``cdf_tready`` has risen again after its final beat
 Registers
 ---------
 
-The registers are on APB (``pclk``), 32 bits wide, at word-aligned byte addresses. Every access completes with no wait state outside reset. An access to any other address, unaligned ones included, returns 0, is ignored if a write, and completes with ``apb_pslverr`` high. A write to a read-only register is ignored without an error.
+The registers are on APB (``pclk``), 32 bits wide, at word-aligned byte addresses. Every access completes with no wait state outside reset. An access to any other address (0x01C and above, or an unaligned one) returns 0, is ignored if a write, and completes with ``apb_pslverr`` high. A write to a read-only register is ignored without an error.
 
 ======= ================ ====== ========== ======================================================================
 Address Name             Access Reset      Fields
@@ -127,9 +127,12 @@ Address Name             Access Reset      Fields
 0x00C   RATE_COUNT       RO     0x00000000 rates that have left the rate port since the core reset, wrapping
 0x010   SNAPSHOT_COUNT   RO     0x00000000 snapshots ended since the core reset, wrapping
 0x014   CONFIG           RO     LANES      bits 3:0 lane count
+0x018   ID               RO     0x0C2E0101 bits 31:16 block code 0x0C2E, bits 15:8 release major, bits 7:0 release minor
 ======= ================ ====== ========== ======================================================================
 
 BUSY is set while a header has been accepted and its rate has not left. TABLES_READY is set once a complete snapshot has been seen since the core reset. SNAPSHOT_OPEN is set from a snapshot's first beat until its last row is written.
+
+ID identifies the block and its release. The upper half holds the block code and the lower half the major and minor numbers of the release. On a chip with many instances, you can read it to tell which release each instance carries.
 
 ERROR bits are set by events in the core: HEADER for an invalid header, LAST_ZERO for a zero last coded level, LEVEL_LAST for a misplaced or missing ``lvl_tlast`` on a valid size, CDF_SHORT for a ``cdf_tlast`` before beat 389 and CDF_LONG for a missing one. Writing 1 to a bit clears it. A bit that an event sets in the same cycle as a write clears it stays set.
 
