@@ -179,6 +179,11 @@ proc eco_route {name} {
   }
   puts "eco: [llength $held] routed nets held as fixed wires"
   global_route -end_incremental -congestion_report_file $flow_out/reports/${name}_congestion.rpt
+
+  # Drop the held nets' guides, which the router refuses on a special net (DRT-0218)
+  foreach net $held {
+    $net clearGuides
+  }
   check_placement -verbose
   set start [clock seconds]
   detailed_route -output_drc $flow_out/reports/${name}_drc.rpt \
