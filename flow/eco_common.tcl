@@ -170,6 +170,10 @@ proc eco_drop_wires {before} {
 # shapes and only the dropped nets are routed, and made a signal net again afterwards.
 proc eco_route {name} {
   global flow_out
+
+  # Find the pins' access points while every net is a signal net
+  # The router's writer crashes on the pins of special nets, so the route below reuses these.
+  pin_access
   set held {}
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -186,7 +190,7 @@ proc eco_route {name} {
   }
   check_placement -verbose
   set start [clock seconds]
-  detailed_route -output_drc $flow_out/reports/${name}_drc.rpt \
+  detailed_route -no_pin_access -output_drc $flow_out/reports/${name}_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
   puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
 
