@@ -170,10 +170,6 @@ proc eco_drop_wires {before} {
 # shapes and only the dropped nets are routed, and made a signal net again afterwards.
 proc eco_route {name} {
   global flow_out
-
-  # Find the pins' access points while every net is a signal net
-  # The router's writer crashes on the pins of special nets, so the route below reuses these.
-  pin_access
   set held {}
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
