@@ -189,14 +189,3 @@ eco_legalize $before $restored
 eco_plain_fill
 eco_drop_wires $before
 eco_route 6_eco
-
-write_db $flow_out/6_eco.odb
-write_def $flow_out/6_eco.def
-
-# Report the repaired database
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_out/6_eco.spef
-read_spef -corner ss $flow_out/6_eco.spef
-read_spef -corner ff $flow_out/6_eco.spef
-report_violations "after repair"
-report_cell_mix "after repair"

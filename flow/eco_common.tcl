@@ -162,49 +162,20 @@ proc eco_drop_wires {before} {
   return [dict keys $touched]
 }
 
-# Route the dropped nets
+# Route the dropped nets in a session of their own
 # The detailed router rips up and routes again every net of a routed block in its first
 # passes. On release 1.0's database, unchanged, that left about 1,700 markers across the die
-# after the first pass, and the ECO's route still had 1,618 after the third. Every net that
-# keeps its wires is therefore made special for the route, so that its wires stand as fixed
-# shapes and only the dropped nets are routed, and made a signal net again afterwards.
+# after the first pass, and the ID register's route still had 1,618 after its third. The
+# route therefore runs in a second session, in which every net that keeps its wires is made
+# special, so that its wires stand as fixed shapes and only the dropped nets are routed. The
+# router finds no access points on the pins of special nets and crashes as it writes them
+# back, so they are found here first, with every net a signal net, and the route reuses them.
+# The second session writes the database, the DEF and the SPEF of stage NAME.
 proc eco_route {name} {
-  global flow_out
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      $net setSpecial
-      lappend held $net
-    }
-  }
-  puts "eco: [llength $held] routed nets held as fixed wires"
-  global_route -end_incremental -congestion_report_file $flow_out/reports/${name}_congestion.rpt
-
-  # Drop the held nets' guides, which the router refuses on a special net (DRT-0218)
-  foreach net $held {
-    $net clearGuides
-  }
-  check_placement -verbose
-  set start [clock seconds]
-  detailed_route -no_pin_access -output_drc $flow_out/reports/${name}_drc.rpt \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
-  puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
-
-  # Check that the held nets kept their wires and that every other net is routed
-  set lost 0
-  foreach net $held {
-    $net clearSpecial
-    if {[$net getWire] eq "NULL"} {
-      incr lost
-    }
-  }
-  set unrouted 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unrouted
-    }
-  }
-  if {$lost > 0 || $unrouted > 0} {
-    error "eco: $lost held nets lost their wires and $unrouted nets are not routed"
-  }
+  global flow_out flow_root
+  pin_access
+  write_db $flow_out/${name}_placed.odb
+  exec env ECO_ROUTE_NAME=$name openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+    $flow_root/flow/eco_route.tcl >@ stdout 2>@ stderr
+  file delete $flow_out/${name}_placed.odb
 }

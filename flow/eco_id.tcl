@@ -230,20 +230,6 @@ eco_plain_fill
 
 # Route the new nets and those around them
 set rerouted [eco_drop_wires $before]
+puts "eco_id: nets_rerouted [llength $rerouted], cells_added [llength $new_cells]"
 eco_route 6_final
-puts "eco_id: nets_rerouted [llength $rerouted]"
-
-# Write the database and the DEF
-write_db $flow_out/6_final.odb
-write_def $flow_out/6_final.def
-
-# Extract and report
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_out/6_final.spef
-read_spef -corner ss $flow_out/6_final.spef
-read_spef -corner ff $flow_out/6_final.spef
-report_stage $flow_out/reports/6_final.rpt
-report_slack "eco_id: release 1.1"
-report_cell_mix "eco_id: release 1.1"
-report_check_types -max_slew -max_capacitance -max_fanout -violators -format slack_only
-puts "eco_id: cells_added [llength $new_cells], took [expr {[clock seconds] - $start_time}] s"
+puts "eco_id: took [expr {[clock seconds] - $start_time}] s"
