@@ -9,12 +9,16 @@ unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 
 # Hold every routed net
+# The router writes nothing back for a special net and drops its wires, so each held net's
+# wires are copied first and put back after the route.
 set held {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    lappend held [list $net $copy [$copy length]]
     $net setSpecial
     $net clearGuides
-    lappend held $net
   }
 }
 puts "eco: [llength $held] routed nets held as fixed wires"
@@ -26,14 +30,27 @@ detailed_route -no_pin_access -output_drc $flow_out/reports/${name}_drc.rpt \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
 puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
 
-# Check that the held nets kept their wires and that every other net is routed
+# Put the held nets' wires back, and check them and every other net
 set lost 0
-foreach net $held {
+set left 0
+foreach entry $held {
+  lassign $entry net copy length
   $net clearSpecial
-  if {[$net getWire] eq "NULL"} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    incr left
+    odb::dbWire_destroy $wire
+  }
+  foreach swire [$net getSWires] {
+    incr left
+    odb::dbSWire_destroy $swire
+  }
+  $copy attach $net
+  if {[[$net getWire] length] != $length} {
     incr lost
   }
 }
+puts "eco: [llength $held] held nets given back their wires, $left wires of the route on them removed"
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -41,7 +58,7 @@ foreach net [$block getNets] {
   }
 }
 if {$lost > 0 || $unrouted > 0} {
-  error "eco: $lost held nets lost their wires and $unrouted nets are not routed"
+  error "eco: $lost held nets came back with other wires and $unrouted nets are not routed"
 }
 
 # Write the database and the DEF
