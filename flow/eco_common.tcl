@@ -166,16 +166,17 @@ proc eco_drop_wires {before} {
 # The detailed router rips up and routes again every net of a routed block in its first
 # passes. On release 1.0's database, unchanged, that left about 1,700 markers across the die
 # after the first pass, and the ID register's route still had 1,618 after its third. The
-# route therefore runs in a second session, in which every net that keeps its wires is made
-# special, so that its wires stand as fixed shapes and only the dropped nets are routed. The
-# router finds no access points on the pins of special nets and crashes as it writes them
-# back, so they are found here first, with every net a signal net, and the route reuses them.
+# route therefore runs in a second session (flow/eco_route.py), in which every net that keeps
+# its wires is made special, so that its wires stand as fixed shapes and only the dropped nets
+# are routed. The router finds no access points on the pins of special nets and crashes as it
+# writes them back, so they are found here first, with every net a signal net, and the route
+# reuses them.
 # The second session writes the database, the DEF and the SPEF of stage NAME.
 proc eco_route {name} {
   global flow_out flow_root
   pin_access
   write_db $flow_out/${name}_placed.odb
-  exec env ECO_ROUTE_NAME=$name openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
-    $flow_root/flow/eco_route.tcl >@ stdout 2>@ stderr
+  exec env ECO_ROUTE_NAME=$name openroad -python -no_splash -exit $flow_root/flow/eco_route.py \
+    >@ stdout 2>@ stderr
   file delete $flow_out/${name}_placed.odb
 }
