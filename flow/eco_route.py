@@ -5,7 +5,8 @@ import os
 import odb
 from openroad import Design, Tech
 
-design = Design(Tech())
+tech = Tech()
+design = Design(tech)
 flow_root = os.environ["FLOW_ROOT"]
 flow_out = os.environ["FLOW_OUT"]
 name = os.environ["ECO_ROUTE_NAME"]
