@@ -176,6 +176,16 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - 0
      - 0
      - 6,185 (38,970 cells)
+   * - 17
+     - `17_release_1_1`_
+     - 9452da3
+     - release 1.0 rebuilt, ID register by ECO, sign-off (SIGNOFF FAIL on five corner-spacing markers)
+     - +28.3
+     - 0
+     - +7.9
+     - 0
+     - 0 (5 corner-spacing markers at sign-off)
+     - 6,186 (38,987 cells)
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
@@ -193,3 +203,4 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _14_clock_pin: 14_clock_pin.rst
 .. _15_closure: 15_closure.rst
 .. _16_release: 16_release.rst
+.. _17_release_1_1: 17_release_1_1.rst

@@ -2,13 +2,31 @@
 
 Bewick-CRE is an AV1 coefficient rate estimator for the mode decision of a video transcoder. For each candidate transform block it returns the number of bits that the entropy coder would spend on the block's coefficients, in 1/512 bit, computed from the coder's current probabilities and bit-exact to the reference model in `model/`. It is one flat ASAP7 hard macro with ten SRAM macros and five lanes, clocked at 1.125 GHz at the slow corner, and it is placed twenty times in the transcoder.
 
-![Routed layout of run 16, release 1.0: standard cells coloured by the unit whose registers they feed, the ten memories named, pins coloured by interface](runs/16_release.png)
+![Routed layout of run 17, release 1.1: standard cells coloured by the unit whose registers they feed, the 17 cells of the ID register's ECO ringed, the ten memories named, pins coloured by interface](runs/17_release_1_1.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the design review is in `doc/design_review.rst` and the integration notes, with the pin table and the hand-off views, are in `doc/integration.rst`. The run records are in `runs/`.
 
+## Release 1.1 (open)
+
+Release 1.1 adds one read-only register, ID at 0x018, which reads 0x0C2E0101: the block code 0x0C2E, then the release's major and minor numbers. Nothing else in the function changes. It is release 1.0's routed and repaired layout with the register added by functional ECO (`flow/eco_id.tcl`): 17 new cells beside the APB unit's read-data registers, placed in room taken from fill, with only their nets and those of the cells around them routed again.
+
+Run 17 (`make signoff` in a clone of commit 9452da3, record `runs/17_release_1_1.rst`) built release 1.0 from its commit, applied the ECO and ran the sign-off: **SIGNOFF FAIL**, with 29 checks passed and `routing` failing on five corner-spacing markers beside the new cells. Release 1.1 is therefore not signed off, and the markers are listed in `signoff/pending`. What run 17 shows:
+
+| Item | Run 17 |
+|---|---|
+| The ECO is the change and nothing else | `frozen` passes against release 1.0's database: ports, pin shapes, pin order, outline, clock tree and placement unchanged; cells_added 17, cells_removed 0, cells_moved 0, nets_rerouted 158 |
+| Function | `equiv` passes against the synthesis of the 1.1 RTL and `rtl` against the 1.1 RTL; `gatesim` passes on the routed netlist with 231 and 7 cycles, and its bench reads ID |
+| Timing | setup +28.3 ps at SS and hold +7.9 ps at FF, as in run 16 (every mode and corner within 0.3 ps) |
+| Layout | `lvs`, opens, shorts and the DRC draw pass; five corner-spacing markers on M2 and M3 fail `routing` |
+| ECO cost | 3 min 37 s from release 1.0's database to the routed, extracted ECO database, the detailed route 56 s on 12 threads in 4 passes; a routed hold repair on a copy (6 buffers) took 10 min 48 s; a rebuild of release 1.0 from synthesis took 1 h 45 min |
+
+Run 17's figures are otherwise as release 1.0's in the table below (cell area 6,186.4 um2, wire length 344,782 um, power 88.19 mW, an estimate). Until release 1.1 is signed off, use release 1.0's views.
+
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`. Its design, flow and checks are those of commit 5706c02, which run 16 signed off: `make signoff` in a fresh clone of 5706c02 with `build/` empty, with no change to the checkout during the run, rebuilt every result from synthesis to the hand-off folder in 3 h 55 min, and the sign-off command's verdict was **SIGNOFF PASS** (29 checks passed, five not applicable). `signoff run --release` passed on the same build with nothing open, and `signoff run --record` wrote `runs/signoff.csv` from it. The tagged commit adds only the run's record and the documents. The run record is `runs/16_release.rst`. Later commits add only checks and documents (the master-row check below); the flow and the design are as released.
+Release 1.0 is commit d966e8a. Its design, flow and checks are those of commit 5706c02, which run 16 signed off: `make signoff` in a fresh clone of 5706c02 with `build/` empty, with no change to the checkout during the run, rebuilt every result from synthesis to the hand-off folder in 3 h 55 min, and the sign-off command's verdict was **SIGNOFF PASS** (29 checks passed, five not applicable). `signoff run --release` passed on the same build with nothing open, and `signoff run --record` wrote `runs/signoff.csv` from it. Commit d966e8a adds only the run's record and the documents, and the run record is `runs/16_release.rst`. The repository holds no release tag, so the releases are named by commit.
+
+To rebuild release 1.0 alone, clone the repository at commit d966e8a, link `build/` to an empty folder and run `make signoff` there. From a checkout of release 1.1, `make release-1.0` builds release 1.0's routed and repaired database from commit d966e8a in `build/release_1.0`, with the thread counts of run 16, and fails unless its `6_eco.def` has the sha256 recorded for release 1.0 (bebcab0f...8fff8704). Run 17's rebuild matched it and repeated run 16's router figures. Release 1.1 starts from that database.
 
 | Target | Required | Run 16 | Source |
 |---|---|---|---|
@@ -36,22 +54,23 @@ Figures on paths that touch the memories rest on their typical-only timing views
 - The flow from a clean checkout to a routed, repaired and signed-off block at the frozen outline, with hold margins per endpoint class from correlation (`doc/plan.rst`), registers kept off the clock trunk, and stages that rerun on the content of their sources.
 - The hand-off folder with its manifest, timed with the extracted wires, and its check as a top level reads it, each check seen failing on a bad input. `doc/integration.rst` gives the pin table, abutment, supplies, power, clocks, port hold, scan chains and the use of each view.
 - The project's own checks on the repaired database, each seen failing on a bad input: floorplan and scan, scan shift through all 16 chains, no unknown control output after reset, clock insertion and skew, clock-pin slew at TT, and the SLVT share.
-- DRC: the default draw and draws 2 and 3 pass on run 16's layout.
+- DRC: the default draw and draws 2 and 3 pass on run 16's layout, and the default draw on run 17's.
+- Release 1.1's function and its ECO: the ID register in the specification, the RTL and the bench, and the ECO on release 1.0's routed database, which `frozen`, `equiv`, `rtl`, `lvs` and `gatesim` pass (run 17). The routed repair's buffer path ran to its end on a copy (run 17, 10 min 48 s).
 
 ### Known limitations
 
 - DRC runs on a draw of 44 of the die's 216 windows, so the whole die has not been shown clean by the deck.
-- The repair stage's buffer path (hold buffers and a detailed route on the routed database) has never run to its end. A detailed route on the routed block covers every tile whatever nets it is given, so any functional ECO costs at least one whole-block router pass, an estimate from two stopped attempts (run 15 record).
+- Release 1.1's ECO route leaves five corner-spacing markers beside the new cells (run 17, `signoff/pending`). The detailed router rips up every net of a routed block in its first passes, so the flow routes an ECO's nets in a session of its own with every other net held as special wires (`flow/eco_route.py`). Those wires carry no copy of the router's patch rectangles, which is the likely cause of the markers but has not been shown.
 - There is no timing model for scan shift: with `scan_en` held at 1, OpenSTA finds no path through some clock gates, so such a model would lack the arcs of 107 ports. The shift SDC is delivered, and the sign-off times shift mode.
 - A mutant that inverts the clock-gate enable of slot 13 of the builder's row packer survives the sign-off's testbench. It leaves a stale cost in an unused slot of a flushed master row, which no port can observe, and that bench may not reach inside the block. Since the release, the project's own master-row check (`make check-master-rows`, in `make checks` and CI) compares every write to the master memories with the model's rows, zeros in unused slots included, and catches this mutant in all twelve runs.
 - Icarus Verilog does not accept several SystemVerilog constructs of the RTL, so the four-state reset check runs on the gate netlists instead.
 - The scan order within the last coded diagonal follows the AV1 default scans as rules written from the AV1 specification's tables, and has not been compared with an AV1 decoder.
-- `duplicates` still finds a net-driver walk shared by scan stitching and the floorplan check, the argument checks of the clock report and the clock-slew check, the option parsing of the two shell checks, the case-file reading of the testbench and the master-row check (the testbench stays as signed off), and the RTL pairs (builder, scan path, lanes), which are left alone under the freeze.
+- `duplicates` still finds a net-driver walk shared by scan stitching, the floorplan check and the ID register's ECO, the argument checks of the clock report and the clock-slew check, the option parsing of the two shell checks, the case-file reading of the testbench and the master-row check (the testbench stays as signed off), and the RTL pairs (builder, scan path, lanes), which are left alone under the freeze.
 - Runs 13 to 15 wrote hand-off models without the extracted wires. Use only views from run 16 on.
 
 ## RTL freeze
 
-The RTL was frozen at commit 2e46453 and changed twice after that, each time for a directed run that failed on it: commit 7bc862f (R19, `hdr_ready` after an accept while a snapshot is open) and commit 7594bcf (R21, the complete mark and `cdf_tready`). The freeze stands at 7594bcf. The floorplan holds the outline as fixed figures: a core of 175.122 by 117.720 um inside a die of 177.282 by 119.880 um, which gives 45.96% starting utilization (cells after scan replacement and macros over the core) on run 16's netlist. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 2e46453 and changed twice after that, each time for a directed run that failed on it: commit 7bc862f (R19, `hdr_ready` after an accept while a snapshot is open) and commit 7594bcf (R21, the complete mark and `cdf_tready`). The freeze stood at 7594bcf for release 1.0. Release 1.1's only RTL change is the ID register in the APB unit (commit fc506d1), which the sign-off's `equiv` and `rtl` checks compare with the routed ECO database. The floorplan holds the outline as fixed figures: a core of 175.122 by 117.720 um inside a die of 177.282 by 119.880 um, which gives 45.96% starting utilization (cells after scan replacement and macros over the core) on run 16's netlist. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Using the repository
 
@@ -62,7 +81,7 @@ You need the machine's EDA tools on `PATH` (Verilator, Icarus Verilog, Yosys, Op
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the master-row check and its mutant, the flow through placement and stitching with the floorplan check and its planted fault, and `signoff run --early` on the placed database |
 | `make model-test` | the reference model's own tests |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
-| `make synth floorplan pdn place` | the front of the flow, each stage saving a database under `build/flow` |
+| `make synth floorplan pdn place` | the front of the flow; synthesis writes the 1.1 netlist under `build/flow`, and the other stages are release 1.0's unless `FLOW_BASE=` is given, which builds the whole flow from the RTL (as `make ci` does to placement) |
 | `make scan cts global-route route final gds eco` | the back end, to the routed and repaired database and its GDS |
 | `make views` | the hand-off views: Liberty at SS and FF, LEF, netlist, SPEF and SDC |
 | `make handoff` | gathers the views of the repaired database, the GDS and both modes' SDC into `build/handoff` with a manifest |
@@ -70,8 +89,10 @@ You need the machine's EDA tools on `PATH` (Verilator, Icarus Verilog, Yosys, Op
 | `make route-image route-markers` | the layout picture by unit, and the map of the router's first-pass markers |
 | `make flow-adopt` | stamps an existing build folder as made from the sources now checked out, so that only changed stages rerun |
 | `make checks` | the project's own checks: reset X, scan shift, clock insertion and skew, clock-pin slew at TT, SLVT share, and every master-row write against the model's rows (`make checks-fault` shows each failing on a bad input) |
-| `make signoff` | every result from a clean checkout, the full `signoff run` and the project's own checks |
+| `make release-1.0` | release 1.0's routed and repaired database, built from commit d966e8a in `build/release_1.0` and checked against its recorded sha256 |
+| `make eco-cost` | the repair stage's routed buffer path on a copy of the ECO database, with a hold margin of `ECO_COST_MARGIN` ps (9 by default) |
+| `make signoff` | every result from a clean checkout: release 1.0's database, the ID register's ECO, the repair, views and hand-off, the full `signoff run` and the project's own checks |
 
 `build/` holds every result and is not committed.
 
-To rebuild and check the release, clone the repository at tag `v1.0`, link `build/` to an empty folder with about 10 GB free, and run `make signoff`. It takes about four hours on 15 cores, most of it in the detailed route (12 threads, up to 22 GB of memory), and ends with the sign-off verdict, the project's checks and the hand-off check. The views are then in `build/handoff`, and `doc/integration.rst` tells a top level how to use each of them. To check one view again, run its target (`make handoff-check`, `make check-clock-slew` and so on). The stages rerun only when the content of their sources changes, so these targets reuse the routed database.
+To rebuild and check release 1.1, clone the repository, link `build/` to an empty folder with about 12 GB free, and run `make signoff`. It builds release 1.0 from commit d966e8a (about 1 h 45 min on 15 cores in run 17, most of it in the detailed route, with 12 threads and up to 22 GB of memory), applies the ECO in about 4 minutes, and ends with the sign-off verdict, the project's checks and the hand-off check. The clone needs the repository's history, since release 1.0 is unpacked from it. The views are then in `build/handoff`, and `doc/integration.rst` tells a top level how to use each of them. To check one view again, run its target (`make handoff-check`, `make check-clock-slew` and so on). The stages rerun only when the content of their sources changes, so these targets reuse the routed database.
