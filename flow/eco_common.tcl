@@ -176,7 +176,8 @@ proc eco_route {name} {
   global flow_out flow_root
   pin_access
   write_db $flow_out/${name}_placed.odb
+  write_def $flow_out/${name}_placed.def
   exec env ECO_ROUTE_NAME=$name openroad -python -no_splash -exit $flow_root/flow/eco_route.py \
     >@ stdout 2>@ stderr
-  file delete $flow_out/${name}_placed.odb
+  file delete $flow_out/${name}_placed.odb $flow_out/${name}_placed.def
 }

@@ -1,6 +1,7 @@
 # Bewick-CRE routing of an ECO's nets
 
 import os
+import re
 
 import odb
 from openroad import Design, Tech
@@ -23,10 +24,37 @@ tcl("load_corners")
 tcl("unset_case_analysis [get_ports scan_en]")
 block = design.getBlock()
 
+# Read the router's patches from the DEF
+# The wire path shapes leave out the small rectangles that the router adds for minimum area,
+# and the decoder can't return them here, so they come from the DEF that the first session wrote.
+patch_pattern = re.compile(r"(?:NEW|ROUTED) (\w+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+patches = {}
+with open(f"{flow_out}/{name}_placed.def") as handle:
+    section = None
+    net_name = None
+    for line in handle:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "NETS":
+            section = "NETS"
+            continue
+        if words[:2] == ["END", "NETS"]:
+            break
+        if section != "NETS":
+            continue
+        if words[0] == "-":
+            net_name = words[1].replace("\\", "")
+        for layer, x, y, x1, y1, x2, y2 in patch_pattern.findall(line):
+            x, y = int(x), int(y)
+            patches.setdefault(net_name, []).append((layer, x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
+print(f"eco: {sum(len(rects) for rects in patches.values())} patches on {len(patches)} nets", flush=True)
+tech_db = design.getTech().getDB().getTech()
+
 # Hold every routed net
 # The router ignores a special net's regular wires and drops them as it writes back, so each
-# held net gets its shapes as special wires, which the router takes as fixed, and a copy of its
-# wires, which is put back after the route.
+# held net gets its shapes and patches as special wires, which the router takes as fixed, and a
+# copy of its wires, which is put back after the route.
 held = []
 for net in block.getNets():
     wire = net.getWire()
@@ -48,6 +76,8 @@ for net in block.getNets():
             else:
                 odb.dbSBox.create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
                                   shape.yMax(), "NONE")
+    for layer, x1, y1, x2, y2 in patches.get(net.getName(), []):
+        odb.dbSBox.create(swire, tech_db.findLayer(layer), x1, y1, x2, y2, "NONE")
     net.setSpecial()
     net.clearGuides()
     held.append((net, copy, copy.length(), swire))
