@@ -8,7 +8,7 @@ Release 1.1
 
 Release 1.1 adds one read-only register, ID at 0x018, which returns the block code and the release number (``doc/interface.rst``). Software on the transcoder can read it from each of the twenty instances to tell which release it drives. Nothing else in the function changes.
 
-The release is made as a functional ECO on release 1.0's routed and repaired database, so a top level built around release 1.0 keeps its floorplan, pin table, supply straps, abutment and clock plan. In run 17 the sign-off's ``frozen`` check compared the 1.1 layout with release 1.0's and found the ports, pin shapes, pin order, outline and clock tree unchanged, and no cell of release 1.0 moved or removed apart from fill. Timing at every mode and corner is within 0.3 ps of release 1.0's. Run 17 did not sign release 1.1 off, because five corner-spacing markers beside the new cells fail the routing check, so keep using release 1.0's views until a signed-off run of release 1.1 replaces them. Its views will differ from release 1.0's in the netlist, the SPEF, the GDS and the timing models near the APB read path, and not in the LEF's outline or pins.
+The release is made as a functional ECO on release 1.0's routed and repaired database, so a top level built around release 1.0 keeps its floorplan, pin table, supply straps, abutment and clock plan. In run 17 the sign-off's ``frozen`` check compared the 1.1 layout with release 1.0's and found the ports, pin shapes, pin order, outline and clock tree unchanged, and no cell of release 1.0 moved or removed apart from fill. Timing at every mode and corner is within 0.3 ps of release 1.0's. Runs 17 and 18 did not sign release 1.1 off, because five and then six corner-spacing markers beside the new cells fail the routing check, so keep using release 1.0's views until a signed-off run of release 1.1 replaces them. Its views will differ from release 1.0's in the netlist, the SPEF, the GDS and the timing models near the APB read path, and not in the LEF's outline or pins.
 
 An ECO of this kind costs you minutes, not a rebuild. In run 17 the ID register's 17 cells went from release 1.0's database to a routed, extracted database in 3 min 37 s, the detailed route taking 56 s on 12 threads, and a routed hold repair on a copy of it (six buffers) took 10 min 48 s. A rebuild of release 1.0 from synthesis took 1 h 45 min on the same machine.
 

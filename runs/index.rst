@@ -186,6 +186,16 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - 0
      - 0 (5 corner-spacing markers at sign-off)
      - 6,186 (38,987 cells)
+   * - 18
+     - `18_release_1_1`_
+     - 9801a8e
+     - release 1.1 ECO with the router's patches held, sign-off (SIGNOFF OPEN on six corner-spacing markers)
+     - +28.3
+     - 0
+     - +7.9
+     - 0
+     - 0 (6 corner-spacing markers at sign-off)
+     - 6,186 (38,987 cells)
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
@@ -204,3 +214,4 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _15_closure: 15_closure.rst
 .. _16_release: 16_release.rst
 .. _17_release_1_1: 17_release_1_1.rst
+.. _18_release_1_1: 18_release_1_1.rst

@@ -2,7 +2,7 @@
 
 Bewick-CRE is an AV1 coefficient rate estimator for the mode decision of a video transcoder. For each candidate transform block it returns the number of bits that the entropy coder would spend on the block's coefficients, in 1/512 bit, computed from the coder's current probabilities and bit-exact to the reference model in `model/`. It is one flat ASAP7 hard macro with ten SRAM macros and five lanes, clocked at 1.125 GHz at the slow corner, and it is placed twenty times in the transcoder.
 
-![Routed layout of run 17, release 1.1: standard cells coloured by the unit whose registers they feed, the 17 cells of the ID register's ECO ringed, the ten memories named, pins coloured by interface](runs/17_release_1_1.png)
+![Routed layout of run 18, release 1.1: standard cells coloured by the unit whose registers they feed, the 17 cells of the ID register's ECO ringed, the ten memories named, pins coloured by interface](runs/18_release_1_1.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the design review is in `doc/design_review.rst` and the integration notes, with the pin table and the hand-off views, are in `doc/integration.rst`. The run records are in `runs/`.
 
@@ -10,7 +10,7 @@ The specification is `doc/plan.rst`, the ports and registers are in `doc/interfa
 
 Release 1.1 adds one read-only register, ID at 0x018, which reads 0x0C2E0101: the block code 0x0C2E, then the release's major and minor numbers. Nothing else in the function changes. It is release 1.0's routed and repaired layout with the register added by functional ECO (`flow/eco_id.tcl`): 17 new cells beside the APB unit's read-data registers, placed in room taken from fill, with only their nets and those of the cells around them routed again.
 
-Run 17 (`make signoff` in a clone of commit 9452da3, record `runs/17_release_1_1.rst`) built release 1.0 from its commit, applied the ECO and ran the sign-off: **SIGNOFF FAIL**, with 29 checks passed and `routing` failing on five corner-spacing markers beside the new cells. Release 1.1 is therefore not signed off, and the markers are listed in `signoff/pending`. What run 17 shows:
+Run 17 (`make signoff` in a clone of commit 9452da3, record `runs/17_release_1_1.rst`) built release 1.0 from its commit, applied the ECO and ran the sign-off: **SIGNOFF FAIL**, with 29 checks passed and `routing` failing on five corner-spacing markers beside the new cells. Run 18 (commit 9801a8e, the flow as it stands, record `runs/18_release_1_1.rst`) held the router's patch rectangles as well, and gave **SIGNOFF OPEN** with six such markers, which `signoff/pending` lists. Release 1.1 is therefore not signed off. What run 17 shows:
 
 | Item | Run 17 |
 |---|---|
@@ -60,7 +60,7 @@ Figures on paths that touch the memories rest on their typical-only timing views
 ### Known limitations
 
 - DRC runs on a draw of 44 of the die's 216 windows, so the whole die has not been shown clean by the deck.
-- Release 1.1's ECO route leaves five corner-spacing markers beside the new cells (run 17, `signoff/pending`). The detailed router rips up every net of a routed block in its first passes, so the flow routes an ECO's nets in a session of its own with every other net held as special wires (`flow/eco_route.py`). Those wires carry no copy of the router's patch rectangles, which is the likely cause of the markers but has not been shown.
+- Release 1.1's ECO route leaves corner-spacing markers beside the new cells (five in run 17, six in run 18, `signoff/pending`). The detailed router rips up every net of a routed block in its first passes, so the flow routes an ECO's nets in a session of its own with every other net held as special wires (`flow/eco_route.py`), and the router reports none of these markers. Holding its patch rectangles too did not remove them (run 18); the likely cause, that the router does not apply the rule against special-net shapes, has not been shown.
 - There is no timing model for scan shift: with `scan_en` held at 1, OpenSTA finds no path through some clock gates, so such a model would lack the arcs of 107 ports. The shift SDC is delivered, and the sign-off times shift mode.
 - A mutant that inverts the clock-gate enable of slot 13 of the builder's row packer survives the sign-off's testbench. It leaves a stale cost in an unused slot of a flushed master row, which no port can observe, and that bench may not reach inside the block. Since the release, the project's own master-row check (`make check-master-rows`, in `make checks` and CI) compares every write to the master memories with the model's rows, zeros in unused slots included, and catches this mutant in all twelve runs.
 - Icarus Verilog does not accept several SystemVerilog constructs of the RTL, so the four-state reset check runs on the gate netlists instead.
