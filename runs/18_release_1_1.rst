@@ -38,11 +38,10 @@ The ``signoff run`` inside ``make signoff`` ended::
 
 Three of run 17's markers came back at the same places, so the missing patches were not their cause. Every marker lies beside the new cells, between nets that the ECO routed and their neighbours, and the router reported none of them. The likely cause is now that the router does not apply the corner-spacing rule between its routes and the shapes of special nets, which it treats like the supply grid, but that is not shown either. A route that keeps the held nets as signal nets, or a router check of the ECO's neighbourhood after the held wires are back, is the next step.
 
-``frozen`` passed again (cells_added 17, cells_removed 0, cells_moved 0, nets_rerouted 159), as did ``equiv``, ``rtl``, ``lvs``, ``gatesim``, ``drc`` on the default draw and ``record``. Slack is as in run 17 (setup +28.3 ps at SS, hold +7.9 ps at FF), and the other figures are run 17's to the stated digits.
+``frozen`` passed again (cells_added 17, cells_removed 0, cells_moved 0, nets_rerouted 159), as did ``equiv``, ``rtl``, ``lvs``, ``gatesim``, ``drc`` on the default draw and ``record``. Slack is as in run 17 (setup +28.3 ps at SS, hold +7.9 ps at FF), and the other figures are run 17's to the stated digits. The project's checks and the hand-off check passed with run 17's figures (clock insertion 283.7 ps, skew 66.0 ps, clock-pin slew 35.61 ps, SLVT 10.21%, 16 chains shifting) and each failed on its bad input. ``make signoff`` took 39 min and ended with exit 0, since an open verdict passes the target.
 
 Not run or not checked
 ----------------------
 
-- The project's checks and the hand-off check of this ``make signoff`` were still running when this record was written, and their output was not read. Run 17's passed on the same flow but for the route session.
 - ``make eco-cost`` was not run again with the patches held.
 - ``signoff run --release`` and ``--record``, since the sign-off did not pass.
