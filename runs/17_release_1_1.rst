@@ -3,9 +3,9 @@
 
 Release 1.1 adds the read-only ID register at 0x018 to the APB unit, and it was made as a functional ECO on release 1.0's routed and repaired database. ``make signoff`` ran in a clone of commit 9452da3, with ``build/`` a link to a folder that was empty when release 1.0's build began. It built release 1.0 from commit d966e8a in ``build/release_1.0``, added the register by ECO, repaired, streamed and wrote the views, and ran the sign-off and the project's checks. The sign-off's verdict was **SIGNOFF FAIL**: 29 checks passed, among them ``frozen``, ``equiv``, ``rtl``, ``lvs``, ``gatesim`` and ``slack``, and ``routing`` failed on five corner-spacing markers beside the new cells. Release 1.1 is therefore not signed off, and the markers stand in ``signoff/pending``.
 
-.. image:: 17_release_1_1.png
+.. image:: 20_release_1_1.png
 
-The picture is made by ``make route-image`` from the repaired database, as in run 16, and rings the 17 cells that the ECO added. They stand beside the APB unit's read-data registers at the south edge.
+The picture is made by ``make route-image`` from the repaired database, as in run 16, and rings the 17 cells that the ECO added. They stand beside the APB unit's read-data registers at the south edge. It draws cells and pins but not wires, and this run's picture was byte for byte run 20's, so the record shows that file.
 
 How the run was made
 --------------------

@@ -3,9 +3,9 @@
 
 Run 17 left five corner-spacing markers beside the ID register's new cells, which the ECO's router had not reported. This run adds the router's patch rectangles to the held nets' special wires, so that the route sees them, and repeats the sign-off of run 17. ``make signoff`` ran in the same clone as run 17, at commit 9801a8e, where release 1.0's build and the other stages were up to date, so it reran the ECO and everything after it. The sign-off's verdict was **SIGNOFF OPEN**: 29 checks passed and ``routing`` failed only on the corner-spacing items that ``signoff/pending`` lists, now six markers. The patches were not the cause, and release 1.1 is still not signed off.
 
-.. image:: 18_release_1_1.png
+.. image:: 20_release_1_1.png
 
-The picture is made by ``make route-image`` from the repaired database and rings the 17 cells that the ECO added.
+The picture is made by ``make route-image`` from the repaired database and rings the 17 cells that the ECO added. It draws cells and pins but not wires, and this run's picture was byte for byte run 20's, so the record shows that file.
 
 The fix
 -------

@@ -3,9 +3,9 @@
 
 Runs 17 and 18 left corner-spacing markers beside the ID register's new cells, which the ECO's router did not report. This run adds the stage's own corner-spacing check after each round of the ECO's route, and routes the offending nets again with keep-outs. ``make signoff`` ran in the clone of runs 17 and 18, at commit 9c70dcf, where release 1.0's build was up to date and the ECO stage had been run with the same sources by ``make final`` just before, so the run repeated the repair stage and everything after it. The sign-off's verdict was **SIGNOFF PASS**: 30 checks passed and four were not applicable. A clean clone of the same commit is run 20.
 
-.. image:: 19_release_1_1.png
+.. image:: 20_release_1_1.png
 
-The picture is made by ``make route-image`` from the repaired database and rings the 17 cells that the ECO added.
+The picture is made by ``make route-image`` from the repaired database and rings the 17 cells that the ECO added. Run 20 rebuilt the same layout (the repaired DEF has the same sha256), so the record shows run 20's picture.
 
 The cause
 ---------
