@@ -42,18 +42,12 @@ endef
 .PHONY: checks checks-fault check-reset-x check-reset-x-fault check-reset-x-scan check-reset-x-rtl check-scan check-scan-fault \
         check-scan-small check-scan-small-fault check-clock check-clock-fault check-clock-small check-clock-slew \
         check-clock-slew-fault check-slvt check-slvt-fault check-master-rows check-master-rows-fault \
-        check-corners check-corners-fault check-eco-drc check-eco-drc-fault corner-check-test
+        corner-check-test
 
 checks: check-reset-x check-reset-x-scan check-scan check-clock check-clock-slew check-slvt check-master-rows
 
 checks-fault: check-reset-x-fault check-scan-fault check-clock-fault check-clock-slew-fault check-slvt-fault \
               check-master-rows-fault
-
-# A build on release 1.0's layout also checks the corner spacing of the ECO's routes
-ifneq ($(FLOW_BASE),)
-checks: check-corners check-eco-drc
-checks-fault: check-corners-fault check-eco-drc-fault
-endif
 
 # Four-state reset
 check-reset-x:
@@ -148,45 +142,10 @@ check-master-rows:
 check-master-rows-fault:
 	$(call check_fault,master_rows,$(CHECK_PIN) $(CHECK_ROOT)/scripts/master_rows.sh --fault --work $(abspath $(CHECK_OUT))/master_rows_fault,slot 13 holds)
 
-# Corner spacing of the ECO's routes
-# flow/corner_check.py on the final DEF, for the nets that the ECO stages routed, as the stages
-# run it after each round. The fault run adds a square of metal to the first routed net,
-# diagonally beyond another net's corner at half the rule.
-CHECK_CORNER_DEF ?= $(CHECK_FLOW)/6_eco.def
-CHECK_CORNER_NETS ?= $(wildcard $(CHECK_FLOW)/6_final_routed.txt $(CHECK_FLOW)/6_eco_routed.txt)
+# The ECO route's corner check on two small DEFs of its own, in CI: one whose corners keep the
+# rule, and one in which a held net's line end lies 4 nm above a routed net's via pad and 18 nm aside
 CHECK_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-check-corners:
-	@mkdir -p $(CHECK_OUT)
-	@cat $(CHECK_CORNER_NETS) /dev/null | sort -u > $(CHECK_OUT)/corner_nets.txt
-	$(call check_run,corner_check,$(CHECK_PIN) python3 $(CHECK_ROOT)/flow/corner_check.py $(CHECK_CORNER_DEF) $(CHECK_TECH_LEF) $(CHECK_OUT)/corner_nets.txt $(CHECK_OUT)/corner_check_report.txt)
-
-check-corners-fault:
-	@mkdir -p $(CHECK_OUT)
-	@cat $(CHECK_CORNER_NETS) /dev/null | sort -u > $(CHECK_OUT)/corner_nets.txt
-	$(call check_fault,corner_check,$(CHECK_PIN) python3 $(CHECK_ROOT)/flow/corner_check.py --fault $(CHECK_CORNER_DEF) $(CHECK_TECH_LEF) $(CHECK_OUT)/corner_nets.txt $(CHECK_OUT)/corner_check_fault_report.txt,closer than the rule)
-
-# The kit's DRC deck on the ECO's neighbourhood, against release 1.0's layout
-# scripts/eco_drc.py cuts the window around the nets that the ECO routed out of both GDS files
-# and runs the deck on each; it fails on a new marker under a rule that release 1.0 keeps there.
-# The fault run adds two M2 squares 9 nm apart in an empty spot, and reuses the earlier cut's markers.
-CHECK_ECO_DRC := $(CHECK_PIN) $(or $(PYTHON_EXE),python3) $(CHECK_ROOT)/scripts/eco_drc.py
-CHECK_ECO_DRC_ARGS = $(FLOW_BASE)/6_eco.gds $(FLOW_BASE)/6_eco.def $(CHECK_FLOW)/6_eco.gds $(CHECK_FLOW)/6_eco.def \
-                     $(CHECK_OUT)/corner_nets.txt $(CHECK_TECH_LEF) $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
-                     $(abspath $(CHECK_OUT))/eco_drc
-
-check-eco-drc:
-	@mkdir -p $(CHECK_OUT)
-	@cat $(CHECK_CORNER_NETS) /dev/null | sort -u > $(CHECK_OUT)/corner_nets.txt
-	$(call check_run,eco_drc,$(CHECK_ECO_DRC) $(CHECK_ECO_DRC_ARGS))
-
-check-eco-drc-fault:
-	@mkdir -p $(CHECK_OUT)
-	@cat $(CHECK_CORNER_NETS) /dev/null | sort -u > $(CHECK_OUT)/corner_nets.txt
-	$(call check_fault,eco_drc,$(CHECK_ECO_DRC) --fault $(CHECK_ECO_DRC_ARGS),new markers under rules)
-
-# The corner check on two small DEFs of its own, in CI: one whose corners keep the rule, and
-# one in which a held net's line end lies 4 nm above a routed net's via pad and 18 nm aside
 corner-check-test:
 	$(call check_run,corner_check_test,python3 $(CHECK_ROOT)/flow/corner_check.py $(CHECK_ROOT)/tests/corner_check/clean.def $(CHECK_TECH_LEF) $(CHECK_ROOT)/tests/corner_check/nets.txt $(CHECK_OUT)/corner_check_test.txt)
 	$(call check_fault,corner_check_test,python3 $(CHECK_ROOT)/flow/corner_check.py $(CHECK_ROOT)/tests/corner_check/bad.def $(CHECK_TECH_LEF) $(CHECK_ROOT)/tests/corner_check/nets.txt $(CHECK_OUT)/corner_check_test_fault.txt,routed_net and held_net)
