@@ -27,6 +27,18 @@ DC_SIGN_CONTEXTS = 3
 EOB_GROUP_START = (None, 1, 2, 3, 5, 9, 17, 33, 65, 129, 257, 513)
 
 
+# ID register
+
+BLOCK_CODE = 0x0C2E
+RELEASE = (1, 1)
+
+
+def id_value():
+    """Word that the ID register at 0x018 reads."""
+    major, minor = RELEASE
+    return BLOCK_CODE << 16 | major << 8 | minor
+
+
 # Size table
 
 SizeInfo = namedtuple(

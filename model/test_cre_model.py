@@ -406,6 +406,14 @@ def test_held_header_rate_shows_its_epoch():
     assert rates[index][0] != rates[index][1]
 
 
+# ID register
+
+def test_id_value():
+    assert model.id_value() == 0x0C2E0101
+    assert model.id_value() >> 16 == model.BLOCK_CODE
+    assert (model.id_value() >> 8 & 0xFF, model.id_value() & 0xFF) == model.RELEASE
+
+
 # Case files
 
 def test_cases_are_current():
@@ -414,6 +422,7 @@ def test_cases_are_current():
         for build in gen_cases.CASES:
             case = build()
             case.write(scratch)
+        gen_cases.write_id(scratch)
         names = sorted(os.listdir(scratch))
         match, mismatch, errors = filecmp.cmpfiles(scratch, case_directory, names, shallow=False)
         print("  %d case files current, %d stale, %d missing" % (len(match), len(mismatch), len(errors)))
