@@ -149,3 +149,26 @@ CHECK_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 corner-check-test:
 	$(call check_run,corner_check_test,python3 $(CHECK_ROOT)/flow/corner_check.py $(CHECK_ROOT)/tests/corner_check/clean.def $(CHECK_TECH_LEF) $(CHECK_ROOT)/tests/corner_check/nets.txt $(CHECK_OUT)/corner_check_test.txt)
 	$(call check_fault,corner_check_test,python3 $(CHECK_ROOT)/flow/corner_check.py $(CHECK_ROOT)/tests/corner_check/bad.def $(CHECK_TECH_LEF) $(CHECK_ROOT)/tests/corner_check/nets.txt $(CHECK_OUT)/corner_check_test_fault.txt,routed_net and held_net)
+
+# Expected ID of the testbench, from tests/cases/release.id
+# The fault run builds the bench and runs the workload in a folder of its own, whose copy of
+# tests/cases has every hex digit of the ID moved on by one, so the first read of ID must fail.
+# The bench exits with 0 after a failure too, so a run passes only on its BENCH PASS line.
+CHECK_BENCH_ID := $(abspath $(CHECK_OUT))/bench_id
+CHECK_BENCH_SOURCES := $(addprefix $(CHECK_ROOT)/,$(MODELS) $(RTL) tb/bewick_cre_tb_pkg.sv tb/bewick_cre_tb.sv)
+
+.PHONY: check-bench-id-fault
+checks-fault: check-bench-id-fault
+
+check-bench-id-fault:
+	@rm -rf $(CHECK_BENCH_ID) && mkdir -p $(CHECK_BENCH_ID)/tests
+	@cp -r $(CHECK_ROOT)/tests/cases $(CHECK_BENCH_ID)/tests/cases
+	@sed -i '/^\/\//!y/0123456789abcdef/123456789abcdef0/' $(CHECK_BENCH_ID)/tests/cases/release.id
+	@echo "checks: tests/cases copied to $(CHECK_BENCH_ID) with ID 0x$$(grep -v '^//' $(CHECK_BENCH_ID)/tests/cases/release.id)"
+	@echo "checks: building the bench in $(CHECK_BENCH_ID)/obj with $$(verilator --version)"
+	@$(CHECK_PIN) timeout 1800 verilator --binary -j 1 --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module bewick_cre_tb \
+	  --x-initial unique --x-assign unique --output-groups 3 --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=' \
+	  -I$(CHECK_ROOT)/tb -I$(CHECK_ROOT)/rtl --Mdir $(CHECK_BENCH_ID)/obj -o bench $(CHECK_BENCH_SOURCES) \
+	  > $(CHECK_BENCH_ID)/build.log 2>&1 || { tail -20 $(CHECK_BENCH_ID)/build.log; exit 1; }
+	$(call check_fault,bench_id,$(CHECK_PIN) sh -c 'cd $(CHECK_BENCH_ID) && timeout 600 obj/bench +test=workload | tee run.log && grep -qx "BENCH PASS" run.log',BENCH FAIL: ID resets to)
