@@ -1,39 +1,14 @@
 # Bewick-CRE hand-off to chip integration
 
-.PHONY: handoff handoff-check handoff-check-fault
+.PHONY: handoff handoff-liberty handoff-check handoff-check-fault
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_OUT := $(abspath $(HANDOFF_DIR))
-HANDOFF_VIEWS := $(FLOW_OUT)/views
-HANDOFF_SHIFT_SDC := $(HANDOFF_VIEWS)/bewick_cre_shift.sdc
-
-# Sources of the shift constraints
-# They go by a content stamp where the flow keeps stamps, and by date otherwise.
-HANDOFF_SHIFT_SOURCES := $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/common.tcl \
-                         $(FLOW_ROOT)/constraints/bewick_cre_shift.sdc /opt/signoff/sdc.tcl
-
-ifdef FLOW_STAMPS
-$(FLOW_STAMPS)/views_shift.md5: $(HANDOFF_SHIFT_SOURCES)
-HANDOFF_SHIFT_DEPENDS := $(FLOW_STAMPS)/views_shift.md5
-else
-HANDOFF_SHIFT_DEPENDS := $(HANDOFF_SHIFT_SOURCES)
-endif
-
-# Write the shift constraints for the built block
-$(HANDOFF_SHIFT_SDC): $(FLOW_OUT)/$(VIEW_STAGE).odb $(HANDOFF_SHIFT_DEPENDS)
-	@mkdir -p $(FLOW_LOGS)
-	@rm -f $@
-	@echo "flow: shift constraints -> $@"
-	@VIEW_MODE=shift VIEW_CORNER=SS VIEW_STAGE=$(VIEW_STAGE) \
-	  $(FLOW_OPENROAD) $(FLOW_ROOT)/flow/views.tcl > $(FLOW_LOGS)/views_shift.log 2>&1 \
-	  || { tail -30 $(FLOW_LOGS)/views_shift.log; exit 1; }
-	@test -s $@ || { echo "handoff: $@ was not written"; exit 1; }
 
 # Gather the views of the final database and write the manifest
 # The folder is emptied and gathered again on every call, so the manifest names the checkout
 # as it is now.
-HANDOFF_SOURCES := $(FLOW_OUT)/$(VIEW_STAGE).gds $(HANDOFF_VIEWS)/bewick_cre_SS.lib \
-                   $(HANDOFF_VIEWS)/bewick_cre_FF.lib $(HANDOFF_SHIFT_SDC)
+HANDOFF_SOURCES := $(FLOW_OUT)/$(VIEW_STAGE).gds $(VIEW_MODELS) $(VIEW_SHIFT_MODELS) $(VIEW_SHIFT_SDC)
 
 handoff: $(HANDOFF_SOURCES)
 	@echo "handoff: $(VIEW_STAGE) views -> $(HANDOFF_OUT)"
@@ -41,16 +16,17 @@ handoff: $(HANDOFF_SOURCES)
 	  --root $(FLOW_ROOT) --out $(HANDOFF_OUT)
 
 # Read the views as a top level does
-# One session for each corner, with the layout and the port budgets checked at SS. Two more
-# sessions time the netlist under each mode's constraints.
+# One session for each mode and corner, with the layout and the port budgets checked at SS.
+# Two more sessions time the netlist under each mode's constraints.
 HANDOFF_CHECK_OUT = $(abspath $(CHECK_OUT))/handoff
 HANDOFF_BUDGETS = $(HANDOFF_CHECK_OUT)/budgets.tcl
+HANDOFF_LIBERTY = $(HANDOFF_CHECK_OUT)/liberty
 HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF_OUT) HANDOFF_PINS=$(FLOW_ROOT)/doc/integration.rst \
                 HANDOFF_DEF=$(FLOW_OUT)/$(VIEW_STAGE).def HANDOFF_BUDGETS=$(HANDOFF_BUDGETS) \
                 HANDOFF_WORK=$(HANDOFF_CHECK_OUT) FLOW_HOME=$(FLOW_HOME) \
                 $(CHECK_PIN) timeout 900 openroad -no_init -no_splash -exit -threads 1 \
                 $(FLOW_ROOT)/scripts/handoff_check.tcl
-HANDOFF_SDC_CHECK = HANDOFF_DIR=$(HANDOFF_OUT) FLOW_HOME=$(FLOW_HOME) \
+HANDOFF_SDC_CHECK = HANDOFF_DIR=$(HANDOFF_OUT) HANDOFF_LIBERTY=$(HANDOFF_LIBERTY) FLOW_HOME=$(FLOW_HOME) \
                     $(CHECK_PIN) timeout 900 openroad -no_init -no_splash -exit -threads 1 \
                     $(FLOW_ROOT)/scripts/handoff_sdc.tcl
 
@@ -59,15 +35,28 @@ $(HANDOFF_BUDGETS): $(FLOW_ROOT)/signoff/bewick_cre.toml $(FLOW_ROOT)/signoff/be
 	@mkdir -p $(HANDOFF_CHECK_OUT)
 	@cd $(FLOW_ROOT) && python3 scripts/handoff_limits.py signoff/bewick_cre.toml $@
 
-handoff-check: handoff $(HANDOFF_BUDGETS) $(FLOW_OUT)/$(VIEW_STAGE).def
+# Derive the clock gates for shift timing from the kit, as a top level does
+HANDOFF_KIT_SEQ = $(foreach vt,LVT SLVT,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_2*.lib*))
+
+handoff-liberty:
+	@mkdir -p $(HANDOFF_LIBERTY)
+	@test -n "$(HANDOFF_KIT_SEQ)" || { echo "handoff: no SEQ Liberty at SS in $(ASAP7_DIR)/lib/NLDM"; exit 1; }
+	@for lib in $(HANDOFF_KIT_SEQ); do \
+	  name=$$(basename $$lib); \
+	  python3 $(FLOW_ROOT)/scripts/clock_gate_liberty.py $$lib $(HANDOFF_LIBERTY)/$${name%.gz} || exit 1; \
+	done
+
+handoff-check: handoff handoff-liberty $(HANDOFF_BUDGETS) $(FLOW_OUT)/$(VIEW_STAGE).def
 	@mkdir -p $(HANDOFF_CHECK_OUT)
 	@failed=""; \
-	for corner in SS FF; do \
-	  echo "handoff: check the views at $$corner"; \
-	  HANDOFF_CORNER=$$corner $(HANDOFF_CHECK) > $(HANDOFF_CHECK_OUT)/views_$$corner.txt 2>&1; \
-	  status=$$?; \
-	  grep -v '^\[INFO' $(HANDOFF_CHECK_OUT)/views_$$corner.txt; \
-	  if [ $$status -ne 0 ]; then failed="$$failed $$corner-views"; fi; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    echo "handoff: check the $$mode views at $$corner"; \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_CHECK) > $(HANDOFF_CHECK_OUT)/views_$${mode}_$$corner.txt 2>&1; \
+	    status=$$?; \
+	    grep -v '^\[INFO' $(HANDOFF_CHECK_OUT)/views_$${mode}_$$corner.txt; \
+	    if [ $$status -ne 0 ]; then failed="$$failed $$mode-$$corner-views"; fi; \
+	  done; \
 	done; \
 	for mode in func shift; do \
 	  echo "handoff: check the $$mode constraints on the netlist"; \
@@ -77,7 +66,7 @@ handoff-check: handoff $(HANDOFF_BUDGETS) $(FLOW_OUT)/$(VIEW_STAGE).def
 	  if [ $$status -ne 0 ]; then failed="$$failed $$mode-constraints"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "handoff-check: FAIL in$$failed"; exit 1; fi; \
-	echo "handoff-check: pass in all four sessions"
+	echo "handoff-check: pass in all six sessions"
 
 # Check a bad input, which must fail for the stated reason
 define handoff_fault
@@ -90,10 +79,13 @@ define handoff_fault
 endef
 
 # Move rate_valid 1 um in from the east edge in a copy of the LEF, name a register that the
-# netlist lacks in a copy of the functional constraints, and shorten the clock tree paths by
-# 30% in a copy of the SS model
+# netlist lacks in a copy of the functional constraints, shorten the clock tree paths by 30% in
+# a copy of the SS model, take the arc of apb_pslverr out of a copy of the SS shift model, and
+# time shift mode with the kit's clock gates unchanged
 HANDOFF_FAULT_DIR = $(HANDOFF_CHECK_OUT)/fault
 HANDOFF_MODEL_FAULT_DIR = $(HANDOFF_CHECK_OUT)/fault_model
+HANDOFF_SHIFT_FAULT_DIR = $(HANDOFF_CHECK_OUT)/fault_shift_model
+HANDOFF_GATE_FAULT_DIR = $(HANDOFF_CHECK_OUT)/fault_clock_gates
 HANDOFF_FAULT_LEF = $(HANDOFF_FAULT_DIR)/bewick_cre.lef
 
 handoff-check-fault: handoff $(HANDOFF_BUDGETS) $(FLOW_OUT)/$(VIEW_STAGE).def
@@ -104,7 +96,7 @@ handoff-check-fault: handoff $(HANDOFF_BUDGETS) $(FLOW_OUT)/$(VIEW_STAGE).def
 	  $(HANDOFF_OUT)/bewick_cre.lef > $(HANDOFF_FAULT_LEF)
 	@! cmp -s $(HANDOFF_OUT)/bewick_cre.lef $(HANDOFF_FAULT_LEF) || { echo "handoff: the fault left the LEF unchanged"; exit 1; }
 	$(call handoff_fault,handoff_check,HANDOFF_CORNER=SS HANDOFF_LEF=$(HANDOFF_FAULT_LEF) $(HANDOFF_CHECK),rate_valid does not reach the east edge)
-	@ln -sf $(HANDOFF_OUT)/bewick_cre.v $(HANDOFF_OUT)/bewick_cre.spef $(HANDOFF_FAULT_DIR)/
+	@ln -sf $(HANDOFF_OUT)/bewick_cre.v $(HANDOFF_OUT)/bewick_cre.spef $(HANDOFF_OUT)/bewick_cre_SS.lib $(HANDOFF_FAULT_DIR)/
 	@sed '0,/-reference_pin \[get_pins {/s//-reference_pin [get_pins {missing_register\//' \
 	  $(HANDOFF_OUT)/bewick_cre_func.sdc > $(HANDOFF_FAULT_DIR)/bewick_cre_func.sdc
 	@! cmp -s $(HANDOFF_OUT)/bewick_cre_func.sdc $(HANDOFF_FAULT_DIR)/bewick_cre_func.sdc \
@@ -118,3 +110,19 @@ handoff-check-fault: handoff $(HANDOFF_BUDGETS) $(FLOW_OUT)/$(VIEW_STAGE).def
 	@! cmp -s $(HANDOFF_OUT)/bewick_cre_SS.lib $(HANDOFF_MODEL_FAULT_DIR)/bewick_cre_SS.lib \
 	  || { echo "handoff: the fault left the model unchanged"; exit 1; }
 	$(call handoff_fault,handoff_model,HANDOFF_MODE=func $(subst HANDOFF_DIR=$(HANDOFF_OUT),HANDOFF_DIR=$(HANDOFF_MODEL_FAULT_DIR),$(HANDOFF_SDC_CHECK)),model: clk clock tree path)
+	@mkdir -p $(HANDOFF_SHIFT_FAULT_DIR)
+	@ln -sf $(HANDOFF_OUT)/bewick_cre.v $(HANDOFF_OUT)/bewick_cre.lef $(HANDOFF_SHIFT_FAULT_DIR)/
+	@awk '/^    pin\("apb_pslverr"\) \{/ { inside = 1 } \
+	      inside && /^      timing\(\) \{/ { skip = 1 } \
+	      skip { if (/^      \}/) skip = 0; next } \
+	      inside && /^    \}/ { inside = 0 } { print }' \
+	  $(HANDOFF_OUT)/bewick_cre_shift_SS.lib > $(HANDOFF_SHIFT_FAULT_DIR)/bewick_cre_shift_SS.lib
+	@! cmp -s $(HANDOFF_OUT)/bewick_cre_shift_SS.lib $(HANDOFF_SHIFT_FAULT_DIR)/bewick_cre_shift_SS.lib \
+	  || { echo "handoff: the fault left the shift model unchanged"; exit 1; }
+	$(call handoff_fault,handoff_shift_model,HANDOFF_MODE=shift HANDOFF_CORNER=SS $(subst HANDOFF_DIR=$(HANDOFF_OUT),HANDOFF_DIR=$(HANDOFF_SHIFT_FAULT_DIR),$(HANDOFF_CHECK)),apb_pslverr has no timing arc)
+	@mkdir -p $(HANDOFF_GATE_FAULT_DIR)/liberty
+	@ln -sf $(HANDOFF_OUT)/bewick_cre.v $(HANDOFF_OUT)/bewick_cre.spef $(HANDOFF_OUT)/bewick_cre_shift.sdc \
+	  $(HANDOFF_OUT)/bewick_cre_shift_SS.lib $(HANDOFF_GATE_FAULT_DIR)/
+	@test -n "$(HANDOFF_KIT_SEQ)" || { echo "handoff: no SEQ Liberty at SS in $(ASAP7_DIR)/lib/NLDM"; exit 1; }
+	@for lib in $(HANDOFF_KIT_SEQ); do name=$$(basename $$lib); zcat -f $$lib > $(HANDOFF_GATE_FAULT_DIR)/liberty/$${name%.gz}; done
+	$(call handoff_fault,handoff_clock_gates,HANDOFF_MODE=shift $(subst HANDOFF_LIBERTY=$(HANDOFF_LIBERTY),HANDOFF_LIBERTY=$(HANDOFF_GATE_FAULT_DIR)/liberty,$(subst HANDOFF_DIR=$(HANDOFF_OUT),HANDOFF_DIR=$(HANDOFF_GATE_FAULT_DIR),$(HANDOFF_SDC_CHECK))),register clock pins get no rising clock edge)

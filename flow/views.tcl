@@ -12,11 +12,19 @@ file mkdir $views
 read_db $flow_out/$::env(VIEW_STAGE).odb
 
 # Read this corner's libraries only
-# With several corners loaded, the fast model would take the slow clock to output.
+# With several corners loaded, the fast model would take the slow clock to output. In shift
+# mode the clock gates come from a copy without their CLK to GCLK condition, because with
+# scan_en held at 1 the kit's condition leaves the gate no rising arc in OpenSTA, and every
+# register behind a gate unclocked (scripts/clock_gate_liberty.py).
 source $platform_dir/liberty_suppressions.tcl
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] {
+      if {$mode eq "shift" && $group eq "SEQ"} {
+        set copy $views/liberty/[regsub {\.gz$} [file tail $lib] {}]
+        exec python3 $flow_root/scripts/clock_gate_liberty.py $lib $copy >@ stdout
+        set lib $copy
+      }
       read_liberty $lib
     }
   }
@@ -42,14 +50,10 @@ set sdc $flow_root/constraints/bewick_cre_$mode.sdc
 read_sdc $sdc
 source $platform_dir/setRC.tcl
 
-# Write the shift constraints alone
-# The shift mode gets no timing model. With scan_en held at 1, OpenSTA finds no path from the
-# registers behind clock gates, so a model would lack the arcs of 107 ports in run 13.
-if {$mode eq "shift"} {
+# Write the shift constraints once
+if {$mode eq "shift" && $corner eq "SS"} {
   write_sdc -no_timestamp $views/bewick_cre_shift.sdc
-  file delete $spef
   puts "views: wrote bewick_cre_shift.sdc"
-  exit 0
 }
 
 # Refuse a driving cell on a clock port
@@ -77,14 +81,20 @@ foreach port $clock_ports {
     exit 1
   }
 }
-puts "views: the functional constraints leave the clock ports ($clock_ports) without a driving cell"
+puts "views: the $mode constraints leave the clock ports ($clock_ports) without a driving cell"
 
 # Write the timing model
 # The SPEF is read once more, because the port loads that the constraints set are timed only
 # with parasitics read after them.
 read_spef $spef
-write_timing_model -library_name bewick_cre_$corner -cell_name bewick_cre $views/bewick_cre_$corner.lib
-puts "views: wrote bewick_cre_$corner.lib and bewick_cre_$corner.spef"
+set model [expr {$mode eq "func" ? "bewick_cre_$corner" : "bewick_cre_shift_$corner"}]
+write_timing_model -library_name $model -cell_name bewick_cre $views/$model.lib
+if {$mode eq "shift"} {
+  file delete $spef
+  puts "views: wrote $model.lib"
+  exit 0
+}
+puts "views: wrote $model.lib and bewick_cre_$corner.spef"
 
 # Write the corner-free views once
 if {$corner eq "SS"} {

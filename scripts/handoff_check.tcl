@@ -2,13 +2,13 @@
 
 set handoff $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
-set mode func
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set work $::env(HANDOFF_WORK)
 set lef [expr {[info exists ::env(HANDOFF_LEF)] ? $::env(HANDOFF_LEF) : "$handoff/bewick_cre.lef"}]
-set lib $handoff/bewick_cre_$corner.lib
+set lib [expr {$mode eq "func" ? "$handoff/bewick_cre_$corner.lib" : "$handoff/bewick_cre_shift_$corner.lib"}]
 set netlist $handoff/bewick_cre.v
-set title $corner
+set title "$corner $mode"
 
 set checked 0
 set failed 0
@@ -200,7 +200,7 @@ if {[catch {
 
   # Write and link a top level with one instance of the block
   file mkdir $work
-  set top_file [file join $work handoff_top_$corner.v]
+  set top_file [file join $work handoff_top_${mode}_$corner.v]
   set top [open $top_file w]
   set names {}
   foreach declaration $declarations {
@@ -225,7 +225,7 @@ if {[catch {
   finish
 }
 
-# Layout: macro size and pins, once
+# Layout: macro size and pins, at SS
 if {$corner eq "SS"} {
   if {[catch {
     set master [[ord::get_db] findMaster bewick_cre]
@@ -419,7 +419,7 @@ if {[catch {
           lappend unread $bit
         } elseif {[matches_any $bit $::held_ports]} {
           lappend held $bit
-        } elseif {[matches_any $bit $::inserted_ports]} {
+        } elseif {$mode eq "func" && [matches_any $bit $::inserted_ports]} {
           lappend untimed $bit
         } else {
           lappend problems "$bit has no timing arc"
@@ -475,7 +475,7 @@ if {[catch {
       append summary ", [llength $held] held by case analysis"
     }
     if {[llength $untimed]} {
-      note "arcs: $label: [llength $untimed] scan ports are constant in functional mode (scan_en = 0), and timed by the sign-off in shift mode"
+      note "arcs: $label: [llength $untimed] scan ports are constant in functional mode (scan_en = 0), and timed by the shift models"
       append summary ", [llength $untimed] constant in functional mode"
     }
     set summary [string trimleft $summary ", "]
@@ -522,13 +522,13 @@ if {$corner eq "SS"} {
         fail "budget: $port has arcs to [join $clock { and }], and a share counts from one clock"
         continue
       }
+      if {$port in $::reset_ports} {
+        note "budget: $port is an asynchronous reset, bounded inside the block, and has no share"
+        continue
+      }
       set entry [budget_entry $port $direction]
       if {$entry eq "-"} {
-        if {$port in $::reset_ports} {
-          note "budget: $port is an asynchronous reset, bounded inside the block, and has no share"
-        } else {
-          fail "budget: $port has no $direction share in mode $mode"
-        }
+        fail "budget: $port has no $direction share in mode $mode"
         continue
       }
       lassign $entry pattern share

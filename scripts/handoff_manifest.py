@@ -45,8 +45,10 @@ def main():
         ("bewick_cre.spef", views / "bewick_cre_SS.spef", "views.tcl func SS, extract_parasitics"),
         ("bewick_cre_SS.lib", views / "bewick_cre_SS.lib", "views.tcl func SS, write_timing_model"),
         ("bewick_cre_FF.lib", views / "bewick_cre_FF.lib", "views.tcl func FF, write_timing_model"),
+        ("bewick_cre_shift_SS.lib", views / "bewick_cre_shift_SS.lib", "views.tcl shift SS, write_timing_model"),
+        ("bewick_cre_shift_FF.lib", views / "bewick_cre_shift_FF.lib", "views.tcl shift FF, write_timing_model"),
         ("bewick_cre_func.sdc", views / "bewick_cre.sdc", "views.tcl func SS, write_sdc"),
-        ("bewick_cre_shift.sdc", views / "bewick_cre_shift.sdc", "views.tcl shift, write_sdc"),
+        ("bewick_cre_shift.sdc", views / "bewick_cre_shift.sdc", "views.tcl shift SS, write_sdc"),
     ]
 
     # Refuse a missing or empty source
