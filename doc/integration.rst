@@ -88,7 +88,7 @@ Send a snapshot once a superblock. It takes about 1,560 cycles, because the buil
 Hand-off folder
 ---------------
 
-``make handoff`` empties ``build/handoff`` and copies into it the views below. Nothing in the folder is committed. The views are written by ``flow/views.tcl`` from the repaired database in one OpenROAD session for each corner, so that the fast model never takes the slow clock to output, and one more for the shift constraints. Each session extracts the parasitics and reads them back before it reads the constraints, so that the models and the constraints' reference registers are timed with the wires.
+``make handoff`` empties ``build/handoff`` and copies into it the views below. Nothing in the folder is committed. The views are written by ``flow/views.tcl`` from the repaired database in one OpenROAD session for each corner and mode, so that the fast model never takes the slow clock to output. The SS shift session also writes the shift constraints. Each session extracts the parasitics and reads them back before it reads the constraints, so that the models and the constraints' reference registers are timed with the wires.
 
 =========================== =====================================================================
 File                        Contents
@@ -97,6 +97,8 @@ File                        Contents
 ``bewick_cre.lef``          abstract: outline, signal and supply pins, obstructions
 ``bewick_cre_SS.lib``       functional timing model at SS (0.63 V, 100 C)
 ``bewick_cre_FF.lib``       functional timing model at FF (0.77 V, 0 C)
+``bewick_cre_shift_SS.lib`` scan shift timing model at SS
+``bewick_cre_shift_FF.lib`` scan shift timing model at FF
 ``bewick_cre.v``            final netlist
 ``bewick_cre.spef``         parasitics of the final routing, for both corners
 ``bewick_cre_func.sdc``     functional constraints as written for the built block
@@ -114,20 +116,50 @@ Floorplan and route the top level with the ASAP7 tech LEF and ``bewick_cre.lef``
 
 Time the top level in functional mode with ``bewick_cre_SS.lib`` and ``bewick_cre_FF.lib``, one per corner. Each model is a cell ``bewick_cre`` in a library of the file's name. The models carry the macro's clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``pclk``, which OpenSTA counts into each check and each clock to output, and which a clock tree tool can balance against. Clock to output is tabulated against load. Setup and hold are single values, computed with the ``BUFx2_ASAP7_75t_L`` driver that the SDC puts on every input but the clocks. ``scan_en`` has no arc, because the functional SDC holds it at 0 by case analysis (and the shift SDC at 1), so keep it static while a mode runs. ``scan_out`` has no arc either, because it is held low in functional mode.
 
-There is no timing model for scan shift. With ``scan_en`` held at 1, OpenSTA finds no path from or to registers behind some clock gates (the APB read data registers among them), so a shift model would lack the arcs of 107 ports (``apb_prdata``, ``apb_pslverr``, ``rate_data``, 12 ``scan_in`` and 14 ``scan_out`` bits). The same happens when you time the netlist under ``bewick_cre_shift.sdc`` in a plain OpenSTA session, so do not take its slack as a check of those ports. The sign-off's own shift run times them (5.67 ns of output setup slack at SS in run 16 at the worst output).
+Time scan shift in the same way with ``bewick_cre_shift_SS.lib`` and ``bewick_cre_shift_FF.lib``, with your shift clocks on ``clk`` and ``pclk``. The shift models are written under ``bewick_cre_shift.sdc``, which holds ``scan_en`` at 1, so ``scan_en`` has no arc in them either. Every ``scan_in`` bit has setup and hold and every ``scan_out`` bit a clock to output, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``. Each other port has the arcs that shift mode times, on the clock of its interface, and the clock tree paths are those of the functional models. Note that the shift views need a copy of the kit's clock gate Liberty, described below, and that a top level which times the block's netlist in shift mode needs it too.
 
-To time the block inside its neighbours, read ``bewick_cre.v`` with the ASAP7 and memory Liberty views, ``bewick_cre.spef`` and one of the two SDC files. The SDC files need nothing else: each input and output delay counts from the clock pin of the register nearest the mean clock arrival (``-reference_pin``), which is how the budgets below are defined. In run 16 the functional SDC gives 28.3 ps of setup at SS on the netlist and SPEF, the sign-off's own figure, on a path inside lane 0. On a path from an input port the two differ by the clock port's driving cell. The hand-off SDC has none, while the sign-off times ``clk`` through a ``BUFx2_ASAP7_75t_L`` driver, whose late delay on the way to the reference register and early delay on the capture clock differ by about 9 ps, and no reconvergence credit removes that, because the input delay counts from another register. That was the difference in run 15, whose worst path started at ``cdf_tvalid`` (26.5 against 18.8 ps). Take the sign-off's figure for the block alone.
+To time the block inside its neighbours, read ``bewick_cre.v`` with the ASAP7 and memory Liberty views, ``bewick_cre.spef`` and one of the two SDC files, in shift mode with the copy of the clock gate Liberty described below. The SDC files need nothing else: each input and output delay counts from the clock pin of the register nearest the mean clock arrival (``-reference_pin``), which is how the budgets below are defined. In run 16 the functional SDC gives 28.3 ps of setup at SS on the netlist and SPEF, the sign-off's own figure, on a path inside lane 0. On a path from an input port the two differ by the clock port's driving cell. The hand-off SDC files have none, while the sign-off times ``clk`` through a ``BUFx2_ASAP7_75t_L`` driver, whose late delay on the way to the reference register and early delay on the capture clock differ by about 9 ps, and no reconvergence credit removes that, because the input delay counts from another register. That was the difference in run 15, whose worst path started at ``cdf_tvalid`` (26.5 against 18.8 ps). Take the sign-off's figure for the block alone.
 
 ASAP7 has a single set of extraction rules (``rcx_patterns.rules``, with one density model) and no rules for a slow or fast corner. The SPEF is therefore one extraction, to be read at both corners. In runs 13, 15 and 16 it is the same as the sign-off's own extraction apart from its header.
 
 Merge ``bewick_cre.gds`` with the memories' layouts before you run DRC or LVS at the top level. The block's GDS holds them as empty cells, as the memory kit ships no layout.
 
+Scan shift and the clock gates
+------------------------------
+
+The kit's clock gates pass no rising edge in OpenSTA while ``scan_en`` is held at 1. Each ``ICGx*`` cell has three CLK to GCLK arcs: a falling arc with the condition ``(ENA) + (!ENA * SE)``, a falling arc with ``!ENA * !SE``, and one arc without a condition, which is the only one with a rising edge. OpenSTA disables an arc without a condition as soon as case analysis makes the condition of another arc between the same pins true (``isCondDisabled`` in its ``search/Sim.cc``). With ``SE`` at 1 the first condition is true, so the rising arc goes, and every register behind a gate is left without an edge to launch or capture on. A gate whose ``ENA`` is held at 1 would lose its rising arc in the same way in functional mode, but in that mode the rising edge reaches every register of the block (``make handoff-check``).
+
+This was shown on the APB read-data gate ``u_apb.u_read_gate.u_icg`` in an OpenROAD session with the repaired database of release 1.1, the SS Liberty and the extracted SPEF, once under each SDC:
+
+========================================================== =============================== ====================================================
+Command                                                    ``bewick_cre_func.sdc``         ``bewick_cre_shift.sdc``
+========================================================== =============================== ====================================================
+``report_constant`` on ``SE``                              0                               1
+``report_edges -from CLK -to GCLK``, arc without condition enabled, rise 18.32 to 20.20 ps Disabled by constant
+``report_edges``, arc with ``(ENA) + (!ENA * SE)``         enabled, fall only              enabled, fall only
+``report_disabled_edges``, CLK to GCLK                     none                            ``CLK GCLK constant SE=1``, and the ``!ENA*!SE`` arc
+``get_property`` ``clocks`` of ``GCLK``                    ``pclk``                        ``pclk``
+``arrival_max_rise`` at ``GCLK``                           66.9 ps                         -INF (fall 5,089.2 ps)
+========================================================== =============================== ====================================================
+
+``report_clock_properties`` lists ``clk`` and ``pclk`` in both sessions (889 and 5,000 ps, and 10,000 ps each in shift mode), so the clock reaches the gate and only its rising arc is lost. Timed flat with the kit's Liberty and ``bewick_cre_shift.sdc``, 6,340 of the block's 6,935 register clock pins get no rising edge, and a shift model written that way lacks the arcs of 107 ports (``apb_prdata``, ``apb_pslverr``, ``rate_data``, 12 ``scan_in`` and 14 ``scan_out`` bits).
+
+The shift views are therefore written with a copy of the kit's SEQ Liberty in which ``scripts/clock_gate_liberty.py`` removes the condition ``(ENA) + (!ENA * SE)`` from each ICG cell's CLK to GCLK arc and changes nothing else. ``flow/views.tcl`` writes the copy for its corner in ``build/flow/views/liberty`` at view time. The sign-off's own copy of the kit differs from the kit in the same lines. With the copy, the rising edge reaches every register clock pin in shift mode, and every port but the unread inputs and ``scan_en`` has its arcs. A copy of the Liberty was chosen over constraints that keep the case analysis off the gates, because a top level can make the same copy for its own clock gates, and ``bewick_cre_shift.sdc`` stays the file that the sign-off reads.
+
+To time the block's netlist in shift mode, make the copy of the LVT and SLVT SEQ Liberty at each corner and read it in place of the kit's::
+
+   python3 scripts/clock_gate_liberty.py \
+     $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+     liberty/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+The script stops unless it finds the condition exactly once in every ICG cell. A plain OpenSTA session that reads the kit's own Liberty with ``bewick_cre_shift.sdc`` still leaves those registers and the 107 ports untimed, so do not take its slack as a check of them. The sign-off's own shift run times them (5.67 ns of output setup slack at SS in run 16 at the worst output).
+
 Timing views
 ------------
 
-The port budgets count from the mean clock arrival at the port registers. The outside of the macro has 320 ps on the level and header interfaces, 355 ps on the rate port, 440 ps on the CDF stream, 356 ps on the scan ports and 2.5 ns on APB in functional mode, and 4 ns on every port in scan shift mode. The models are written without a driving cell on the clock ports, because a driver would add about 25 ps to every arc. ``flow/views.tcl`` stops if the functional SDC gives a clock port a driver.
+The port budgets count from the mean clock arrival at the port registers. The outside of the macro has 320 ps on the level and header interfaces, 355 ps on the rate port, 440 ps on the CDF stream, 356 ps on the scan ports and 2.5 ns on APB in functional mode, and 4 ns on every port in scan shift mode. The models of both modes are written without a driving cell on the clock ports, because a driver would add about 25 ps to every arc. ``flow/views.tcl`` stops if either SDC gives a clock port a driver.
 
-``make handoff-check`` checks at SS that the functional model leaves the outside these shares. A top level can balance the clock pin anywhere between the model's minimum and maximum clock tree path (``Lmin``, ``Lmax``), so the check takes the worse end for each direction. With ``P`` the period, ``U`` the setup uncertainty (30 ps), ``S`` the model's setup time and ``C`` its clock to output at 3 fF, the outside has ``P - U - S - Lmax`` on an input and ``P - U - (C - Lmin)`` on an output. OpenSTA, timing the model with an ideal clock, counts ``Lmin`` at capture and ``Lmax`` at launch, so a port passes when its slack against its share is at least ``Lmax - Lmin``. Run 16's functional model at SS gives, for the worst port of each interface (``make handoff-check``):
+``make handoff-check`` checks at SS that each model leaves the outside its mode's shares. A top level can balance the clock pin anywhere between the model's minimum and maximum clock tree path (``Lmin``, ``Lmax``), so the check takes the worse end for each direction. With ``P`` the period, ``U`` the setup uncertainty (30 ps), ``S`` the model's setup time and ``C`` its clock to output at 3 fF, the outside has ``P - U - S - Lmax`` on an input and ``P - U - (C - Lmin)`` on an output. OpenSTA, timing the model with an ideal clock, counts ``Lmin`` at capture and ``Lmax`` at launch, so a port passes when its slack against its share is at least ``Lmax - Lmin``. Run 16's functional model at SS gives, for the worst port of each interface (``make handoff-check``):
 
 =========== ==== ===== ============ ================ ============= ==========
 Ports       Dir  Clock S or C (ps)  Lmin to Lmax     Outside (ps)  Share (ps)
@@ -148,16 +180,29 @@ Ports       Dir  Clock S or C (ps)  Lmin to Lmax     Outside (ps)  Share (ps)
 
 A negative setup time means that the input may change after the clock edge at the pin, because the clock reaches the capturing register later than the data.
 
+In scan shift mode both clocks have a 10 ns period and every port has a 4 ns share each way. On release 1.1's repaired database (run 21's build), the SS shift model gives, for the worst port on each clock (``make handoff-check``):
+
+===== ==== ================== ============ ================ ============= ==========
+Clock Dir  Worst port         S or C (ps)  Lmin to Lmax     Outside (ps)  Share (ps)
+===== ==== ================== ============ ================ ============= ==========
+clk   in   ``rate_ready``     159.9        183.7 to 248.0   9,562.1       4,000
+clk   out  ``lvl_tready``     501.5        183.7 to 248.0   9,652.3       4,000
+pclk  in   ``apb_paddr[8]``   331.4        96.7 to 110.4    9,528.1       4,000
+pclk  out  ``apb_prdata[23]`` 241.2        96.7 to 110.4    9,825.4       4,000
+===== ==== ================== ============ ================ ============= ==========
+
+These are the functional model's figures for the same ports on that build. The kit's scan flops keep a setup and hold check on ``D`` without a condition beside the checks that depend on ``SE``, so shift mode also times the functional paths into them, and the sign-off does the same.
+
 Checking the hand-off
 ---------------------
 
-``make handoff-check`` runs four OpenROAD sessions on ``build/handoff`` and prints a line for each item and a summary for each session. It fails if any item fails or if a session can't read what it needs. The sessions at SS and at FF read the ASAP7 tech and cell LEFs, ``bewick_cre.lef`` and the corner's model, and link a top level with one instance of the block. They check that:
+``make handoff-check`` runs six OpenROAD sessions on ``build/handoff`` and prints a line for each item and a summary for each session. It fails if any item fails or if a session can't read what it needs. Four sessions, one for each mode at SS and at FF, read the ASAP7 tech and cell LEFs, ``bewick_cre.lef`` and that mode's model at that corner, and link a top level with one instance of the block. They check that:
 
 - the LEF macro is the size of the die in the final DEF (at SS),
 - every port of the netlist has a LEF pin on the edge and layer that the pin table gives, and the LEF has no other signal pin (at SS),
-- every port has a Liberty pin with arcs from its clock: setup and hold on an input, clock to output on an output and a clock tree path on a clock. ``rst_n`` and ``presetn`` need only setup, as they have no hold check. Inputs that the sign-off configuration lists as unread, ``scan_en`` and ``scan_out`` may lack arcs, and each is reported,
-- each interface leaves the outside its share, as derived above (at SS).
+- every port has a Liberty pin with arcs from its clock: setup and hold on an input, clock to output on an output and a clock tree path on a clock. ``rst_n`` and ``presetn`` need only setup, as they have no hold check. Inputs that the sign-off configuration lists as unread and ``scan_en`` may lack arcs, and so may ``scan_out`` in the functional models, and each is reported. In the shift models every scan port must have its arcs,
+- each port leaves the outside its share, as derived above (at SS). The resets have no share, because their bound lies inside the block.
 
-The other two sessions read ``bewick_cre.v`` with the ASAP7 and memory views at SS, check that every object that each SDC file names is in the netlist and that the file reads no other file, and time the netlist with the SPEF under that SDC. Each fails on negative setup slack at SS. The functional session also compares the clock tree paths of ``bewick_cre_SS.lib`` with the netlist's clock latency (rising edge, without derates) and fails if either end differs by more than 2 ps.
+The other two sessions read ``bewick_cre.v`` with the ASAP7 and memory views at SS. The shift session reads the SEQ Liberty from the copy described above, which the target writes from the kit with ``scripts/clock_gate_liberty.py`` in ``build/checks/handoff/liberty``, as a top level would. Each session checks that every object that its SDC file names is in the netlist and that the file reads no other file, and times the netlist with the SPEF under that SDC. It fails on negative setup slack at SS, and on any register clock pin that the rising clock edge does not reach. It also compares the clock tree paths of its mode's SS model with the netlist's clock latency (rising edge, without derates) and fails if either end differs by more than 2 ps.
 
-``make handoff-check-fault`` moves ``rate_valid`` 1 um in from the east edge in a copy of the LEF, names a register that the netlist lacks in a copy of the functional SDC, and shortens the clock tree paths of a copy of the SS model by 30%. Each check must fail for that reason.
+``make handoff-check-fault`` moves ``rate_valid`` 1 um in from the east edge in a copy of the LEF, names a register that the netlist lacks in a copy of the functional SDC, shortens the clock tree paths of a copy of the SS model by 30%, takes the arcs of ``apb_pslverr`` out of a copy of the SS shift model, and times the shift SDC with the kit's own SEQ Liberty in place of the copy. Each check must fail for that reason. On release 1.1's build the last one found 6,340 of the 6,935 register clock pins without a rising edge, and a netlist clock latency at ``clk`` of 183.8 to 227.6 ps against the shift model's 183.7 to 248.0 ps.
