@@ -144,7 +144,7 @@ Command                                                    ``bewick_cre_func.sdc
 
 ``report_clock_properties`` lists ``clk`` and ``pclk`` in both sessions (889 and 5,000 ps, and 10,000 ps each in shift mode), so the clock reaches the gate and only its rising arc is lost. Timed flat with the kit's Liberty and ``bewick_cre_shift.sdc``, 6,340 of the block's 6,935 register clock pins get no rising edge, and a shift model written that way lacks the arcs of 107 ports (``apb_prdata``, ``apb_pslverr``, ``rate_data``, 12 ``scan_in`` and 14 ``scan_out`` bits).
 
-The shift views are therefore written with a copy of the kit's SEQ Liberty in which ``scripts/clock_gate_liberty.py`` removes the condition ``(ENA) + (!ENA * SE)`` from each ICG cell's CLK to GCLK arc and changes nothing else. ``flow/views.tcl`` writes the copy for its corner in ``build/flow/views/liberty`` at view time. The sign-off's own copy of the kit differs from the kit in the same lines. With the copy, the rising edge reaches every register clock pin in shift mode, and every port but the unread inputs and ``scan_en`` has its arcs. A copy of the Liberty was chosen over constraints that keep the case analysis off the gates, because a top level can make the same copy for its own clock gates, and ``bewick_cre_shift.sdc`` stays the file that the sign-off reads.
+The shift views are therefore written with a copy of the kit's SEQ Liberty in which ``scripts/clock_gate_liberty.py`` removes the condition ``(ENA) + (!ENA * SE)`` from each ICG cell's CLK to GCLK arc and changes nothing else. ``flow/views.tcl`` writes the copy for its corner in ``build/flow/views/liberty`` at view time. With the copy, the rising edge reaches every register clock pin in shift mode, and every port but the unread inputs and ``scan_en`` has its arcs. A copy of the Liberty was chosen over constraints that keep the case analysis off the gates, because a top level can make the same copy for its own clock gates, and ``bewick_cre_shift.sdc`` stays the file that the sign-off reads.
 
 To time the block's netlist in shift mode, make the copy of the LVT and SLVT SEQ Liberty at each corner and read it in place of the kit's::
 

@@ -4,7 +4,7 @@
 # The kit's ICG cells give their falling CLK to GCLK arc the condition (ENA) + (!ENA * SE), and
 # OpenSTA disables the arc without a condition, the gate's only rising one, whenever case
 # analysis makes that condition true. With scan_en held at 1 no rising edge then passes a gate.
-# The copy drops that one condition, as the sign-off's own copy of the kit does.
+# The copy drops that one condition and changes nothing else.
 
 import argparse
 import gzip
