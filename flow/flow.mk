@@ -64,7 +64,7 @@ endef
 flow_side_check = @test -s $@ -a ! $@ -ot $< \
                     || { echo "flow: $@ is missing or older than $<, so remove $(notdir $<) to run its stage again"; exit 1; }
 
-.PHONY: synth floorplan pdn place flow-check flow-check-fault flow-image route-image route-markers feed-points flow-clean \
+.PHONY: synth floorplan pdn place flow-check flow-check-fault flow-image route-image route-markers route-reload feed-points flow-clean \
         flow-adopt FORCE
 
 synth: $(FLOW_OUT)/1_synth.odb
@@ -188,3 +188,16 @@ route-markers: $(FLOW_STAGE_OUT)/6_final.def
 
 flow-clean:
 	rm -rf $(FLOW_OUT)
+
+# The router's first pass on release 1.0's routed database, unchanged, and its markers by rule
+# and by distance to the worker tiles' edges
+RELOAD_OUT := $(FLOW_OUT)/route_reload
+route-reload: $(FLOW_STAGE_OUT)/6_eco.odb
+	@mkdir -p $(RELOAD_OUT)
+	@echo "flow: router pass on $< -> $(RELOAD_OUT)"
+	@RELOAD_DB=$< RELOAD_REPORT=$(RELOAD_OUT)/markers.rpt $(ROUTE_OPENROAD) $(FLOW_ROOT)/scripts/route_reload.tcl \
+	  > $(RELOAD_OUT)/route_reload.log 2>&1 || { tail -30 $(RELOAD_OUT)/route_reload.log; exit 1; }
+	@grep -E '^reload:|Number of violations|stage time' $(RELOAD_OUT)/route_reload.log
+	@python3 $(FLOW_ROOT)/scripts/marker_tiles.py $(RELOAD_OUT)/markers.rpt \
+	  --gcell $$(sed -n 's/^reload: GCell pitch \([0-9.]*\) um/\1/p' $(RELOAD_OUT)/route_reload.log) \
+	  | tee $(RELOAD_OUT)/markers_by_tile.txt
