@@ -19,6 +19,7 @@ import re
 import sys
 
 MARGIN = 2000  # shapes kept this far (DEF units) around the routed nets' shapes
+BUCKET = 512  # side (DEF units) of the buckets that index a net's rectangles for its corners
 
 
 class ReadError(Exception):
@@ -260,23 +261,43 @@ def route_path(words, position, special, rects, widths, dbu, rule, ndr_widths, v
     return position
 
 
-def convex_corners(rects):
-    """Convex corners of the union of one net's rectangles on one layer, with the outward quadrant."""
-    corners = []
+def convex_corners(rects, cells=None, spacing=None):
+    """Convex corners of the union of one net's rectangles on one layer, with the outward quadrant.
+
+    With cells, only the corners that fall in those cells of a grid of the given spacing.
+    """
+    points = {(x, y) for rect in rects for x in (rect[0], rect[2]) for y in (rect[1], rect[3])}
+    if cells is not None:
+        points = [(x, y) for x, y in points if (x // spacing, y // spacing) in cells]
+        if not points:
+            return []
+
+    # index the rectangles by the unit squares they cover
+    buckets = {}
     for rect in rects:
-        for x in (rect[0], rect[2]):
-            for y in (rect[1], rect[3]):
-                covered = []
-                for sx in (-1, 1):
-                    for sy in (-1, 1):
-                        # is the unit square on the (sx, sy) side of the point covered?
-                        px, py = 2 * x + sx, 2 * y + sy
-                        if any(2 * r[0] < px < 2 * r[2] and 2 * r[1] < py < 2 * r[3] for r in rects):
-                            covered.append((sx, sy))
-                if len(covered) == 1:
-                    sx, sy = covered[0]
-                    corners.append((x, y, -sx, -sy))
-    return sorted(set(corners))
+        x1, y1, x2, y2 = rect
+        if x1 < x2 and y1 < y2:
+            for gx in range(x1 // BUCKET, (x2 - 1) // BUCKET + 1):
+                for gy in range(y1 // BUCKET, (y2 - 1) // BUCKET + 1):
+                    buckets.setdefault((gx, gy), []).append(rect)
+
+    # keep the points with exactly one of the four unit squares around them covered
+    corners = []
+    for x, y in points:
+        covered = []
+        for sx in (-1, 1):
+            # (ux, uy) is the lower left of the unit square on the (sx, sy) side of the point
+            ux = x if sx > 0 else x - 1
+            for sy in (-1, 1):
+                uy = y if sy > 0 else y - 1
+                for r in buckets.get((ux // BUCKET, uy // BUCKET), ()):
+                    if r[0] <= ux < r[2] and r[1] <= uy < r[3]:
+                        covered.append((sx, sy))
+                        break
+        if len(covered) == 1:
+            sx, sy = covered[0]
+            corners.append((x, y, -sx, -sy))
+    return sorted(corners)
 
 
 def add_fault(by_layer, routed, spacings, dbu):
@@ -320,13 +341,20 @@ def check(def_path, lef_path, routed, fault=False):
     examined = 0
     for layer, nets in sorted(by_layer.items()):
         spacing = round(spacings[layer] * dbu)
+        mine = sorted(set(routed) & set(nets))
+        corners = {name: convex_corners(nets[name]) for name in mine}
+
+        # take the other nets' corners only in the cells that the routed nets' corners look at
+        cells = {(x // spacing + gx, y // spacing + gy)
+                 for name in mine for x, y, _, _ in corners[name] for gx in (-1, 0, 1) for gy in (-1, 0, 1)}
         grid = {}
-        corners = {}
         for name, rects in nets.items():
-            corners[name] = convex_corners(rects)
+            if name not in corners:
+                corners[name] = convex_corners(rects, cells, spacing)
             for corner in corners[name]:
                 grid.setdefault((corner[0] // spacing, corner[1] // spacing), []).append((name, corner))
-        for name in sorted(set(routed) & set(nets)):
+
+        for name in mine:
             for x, y, sx, sy in corners[name]:
                 for gx in range(x // spacing - 1, x // spacing + 2):
                     for gy in range(y // spacing - 1, y // spacing + 2):
