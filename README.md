@@ -50,24 +50,23 @@ Figures on paths that touch the memories rest on their typical-only timing views
 ### Closed
 
 - The specification, the bit-exact reference model and its tests, and the RTL at five lanes, frozen (below).
-- The testbench: twelve runs against the model, with a named run for each review finding. Coverage 99.7% of lines and branches, and mutants 30 of 30 over all modules and 19 of 20 in control logic, in CI.
+- The testbench: twelve runs against the model, with a named run for each review finding. Coverage 99.7% of lines and branches, and mutants 30 of 30 over all modules and 19 of 20 in control logic, in CI. The ID that the block must read comes from the model's release number through `tests/cases/release.id`, and the testbench fails when that file is missing or malformed.
 - The flow from a clean checkout to a routed, repaired and signed-off block at the frozen outline, with hold margins per endpoint class from correlation (`doc/plan.rst`), registers kept off the clock trunk, and stages that rerun on the content of their sources.
 - The hand-off folder with its manifest, functional and scan shift models timed with the extracted wires, and its check as a top level reads it, each check seen failing on a bad input. `doc/integration.rst` gives the pin table, abutment, supplies, power, clocks, port hold, scan chains and the use of each view.
-- The project's own checks on the repaired database, each seen failing on a bad input: floorplan and scan, scan shift through all 16 chains, no unknown control output after reset, clock insertion and skew, clock-pin slew at TT, the SLVT share, and in release 1.1's build the ECO's corner spacing and the kit's DRC deck around the ECO against release 1.0 (run 21).
-- DRC: the default draw and draws 2 and 3 pass on run 16's layout, and the default draw on release 1.1's (runs 17 to 21). Around the ECO, the kit's deck finds no marker under a rule that release 1.0 keeps there (`make check-eco-drc`, run 21).
-- Release 1.1: the ID register in the specification, the RTL and the bench, and the ECO on release 1.0's routed database, signed off in run 20 with `--release` passing, `frozen`, `equiv`, `rtl`, `lvs` and `gatesim` among the checks. The ECO's route checks its own corner spacing after each round (`flow/corner_check.py`, in `make checks` and, on two small DEFs, in CI).
+- The project's own checks on the repaired database, each seen failing on a bad input: floorplan and scan, scan shift through all 16 chains, no unknown control output after reset, clock insertion and skew, clock-pin slew at TT, the SLVT share, every master-row write against the model, and the testbench's expected ID. Rules that the sign-off judges (the routing rules and the DRC deck) are left to it.
+- DRC: the default draw and draws 2 and 3 pass on run 16's layout, and the default draw on release 1.1's (runs 17 to 21).
+- Release 1.1: the ID register in the specification, the RTL and the bench, and the ECO on release 1.0's routed database, signed off in run 20 with `--release` passing, `frozen`, `equiv`, `rtl`, `lvs` and `gatesim` among the checks. The ECO's route checks its own corner spacing after each round (`flow/corner_check.py`, about 8 s a round, and on two small DEFs in CI).
 
 ### Known limitations
 
-- DRC runs on a draw of 44 of the die's 216 windows, so the whole die has not been shown clean by the deck.
+- The sign-off's DRC draws 44 of the die's 216 windows, so the whole die has not been shown clean by the deck, and a draw need not include the ECO's window. Run 21 compared the deck's markers in the window around the ID register's ECO once, against release 1.0's layout: 10 new markers, all under rules that release 1.0 breaks 28 and 43 times in the same window (M4.S.5 and V1.S.4). That comparison is no longer part of the checks.
 - A routed repair does not yet close: `make eco-cost` (the repair stage's buffer path on a copy with a 9 ps hold margin, six buffers and 134 nets routed again in run 17) left 53, 55, 54 and 62 corner-spacing violations across the die after its four route rounds in run 21, and failed after 46 min. The keep-outs and the second route of both nets of a pair clear the ID register's few corners but not a repair spread over the die. In run 17, before the corner check, the same repair routed in 10 min 48 s with its corners unchecked. The check itself took about six minutes a round on that net set.
 - The ECO's route holds every other net as special wires, because the router, run on a routed block, reports markers across the whole die (an unchanged reload of release 1.0 gave 556 at 30% of its first pass in run 17, and run 18's ECO database, with route guides only on the ECO's nets, 560, as run 21's record says). It does not keep the corner spacing against those held shapes, so the stage checks that rule itself and routes the offending nets again; its check covers corner spacing on M2 to M7 only. The sign-off's `routing` check, which covers every rule of the technology LEF, passes on the result (runs 19 to 21).
-- Around the ECO the kit's deck marks 10 shapes that release 1.0's layout does not have there, all under rules that release 1.0 breaks in the same window (M4.S.5 and V1.S.4, 28 and 43 times) and that the sign-off does not judge; `make check-eco-drc` lists them and does not judge them.
-- With `scan_en` held at 1, OpenSTA passes no rising edge through the kit's clock gates. The scan shift models are therefore written with a copy of the kit's ICG Liberty without the condition on that arc (`scripts/clock_gate_liberty.py`), which is the change that the sign-off makes for its own shift run. A top level that times the netlist in shift mode needs the same copy, because with the kit's own Liberty 6,340 of the 6,935 register clock pins and 107 ports go untimed (`doc/integration.rst`).
+- With `scan_en` held at 1, OpenSTA passes no rising edge through the kit's clock gates. The scan shift models are therefore written with a copy of the kit's ICG Liberty without the condition on that arc (`scripts/clock_gate_liberty.py`). A top level that times the netlist in shift mode needs the same copy, because with the kit's own Liberty 6,340 of the 6,935 register clock pins and 107 ports go untimed (`doc/integration.rst`).
 - A mutant that inverts the clock-gate enable of slot 13 of the builder's row packer survives the sign-off's testbench. It leaves a stale cost in an unused slot of a flushed master row, which no port can observe, and that bench may not reach inside the block. Since the release, the project's own master-row check (`make check-master-rows`, in `make checks` and CI) compares every write to the master memories with the model's rows, zeros in unused slots included, and catches this mutant in all twelve runs.
 - Icarus Verilog does not accept several SystemVerilog constructs of the RTL, so the four-state reset check runs on the gate netlists instead.
 - The scan order within the last coded diagonal follows the AV1 default scans as rules written from the AV1 specification's tables, and has not been compared with an AV1 decoder.
-- `duplicates` still finds a net-driver walk shared by scan stitching, the floorplan check and the ID register's ECO, the argument checks of the clock report and the clock-slew check, the option parsing of the two shell checks, the case-file reading of the testbench and the master-row check (the testbench stays as signed off), the argument parsing of the corner check and the ECO DRC check, and the RTL pairs (builder, scan path, lanes), which are left alone under the freeze.
+- `duplicates` still finds a net-driver walk shared by scan stitching, the floorplan check and the ID register's ECO, the argument checks of the clock report and the clock-slew check, the option parsing of the two shell checks, the case-file reading of the testbench and the master-row check (the testbench stays as signed off), and the RTL pairs (builder, scan path, lanes), which are left alone under the freeze.
 - Runs 13 to 15 wrote hand-off models without the extracted wires. Use only views from run 16 on.
 
 ## RTL freeze
@@ -80,7 +79,7 @@ You need the machine's EDA tools on `PATH` (Verilator, Icarus Verilog, Yosys, Op
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the master-row check and its mutant, the corner check on two small DEFs, the flow through placement and stitching with the floorplan check and its planted fault, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the master-row check and its mutant, the testbench on a wrong expected ID, the corner check on two small DEFs, the flow through placement and stitching with the floorplan check and its planted fault, and `signoff run --early` on the placed database |
 | `make model-test` | the reference model's own tests |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make synth floorplan pdn place` | the front of the flow; synthesis writes the 1.1 netlist under `build/flow`, and the other stages are release 1.0's unless `FLOW_BASE=` is given, which builds the whole flow from the RTL (as `make ci` does to placement) |
@@ -90,7 +89,7 @@ You need the machine's EDA tools on `PATH` (Verilator, Icarus Verilog, Yosys, Op
 | `make handoff-check` | reads the hand-off views as a top level does and checks outline, pins, arcs, port budgets and the models' clock tree paths against the netlist in both modes (`make handoff-check-fault` shows it failing) |
 | `make route-image route-markers` | the layout picture by unit, and the map of the router's first-pass markers |
 | `make flow-adopt` | stamps an existing build folder as made from the sources now checked out, so that only changed stages rerun |
-| `make checks` | the project's own checks: reset X, scan shift, clock insertion and skew, clock-pin slew at TT, SLVT share, every master-row write against the model's rows, and in a build on release 1.0's layout the ECO's corner spacing and the kit's DRC deck around the ECO against release 1.0 (`make checks-fault` shows each failing on a bad input) |
+| `make checks` | the project's own checks: reset X, scan shift, clock insertion and skew, clock-pin slew at TT, SLVT share and every master-row write against the model's rows (`make checks-fault` shows each failing on a bad input, and the testbench failing on a wrong expected ID) |
 | `make release-1.0` | release 1.0's routed and repaired database, built from commit d966e8a in `build/release_1.0` and checked against its recorded sha256 |
 | `make eco-cost` | the repair stage's routed buffer path on a copy of the ECO database, with a hold margin of `ECO_COST_MARGIN` ps (9 by default) |
 | `make signoff` | every result from a clean checkout: release 1.0's database, the ID register's ECO, the repair, views and hand-off, the full `signoff run` and the project's own checks |
