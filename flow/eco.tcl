@@ -188,8 +188,4 @@ set_placement_padding -global -left 0 -right 0
 eco_legalize $before $restored
 eco_plain_fill
 eco_drop_wires $before
-
-# Route, and repair corners with the nets within 3 um left as signal nets
-# A repair spreads its buffers over the die, and with every other net held the router missed
-# the corner spacing to held shapes at 53 to 62 places after four rounds (run 21).
-eco_route 6_eco 3.0
+eco_route 6_eco

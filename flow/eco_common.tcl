@@ -171,10 +171,12 @@ proc read_file {path} {
 }
 
 # Route the dropped nets in sessions of their own
-# The detailed router, run on a routed block, reports markers across the whole die: on release
-# 1.0's database, unchanged, 556 at 30% of its first pass (run 17), and on run 18's ECO database,
-# with route guides only on the ECO's nets, 560 (run 21's record); the ID register's route in the
-# ECO's own session still had 1,618 after its third pass. The route therefore runs in a second session (flow/eco_route.py), in which every net
+# The detailed router, run on a routed block, reports markers that the sign-off does not: on
+# release 1.0's database, unchanged, 1,618 after its first pass, all on M1 and M2 between the
+# clock nets of the tree's non-default rule and the rails or pins, where the rule's double
+# spacing is applied to the tapered vias at the pins (make route-reload). It rips up no net that
+# keeps its wires in its first three passes, and each pass over the die took 27 min on eight
+# threads. The route therefore runs in a second session (flow/eco_route.py), in which every net
 # that keeps its wires is made special, so that its wires stand as fixed shapes and only the
 # dropped nets are routed. The router finds no access points on the pins of special nets and
 # crashes as it writes them back, so they are found here first, with every net a signal net,
@@ -185,14 +187,12 @@ proc read_file {path} {
 # corner gets the rule's square as a keep-out in its held shapes, and the next round routes
 # those nets again. Where the same corners come back, as at two pins' access vias, which the
 # router keeps, the next round routes both nets, so that the router sees both as signal nets.
+# Leaving every net within 3 um of a violation as a signal net instead did not close a repair
+# either: the router then reported 854 end-of-line and spacing markers between those nets and
+# held ones that the sign-off passes (run 22).
 # The stage fails if a violation is left after the last round.
-# With NEAR above 0 um, the rounds after the first route nothing again. Every net within NEAR of
-# a violation stays a signal net instead, so that the router sees the violation and repairs it
-# there, keeping every rule against the nets around it. A repair spreads its buffers over the
-# die, and routing its long nets again with keep-outs met new corners elsewhere (53 to 62
-# violations after four rounds in run 21).
 # The last session writes the SPEF and the reports of stage NAME, beside its database and DEF.
-proc eco_route {name {near 0}} {
+proc eco_route {name} {
   global flow_out flow_root platform_dir
   set rounds 4
   pin_access
@@ -201,8 +201,7 @@ proc eco_route {name {near 0}} {
   set routed $flow_out/${name}_routed.txt
   set rip $flow_out/${name}_rip.txt
   set keepout $flow_out/${name}_keepout.txt
-  set signal $flow_out/${name}_signal.txt
-  foreach path [list $routed $rip $keepout $signal] {
+  foreach path [list $routed $rip $keepout] {
     close [open $path w]
   }
   set source ${name}_placed
@@ -212,69 +211,22 @@ proc eco_route {name {near 0}} {
     set target ${name}_round$round
     lappend temporary $target
     exec env ECO_ROUTE_IN=$source ECO_ROUTE_OUT=$target ECO_ROUTE_RIP=$rip \
-      ECO_ROUTE_KEEPOUT=$keepout ECO_ROUTE_ROUTED=$routed ECO_ROUTE_SIGNAL=$signal \
-      ECO_ROUTE_REPAIR=[expr {$near > 0 && $round < $rounds}] \
+      ECO_ROUTE_KEEPOUT=$keepout ECO_ROUTE_ROUTED=$routed \
       openroad -python -no_splash -exit $flow_root/flow/eco_route.py >@ stdout 2>@ stderr
     set report $flow_out/reports/${target}_corners.txt
     set status [catch {
       exec python3 $flow_root/flow/corner_check.py $flow_out/$target.def \
         $platform_dir/lef/asap7_tech_1x_201209.lef $routed $report >@ stdout 2>@ stderr
     } message options]
-    set markers [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
-      [read_file $flow_out/reports/${target}_drc.rpt]]
-    if {$status == 0 && [llength $markers] == 0} {
+    if {$status == 0} {
       break
     }
-    if {$status != 0} {
-      set code [lindex [dict get $options -errorcode] end]
-      if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 1} {
-        error "eco: the corner check could not run on $target: $message"
-      }
+    set code [lindex [dict get $options -errorcode] end]
+    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 1} {
+      error "eco: the corner check could not run on $target: $message"
     }
     if {$round == $rounds} {
       error "eco: corner-spacing violations are left after $rounds rounds (see $report)"
-    }
-    set violations [split [string trim [read_file $report]] "\n"]
-    if {$near > 0} {
-      # A clock net with a non-default rule stays held, so its partner is routed again
-      # with a keep-out on the clock net's corner, as in the rounds without NEAR.
-      set block [ord::get_db_block]
-      set rule_nets [dict create]
-      foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-          dict set rule_nets [string map {\\ ""} [$net getName]] 1
-        }
-      }
-      set reach [expr {round($near * [$block getDbUnitsPerMicron])}]
-      set boxes [open $signal w]
-      set held_boxes [open $keepout a]
-      set nets [dict create]
-      foreach line $violations {
-        lassign $line layer net other x y other_x other_y x1 y1 x2 y2
-        if {[dict exists $rule_nets [string map {\\ ""} $other]]} {
-          dict set nets $net 1
-          puts $held_boxes "$other $layer $x1 $y1 $x2 $y2"
-          continue
-        }
-        puts $boxes "[expr {min($x, $other_x) - $reach}] [expr {min($y, $other_y) - $reach}]\
-          [expr {max($x, $other_x) + $reach}] [expr {max($y, $other_y) + $reach}]"
-      }
-      # Repair the router's own markers against held nets in the same way
-      set dbu [$block getDbUnitsPerMicron]
-      foreach {match x1 y1 x2 y2} $markers {
-        puts $boxes "[expr {round($x1 * $dbu) - $reach}] [expr {round($y1 * $dbu) - $reach}]\
-          [expr {round($x2 * $dbu) + $reach}] [expr {round($y2 * $dbu) + $reach}]"
-      }
-      close $boxes
-      close $held_boxes
-      set handle [open $rip w]
-      puts $handle [join [dict keys $nets] "\n"]
-      close $handle
-      puts "eco: round $round left [llength $violations] corner-spacing violations and [expr {[llength $markers] / 5}]\
-        router markers; the nets within $near um of them stay signal nets, and [dict size $nets] nets beside\
-        clock nets go round again"
-      set source $target
-      continue
     }
     set nets [dict create]
     set seen_now [dict create]
@@ -308,5 +260,5 @@ proc eco_route {name {near 0}} {
   foreach stem $temporary {
     file delete $flow_out/$stem.odb $flow_out/$stem.def
   }
-  file delete $rip $signal
+  file delete $rip
 }

@@ -106,70 +106,14 @@ with open(f"{flow_out}/{source}.def") as handle:
 print(f"eco: {sum(len(rects) for rects in patches.values())} patches on {len(patches)} nets", flush=True)
 tech_db = design.getTech().getDB().getTech()
 
-
-def wire_shapes(wire):
-    """The segments and vias of a wire, as layer or via names and boxes."""
-    shapes = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        step = odb.dbWirePathShape()
-        while paths.getNextShape(step):
-            shape = step.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                shapes.append((via.getName(), *shape.getViaXY()))
-            else:
-                shapes.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(),
-                               shape.yMax()))
-    return sorted(shapes)
-
-
-# Find the routed nets to leave as signal nets
-# Each box of ECO_ROUTE_SIGNAL (x1 y1 x2 y2 in database units) lies around a corner-spacing
-# violation of an earlier round. Every routed net with a shape in a box stays a signal net, so
-# that the router sees the violation, keeps every rule against these nets and may route them
-# again where it repairs. Only the nets outside the boxes are held, and the clock nets with a
-# non-default rule everywhere: read back from the database, their tapered vias at the pins get
-# the rule's double spacing, and release 1.0's unchanged database gave 1,618 such markers, all
-# on M1 and M2 between the clock nets and the rails or pins (make route-reload).
-signal_boxes = [tuple(int(value) for value in box) for box in names_in("ECO_ROUTE_SIGNAL")]
-signal_nets = {}
-if signal_boxes:
-    bucket = 4000
-    region = {}
-    for x1, y1, x2, y2 in signal_boxes:
-        for bx in range(x1 // bucket, x2 // bucket + 1):
-            for by in range(y1 // bucket, y2 // bucket + 1):
-                region.setdefault((bx, by), []).append((x1, y1, x2, y2))
-
-    def in_region(x1, y1, x2, y2):
-        for bx in range(x1 // bucket, x2 // bucket + 1):
-            for by in range(y1 // bucket, y2 // bucket + 1):
-                for rx1, ry1, rx2, ry2 in region.get((bx, by), ()):
-                    if x1 <= rx2 and rx1 <= x2 and y1 <= ry2 and ry1 <= y2:
-                        return True
-        return False
-
-    for net in block.getNets():
-        wire = net.getWire()
-        if net.isSpecial() or wire is None or net.getNonDefaultRule() is not None:
-            continue
-        shapes = wire_shapes(wire)
-        if any(in_region(*shape[1:]) if len(shape) == 5 else in_region(shape[1], shape[2], shape[1], shape[2])
-               for shape in shapes):
-            signal_nets[net.getName()] = (net, shapes)
-    print(f"eco: {len(signal_nets)} routed nets in {len(signal_boxes)} boxes stay signal nets", flush=True)
-
-# Hold every other routed net
+# Hold every routed net
 # The router ignores a special net's regular wires and drops them as it writes back, so each
 # held net gets its shapes and patches as special wires, which the router takes as fixed, and a
 # copy of its wires, which is put back after the route.
 held = []
 for net in block.getNets():
     wire = net.getWire()
-    if net.isSpecial() or wire is None or net.getName() in signal_nets:
+    if net.isSpecial() or wire is None:
         continue
     copy = odb.dbWire_create(block)
     copy.append(wire)
@@ -201,18 +145,17 @@ with open(os.environ["ECO_ROUTE_ROUTED"], "a") as handle:
 print(f"eco: {len(to_route)} nets to route", flush=True)
 
 # Route the others
-if to_route:
-    tcl(f"global_route -congestion_report_file {flow_out}/reports/{target}_congestion.rpt")
+tcl(f"global_route -congestion_report_file {flow_out}/reports/{target}_congestion.rpt")
 tcl(f"detailed_route -no_pin_access -output_drc {flow_out}/reports/{target}_drc.rpt "
     f"-droute_end_iter {os.environ['ROUTE_ITERATIONS']} -drc_report_iter_step 5 -verbose 1")
 
-# Stop on any violation that the router left, unless the next round repairs it
+# Stop on any marker that the router left
+# The corner check below sees only corner spacing, and a repair of 22 hold endpoints left 10
+# end-of-line and spacing markers against held nets after the router's last pass.
 with open(f"{flow_out}/reports/{target}_drc.rpt") as handle:
     left = handle.read().count("violation type:")
-if left and os.environ.get("ECO_ROUTE_REPAIR") != "1":
-    raise SystemExit(f"eco: the router left {left} violations in {target} (see reports/{target}_drc.rpt)")
 if left:
-    print(f"eco: the router left {left} violations for the next round", flush=True)
+    raise SystemExit(f"eco: the router left {left} markers in {target} (see reports/{target}_drc.rpt)")
 
 # Put the held nets' wires back, and check them and every other net
 changed = 0
@@ -225,13 +168,6 @@ for net, copy, length, swire in held:
     copy.attach(net)
     if net.getWire().length() != length:
         changed += 1
-rerouted = sorted(name for name, (net, shapes) in signal_nets.items()
-                  if net.getWire() is None or wire_shapes(net.getWire()) != shapes)
-if rerouted:
-    with open(os.environ["ECO_ROUTE_ROUTED"], "a") as handle:
-        handle.writelines(f"{net_name}\n" for net_name in rerouted)
-if signal_nets:
-    print(f"eco: the router routed {len(rerouted)} of the {len(signal_nets)} signal nets in the boxes again", flush=True)
 unrouted = [net.getName() for net in block.getNets()
             if not net.isSpecial() and net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1]
 print(f"eco: {len(held)} held nets given back their wires", flush=True)
