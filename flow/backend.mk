@@ -77,9 +77,9 @@ $(FLOW_OUT)/6_eco.def $(FLOW_OUT)/6_eco.spef: $(FLOW_OUT)/6_eco.odb
 # Cost of a routed repair
 # The stage above repairs with buffers only where hold or setup is missed. On a copy of its
 # start, a hold margin of ECO_COST_MARGIN ps makes it insert hold buffers and route them. The
-# default lies 2.1 ps above release 1.1's worst hold slack (+7.9 ps at FF): 22 endpoints in the
-# tables, scanner, reduce tree, lane 3, ingress and write side fall below it, so the buffers
-# spread over the die as a late hold miss would.
+# default lies 2.1 ps above release 1.1's worst hold slack (+7.9 ps at FF). The repair finds 26
+# endpoints below it, in the tables, scanner, reduce tree, lanes, ingress and write side, so
+# the buffers spread over the die as a late hold miss would.
 ECO_COST_MARGIN ?= 10
 ECO_COST_OUT := $(FLOW_OUT)/eco_cost
 

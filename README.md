@@ -18,7 +18,7 @@ Run 20 (record `runs/20_release_1_1.rst`) is the release run: one `make signoff`
 | Function | `equiv` passes against the synthesis of the 1.1 RTL and `rtl` against the 1.1 RTL; `gatesim` passes on the routed netlist with 231 and 7 cycles, and its bench reads ID |
 | Timing | setup +28.3 ps at SS and hold +7.9 ps at FF, as in run 16; every mode and corner within 0.3 ps of run 16 |
 | Layout | `routing` (rules, opens, shorts), `lvs` and the DRC draw pass; the stage's own corner-spacing check passes on the final DEF |
-| ECO cost | 5 min 8 s from release 1.0's database to the routed, extracted ECO database, in three route rounds; a routed hold repair on a copy (`make eco-cost`, 9 ps margin) did not close the corner spacing in four route rounds in run 21 (53, 55, 54 and 62 violations); a rebuild of release 1.0 from synthesis took 1 h 17 min |
+| ECO cost | 5 min 8 s from release 1.0's database to the routed, extracted ECO database, in three route rounds; a routed hold repair spread over the die does not close (`make eco-cost`, run 22, below); a rebuild of release 1.0 from synthesis took 1 h 17 min |
 
 The ECO's route holds every other net as special wires, and the router does not keep the corner spacing between its routes and those shapes: runs 17 and 18 failed `routing` on five and six such markers. The stage now checks the rule itself after each round (`flow/corner_check.py`) and routes the offending nets again with keep-outs, and run 19 was the first to pass (`runs/19_release_1_1.rst`). Cell area is 6,186.4 um2, wire length 344,782 um and power 88.19 mW (an estimate). Take release 1.1's views from a build of this repository: their ports, outline and pins are release 1.0's.
 
@@ -60,8 +60,8 @@ Figures on paths that touch the memories rest on their typical-only timing views
 ### Known limitations
 
 - The sign-off's DRC draws 44 of the die's 216 windows, so the whole die has not been shown clean by the deck, and a draw need not include the ECO's window. Run 21 compared the deck's markers in the window around the ID register's ECO once, against release 1.0's layout: 10 new markers, all under rules that release 1.0 breaks 28 and 43 times in the same window (M4.S.5 and V1.S.4). That comparison is no longer part of the checks.
-- A routed repair does not yet close: `make eco-cost` (the repair stage's buffer path on a copy with a 9 ps hold margin, six buffers and 134 nets routed again in run 17) left 53, 55, 54 and 62 corner-spacing violations across the die after its four route rounds in run 21, and failed after 46 min. The keep-outs and the second route of both nets of a pair clear the ID register's few corners but not a repair spread over the die. In run 17, before the corner check, the same repair routed in 10 min 48 s with its corners unchecked. The check itself took about six minutes a round on that net set.
-- The ECO's route holds every other net as special wires, because the router, run on a routed block, reports markers across the whole die (an unchanged reload of release 1.0 gave 556 at 30% of its first pass in run 17, and run 18's ECO database, with route guides only on the ECO's nets, 560, as run 21's record says). It does not keep the corner spacing against those held shapes, so the stage checks that rule itself and routes the offending nets again; its check covers corner spacing on M2 to M7 only. The sign-off's `routing` check, which covers every rule of the technology LEF, passes on the result (runs 19 to 21).
+- A routed repair spread over the die does not close, after three schemes (run 22). `make eco-cost` repairs a copy of the ECO database with a 10 ps hold margin: 25 hold buffers for 26 endpoints and 558 dropped nets, whose first route round leaves 180 corner-spacing violations and 10 router markers against held nets, so the stage stops there. With every other net held as special wires, the router misses the corner rule against them, and keep-outs and second routes did not converge (53 to 62 violations over four rounds at 9 ps in run 21). With every net a signal net, the router's first pass over the die took 27 min on eight threads, and on a reloaded database it reports 1,618 spacing markers on the clock tree's tapered pin vias, which the sign-off passes (`make route-reload`). With the nets around each violation left as signal nets, it reported 854 end-of-line and spacing markers between them and the held nets after six passes. Until the router's view of held wires and of the clock tree's non-default rule agrees with the sign-off, plan a later buffer ECO as a new route of the block from its global route (1 h 0 min on 12 threads in run 20).
+- The ECO's route holds every other net as special wires, because the router, run on a routed block, reports markers that the sign-off passes and rips up no net with wires in its first three passes over the die. It does not keep the corner spacing against those held shapes, so the stage checks that rule itself and routes the offending nets again; its check covers corner spacing on M2 to M7 only, and the stage also stops on any marker that the router leaves. The sign-off's `routing` check, which covers every rule of the technology LEF, passes on the ID register's result (runs 19 to 21).
 - With `scan_en` held at 1, OpenSTA passes no rising edge through the kit's clock gates. The scan shift models are therefore written with a copy of the kit's ICG Liberty without the condition on that arc (`scripts/clock_gate_liberty.py`). A top level that times the netlist in shift mode needs the same copy, because with the kit's own Liberty 6,340 of the 6,935 register clock pins and 107 ports go untimed (`doc/integration.rst`).
 - A mutant that inverts the clock-gate enable of slot 13 of the builder's row packer survives the sign-off's testbench. It leaves a stale cost in an unused slot of a flushed master row, which no port can observe, and that bench may not reach inside the block. Since the release, the project's own master-row check (`make check-master-rows`, in `make checks` and CI) compares every write to the master memories with the model's rows, zeros in unused slots included, and catches this mutant in all twelve runs.
 - Icarus Verilog does not accept several SystemVerilog constructs of the RTL, so the four-state reset check runs on the gate netlists instead.
@@ -91,7 +91,8 @@ You need the machine's EDA tools on `PATH` (Verilator, Icarus Verilog, Yosys, Op
 | `make flow-adopt` | stamps an existing build folder as made from the sources now checked out, so that only changed stages rerun |
 | `make checks` | the project's own checks: reset X, scan shift, clock insertion and skew, clock-pin slew at TT, SLVT share and every master-row write against the model's rows (`make checks-fault` shows each failing on a bad input, and the testbench failing on a wrong expected ID) |
 | `make release-1.0` | release 1.0's routed and repaired database, built from commit d966e8a in `build/release_1.0` and checked against its recorded sha256 |
-| `make eco-cost` | the repair stage's routed buffer path on a copy of the ECO database, with a hold margin of `ECO_COST_MARGIN` ps (9 by default) |
+| `make eco-cost` | the repair stage's routed buffer path on a copy of the ECO database, with a hold margin of `ECO_COST_MARGIN` ps (10 by default); it does not close yet (run 22) |
+| `make route-reload` | one pass of the detailed router on release 1.0's unchanged database, with its markers sorted by rule and by distance to the router's worker tiles |
 | `make signoff` | every result from a clean checkout: release 1.0's database, the ID register's ECO, the repair, views and hand-off, the full `signoff run` and the project's own checks |
 
 `build/` holds every result and is not committed.
