@@ -60,7 +60,7 @@ Figures on paths that touch the memories rest on their typical-only timing views
 ### Known limitations
 
 - The sign-off's DRC draws 44 of the die's 216 windows, so the whole die has not been shown clean by the deck, and a draw need not include the ECO's window. Run 21 compared the deck's markers in the window around the ID register's ECO once, against release 1.0's layout: 10 new markers, all under rules that release 1.0 breaks 28 and 43 times in the same window (M4.S.5 and V1.S.4). That comparison is no longer part of the checks.
-- A routed repair spread over the die does not close, after three schemes (run 22). `make eco-cost` repairs a copy of the ECO database with a 10 ps hold margin: 25 hold buffers for 26 endpoints and 558 dropped nets, whose first route round leaves 180 corner-spacing violations and 10 router markers against held nets, so the stage stops there. With every other net held as special wires, the router misses the corner rule against them, and keep-outs and second routes did not converge (53 to 62 violations over four rounds at 9 ps in run 21). With every net a signal net, the router's first pass over the die took 27 min on eight threads, and on a reloaded database it reports 1,618 spacing markers on the clock tree's tapered pin vias, which the sign-off passes (`make route-reload`). With the nets around each violation left as signal nets, it reported 854 end-of-line and spacing markers between them and the held nets after six passes. Until the router's view of held wires and of the clock tree's non-default rule agrees with the sign-off, plan a later buffer ECO as a new route of the block from its global route (1 h 0 min on 12 threads in run 20).
+- A routed repair spread over the die does not close, after three schemes (run 22). `make eco-cost` repairs a copy of the ECO database with a 10 ps hold margin: 25 hold buffers and one slew buffer for 26 endpoints, and 558 dropped nets. Its first route round leaves 10 router markers against held nets (8 end-of-line keep-out, 2 spacing), so the stage stops there, after 37 min on four threads (run 23), and in run 22 the corner check found 180 violations on the same round. With every other net held as special wires, the router misses the corner rule against them, and keep-outs and second routes did not converge (53 to 62 violations over four rounds at 9 ps in run 21). With every net a signal net, the router's first pass over the die took 27 min on eight threads, and on a reloaded database it reports 1,618 spacing markers on the clock tree's tapered pin vias, which the sign-off passes (`make route-reload`). With the nets around each violation left as signal nets, it reported 854 end-of-line and spacing markers between them and the held nets after six passes. Until the router's view of held wires and of the clock tree's non-default rule agrees with the sign-off, plan a later buffer ECO as a new route of the block from its global route (1 h 0 min on 12 threads in run 20).
 - The ECO's route holds every other net as special wires, because the router, run on a routed block, reports markers that the sign-off passes and rips up no net with wires in its first three passes over the die. It does not keep the corner spacing against those held shapes, so the stage checks that rule itself and routes the offending nets again; its check covers corner spacing on M2 to M7 only, and the stage also stops on any marker that the router leaves. The sign-off's `routing` check, which covers every rule of the technology LEF, passes on the ID register's result (runs 19 to 21).
 - With `scan_en` held at 1, OpenSTA passes no rising edge through the kit's clock gates. The scan shift models are therefore written with a copy of the kit's ICG Liberty without the condition on that arc (`scripts/clock_gate_liberty.py`). A top level that times the netlist in shift mode needs the same copy, because with the kit's own Liberty 6,340 of the 6,935 register clock pins and 107 ports go untimed (`doc/integration.rst`).
 - A mutant that inverts the clock-gate enable of slot 13 of the builder's row packer survives the sign-off's testbench. It leaves a stale cost in an unused slot of a flushed master row, which no port can observe, and that bench may not reach inside the block. Since the release, the project's own master-row check (`make check-master-rows`, in `make checks` and CI) compares every write to the master memories with the model's rows, zeros in unused slots included, and catches this mutant in all twelve runs.
