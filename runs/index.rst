@@ -226,6 +226,26 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - 0
      - 0
      - 6,186 (38,987 cells)
+   * - 22
+     - `22_eco_route`_
+     - 29c4d35
+     - routed repair on copies: the router's markers on an unchanged database (1,618, all at the clock tree's tapered pin vias); every net a signal net and signal nets around each violation do not close
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 10 to 854
+     - n/a
+   * - 23
+     - `23_release_1_1`_
+     - 5e50c1b
+     - release 1.1 sign-off with the shift models, the expected ID from the case files and the checks left to the sign-off (SIGNOFF PASS); make eco-cost stops on 10 router markers
+     - +28.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 6,186 (38,987 cells)
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
@@ -248,3 +268,5 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _19_release_1_1: 19_release_1_1.rst
 .. _20_release_1_1: 20_release_1_1.rst
 .. _21_release_1_1: 21_release_1_1.rst
+.. _22_eco_route: 22_eco_route.rst
+.. _23_release_1_1: 23_release_1_1.rst

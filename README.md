@@ -10,14 +10,16 @@ The specification is `doc/plan.rst`, the ports and registers are in `doc/interfa
 
 Release 1.1 adds one read-only register, ID at 0x018, which reads 0x0C2E0101: the block code 0x0C2E, then the release's major and minor numbers. Nothing else in the function changes. It is release 1.0's routed and repaired layout with the register added by functional ECO (`flow/eco_id.tcl`): 17 new cells beside the APB unit's read-data registers, placed in room taken from fill, with only their nets and those of the cells around them routed again.
 
-Run 20 (record `runs/20_release_1_1.rst`) is the release run: one `make signoff` in a fresh clone of commit 9c70dcf with `build/` empty rebuilt release 1.0 from its commit, applied the ECO and ran the sign-off, and the verdict was **SIGNOFF PASS** (30 checks passed, four not applicable). `signoff run --release` passed on the same build with nothing open, and `signoff run --record` wrote `runs/signoff.csv` from it. Run 21 (commit 100adfe, record `runs/21_release_1_1.rst`) repeated the ECO and the sign-off after the later fixes to the route's name matching: **SIGNOFF PASS** on the same layout (its repaired DEF has run 19's sha256), with the new ECO DRC check passing. The commits after 100adfe change only records, documents and a comment in `flow/eco_common.tcl`; no run was made at them, and a build at them reruns the ECO stage, since the stages follow their sources' content.
+Run 20 (record `runs/20_release_1_1.rst`) is the release run: one `make signoff` in a fresh clone of commit 9c70dcf with `build/` empty rebuilt release 1.0 from its commit, applied the ECO and ran the sign-off, and the verdict was **SIGNOFF PASS** (30 checks passed, four not applicable). `signoff run --release` passed on the same build with nothing open, and `signoff run --record` wrote `runs/signoff.csv` from it.
+
+Run 23 (commit 5e50c1b, record `runs/23_release_1_1.rst`) is the latest: one `make signoff` in a fresh clone whose `build/` held only release 1.0's build, checked by its sha256, gave **SIGNOFF PASS** on the same layout (the repaired DEF has run 19's sha256, 964a3007...a122e668) with every figure of run 20, and the project's checks and the hand-off check passed, each failing on its bad inputs. That commit adds the scan shift timing models and their check, the testbench's expected ID from `tests/cases/release.id`, and the indexed corner check, and leaves the routing rules and the DRC deck to the sign-off. The commits after 5e50c1b change only records and documents.
 
 | Item | Run 20 |
 |---|---|
 | The ECO is the change and nothing else | `frozen` passes against release 1.0's database: ports, pin shapes, pin order, outline, clock tree and placement unchanged; cells_added 17, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 161 |
 | Function | `equiv` passes against the synthesis of the 1.1 RTL and `rtl` against the 1.1 RTL; `gatesim` passes on the routed netlist with 231 and 7 cycles, and its bench reads ID |
 | Timing | setup +28.3 ps at SS and hold +7.9 ps at FF, as in run 16; every mode and corner within 0.3 ps of run 16 |
-| Layout | `routing` (rules, opens, shorts), `lvs` and the DRC draw pass; the stage's own corner-spacing check passes on the final DEF |
+| Layout | `routing` (rules, opens, shorts), `lvs` and the DRC draw pass |
 | ECO cost | 5 min 8 s from release 1.0's database to the routed, extracted ECO database, in three route rounds; a routed hold repair spread over the die does not close (`make eco-cost`, run 22, below); a rebuild of release 1.0 from synthesis took 1 h 17 min |
 
 The ECO's route holds every other net as special wires, and the router does not keep the corner spacing between its routes and those shapes: runs 17 and 18 failed `routing` on five and six such markers. The stage now checks the rule itself after each round (`flow/corner_check.py`) and routes the offending nets again with keep-outs, and run 19 was the first to pass (`runs/19_release_1_1.rst`). Cell area is 6,186.4 um2, wire length 344,782 um and power 88.19 mW (an estimate). Take release 1.1's views from a build of this repository: their ports, outline and pins are release 1.0's.
