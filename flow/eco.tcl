@@ -187,5 +187,53 @@ set restored [eco_restore_fill $before $fill]
 set_placement_padding -global -left 0 -right 0
 eco_legalize $before $restored
 eco_plain_fill
-eco_drop_wires $before
-eco_route 6_eco
+set dropped [eco_drop_wires $before]
+
+# Route with every net a signal net
+# Unlike the ID register's few nets, a repair's buffers spread over the die, and with the other
+# nets held as special wires the router missed the corner rule against them and reported
+# end-of-line markers against them that the sign-off passes (runs 21 and 22). As signal nets the
+# router keeps every rule against them. Read back from the database, the clock nets' tapered
+# pin vias get their non-default rule's double spacing (1,618 markers on release 1.0, make
+# route-reload), so the rule comes off the nets that keep their wires for the route.
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend rules [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco: non-default rule taken off [llength $rules] routed nets for the route"
+global_route -end_incremental
+global_route -congestion_report_file $flow_out/reports/6_eco_congestion.rpt
+set_debug_level DRT report 1
+detailed_route -output_drc $flow_out/reports/6_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+foreach pair $rules {
+  lassign $pair net rule
+  $net setNonDefaultRule $rule
+}
+
+# Stop on any marker that the router left
+set left [regexp -all {violation type:} [read_file $flow_out/reports/6_eco_drc.rpt]]
+if {$left > 0} {
+  error "eco: the router left $left markers (see reports/6_eco_drc.rpt)"
+}
+write_db $flow_out/6_eco.odb
+write_def $flow_out/6_eco.def
+
+# Check the corner spacing of the routed nets
+set handle [open $flow_out/6_eco_routed.txt w]
+puts $handle [join $dropped "\n"]
+close $handle
+if {[catch {
+  exec python3 $flow_root/flow/corner_check.py $flow_out/6_eco.def \
+    $platform_dir/lef/asap7_tech_1x_201209.lef $flow_out/6_eco_routed.txt \
+    $flow_out/reports/6_eco_corners.txt >@ stdout 2>@ stderr
+} message]} {
+  error "eco: the corner check failed on 6_eco.def: $message"
+}
+
+# Extract and report
+exec env ECO_ROUTE_OUT=6_eco ECO_ROUTE_STEP=finish \
+  openroad -python -no_splash -exit $flow_root/flow/eco_route.py >@ stdout 2>@ stderr

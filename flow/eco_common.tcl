@@ -174,11 +174,11 @@ proc read_file {path} {
 # The detailed router, run on a routed block, reports markers that the sign-off does not: on
 # release 1.0's database, unchanged, 1,618 after its first pass, all on M1 and M2 between the
 # clock nets of the tree's non-default rule and the rails or pins, where the rule's double
-# spacing is applied to the tapered vias at the pins (make route-reload). It rips up no net that
-# keeps its wires in its first three passes, and each pass over the die took 27 min on eight
-# threads. The route therefore runs in a second session (flow/eco_route.py), in which every net
-# that keeps its wires is made special, so that its wires stand as fixed shapes and only the
-# dropped nets are routed. The router finds no access points on the pins of special nets and
+# spacing is applied to the tapered vias at the pins (make route-reload). The ID register's
+# route therefore runs in a second session (flow/eco_route.py), in which every net that keeps
+# its wires is made special, so that its wires stand as fixed shapes and only the dropped nets
+# are routed. Release 1.1's layout was made so, and the repair stage routes with every net a
+# signal net instead (flow/eco.tcl). The router finds no access points on the pins of special nets and
 # crashes as it writes them back, so they are found here first, with every net a signal net,
 # and the route reuses them.
 # That router does not keep the corner spacing between its routes and the held shapes (six
@@ -187,9 +187,8 @@ proc read_file {path} {
 # corner gets the rule's square as a keep-out in its held shapes, and the next round routes
 # those nets again. Where the same corners come back, as at two pins' access vias, which the
 # router keeps, the next round routes both nets, so that the router sees both as signal nets.
-# Leaving every net within 3 um of a violation as a signal net instead did not close a repair
-# either: the router then reported 854 end-of-line and spacing markers between those nets and
-# held ones that the sign-off passes (run 22).
+# Leaving every net within 3 um of a violation as a signal net instead gave 854 end-of-line and
+# spacing markers between those nets and held ones, which the sign-off passes (run 22).
 # The stage fails if a violation is left after the last round.
 # The last session writes the SPEF and the reports of stage NAME, beside its database and DEF.
 proc eco_route {name} {

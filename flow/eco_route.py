@@ -150,8 +150,8 @@ tcl(f"detailed_route -no_pin_access -output_drc {flow_out}/reports/{target}_drc.
     f"-droute_end_iter {os.environ['ROUTE_ITERATIONS']} -drc_report_iter_step 5 -verbose 1")
 
 # Stop on any marker that the router left
-# The corner check below sees only corner spacing, and a repair of 22 hold endpoints left 10
-# end-of-line and spacing markers against held nets after the router's last pass.
+# The corner check sees only corner spacing, and a repair routed this way left 10 end-of-line
+# and spacing markers against held nets after the router's last pass (run 23).
 with open(f"{flow_out}/reports/{target}_drc.rpt") as handle:
     left = handle.read().count("violation type:")
 if left:
