@@ -10,7 +10,7 @@ Release 1.1 adds one read-only register, ID at 0x018, which returns the block co
 
 The release is made as a functional ECO on release 1.0's routed and repaired database, so a top level built around release 1.0 keeps its floorplan, pin table, supply straps, abutment and clock plan. In run 20, the release run, the sign-off's ``frozen`` check compared the 1.1 layout with release 1.0's and found the ports, pin shapes, pin order, outline and clock tree unchanged, and no cell of release 1.0 moved or removed apart from fill; the sign-off passed, and ``signoff run --release`` passed on the same build. Timing at every mode and corner is within 0.3 ps of release 1.0's. Take release 1.1's views from a build of this repository (``make signoff`` or ``make handoff``): they differ from release 1.0's in the netlist, the SPEF, the GDS and the timing models near the APB read path, and not in the LEF's outline or pins, so the top level's floorplan and pin placement stand.
 
-An ECO of this kind costs minutes, not a rebuild. In run 20 the ID register's 17 cells went from release 1.0's database to a routed, extracted database in 5 min 8 s, in three route rounds: the first routed the 179 dropped nets, and the next two routed again the few nets whose corners came too close to a held neighbour. A routed repair spread over the die does not close yet. With a 10 ps hold margin on a copy, 25 hold buffers for 26 endpoints across the die dropped 558 nets, and the route's first round left 180 corner-spacing violations and 10 markers of the router against held nets (runs 22 and 23). The router misses the corner rule against the nets that the ECO holds, and reports markers that the sign-off passes when those nets are routed as signal nets instead, so plan a later buffer ECO as a new route of the block from its global route. A rebuild of release 1.0 from synthesis took 1 h 17 min on the same machine, 1 h 0 min of it in the detailed route (run 20).
+An ECO of this kind costs minutes, not a rebuild. In run 20 the ID register's 17 cells went from release 1.0's database to a routed, extracted database in 5 min 8 s, in three route rounds: the first routed the 179 dropped nets, and the next two routed again the few nets whose corners came too close to a held neighbour. A routed repair spread over the die costs a quarter of an hour. With a 10 ps hold margin on a copy of release 1.1's database, the repair stage inserted 25 hold buffers and one slew buffer for 26 endpoints, dropped 558 nets and routed them with every other net a signal net, clean after six router passes and with no corner-spacing violation, in 15 min 25 s, of which 12 min 49 s in the detailed route on 12 threads (``make eco-cost``, run 24). ``signoff run --only routing,frozen,timing`` passed on the copy, with the ports, pins, outline and clock tree unchanged and no cell moved. The router may move neighbouring nets on its way (1,343 nets differ from release 1.0's, the ID register's 161 among them), so expect a new extraction and new timing views after such a repair. A rebuild of release 1.0 from synthesis took 1 h 17 min on the same machine (run 20).
 
 Placement and pins
 ------------------

@@ -39,7 +39,7 @@ The second round's markers were sorted against the signal nets and the held ones
 What limits a routed repair
 ---------------------------
 
-The flow keeps the first scheme, with the held nets as special wires and keep-outs at the corners. It also stops now on any marker that the router leaves, since its own check covers only corner spacing, and with the 10 ps margin the first round leaves ten. The router misses the corner rule against held special wires, and it reports markers that the sign-off does not pass both on reloaded clock nets with the non-default rule and against held special wires. So no scheme tried lets the router see every rule around a repair without also seeing false markers. The ID register's ECO closes because its 181 nets lie in one small window (runs 19 to 21). A later buffer repair spread over the die still needs a new route of the block, from the global route on.
+The flow keeps the first scheme, with the held nets as special wires and keep-outs at the corners. It also stops now on any marker that the router leaves, since its own check covers only corner spacing, and with the 10 ps margin the first round leaves ten. The router misses the corner rule against held special wires, and it reports markers that the sign-off does not pass both on reloaded clock nets with the non-default rule and against held special wires. So no scheme tried lets the router see every rule around a repair without also seeing false markers. The ID register's ECO closes because its 181 nets lie in one small window (runs 19 to 21). A later buffer repair spread over the die still needs a new route of the block, from the global route on. (Run 24 then closed the repair by routing it with every net a signal net and the non-default rule taken off the routed clock nets for the route.)
 
 The corner check now indexes its rectangles and takes about 8 s a round on these net sets, against 7 to 13 minutes before, with byte-identical reports on every round of runs 19 to 21.
 

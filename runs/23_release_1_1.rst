@@ -3,7 +3,7 @@
 
 This run repeats release 1.1's sign-off after the changes of run 22 and of this release's hand-off: scan shift timing models, the testbench's expected ID read from the model's case files, the corner check indexed, the ECO's route stopping on any marker that the router leaves, and ``make checks`` without the corner and DRC checks that the sign-off already makes. ``make signoff`` ran in a fresh clone of commit 5e50c1b. Its ``build/`` held only release 1.0's build, copied from run 20's clone, of which ``make release-1.0`` rebuilt nothing and checked the repaired DEF's sha256 (bebcab0f...8fff8704). Everything after it was built anew. The run ended with exit 0 after 52 min 30 s (05:38 to 06:31), while ``make eco-cost`` ran in another clone on three other cores.
 
-The sign-off's verdict was **SIGNOFF PASS** (30 checks passed, and ``antenna``, ``rebuilt``, ``levels`` and ``faults`` not applicable). The repaired DEF has run 19's sha256 (964a3007...a122e668), so the layout is release 1.1's, and the picture is run 20's.
+The sign-off's verdict was **SIGNOFF PASS** (30 checks passed, and ``antenna``, ``rebuilt``, ``levels`` and ``faults`` not applicable), and ``signoff run --release`` on the same build passed with nothing open (its own ``--out``, 06:35 to 06:53). The repaired DEF has run 19's sha256 (964a3007...a122e668), so the layout is release 1.1's, and the picture is run 20's.
 
 .. image:: 20_release_1_1.png
 

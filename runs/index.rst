@@ -246,6 +246,16 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - 0
      - 0
      - 6,186 (38,987 cells)
+   * - 24
+     - `24_routed_repair`_
+     - de55f8b
+     - routed repair with every net a signal net and the clock nets' non-default rule off for the route: 26 buffers, router and corner check clean in 15 min 25 s, routing and frozen pass on the copy; release 1.1 SIGNOFF PASS
+     - +29.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - n/a
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
@@ -270,3 +280,4 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _21_release_1_1: 21_release_1_1.rst
 .. _22_eco_route: 22_eco_route.rst
 .. _23_release_1_1: 23_release_1_1.rst
+.. _24_routed_repair: 24_routed_repair.rst
