@@ -256,6 +256,16 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - 0
      - 0
      - n/a
+   * - 25
+     - `25_release_1_1`_
+     - 4d78ad7
+     - release 1.1 from an empty build at the final code commit: SIGNOFF PASS and --release PASS on run 19's layout; make eco-cost repeats run 24 to its sha256, routing and frozen pass on the copy
+     - +28.3
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 6,186 (38,987 cells)
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
@@ -281,3 +291,4 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _22_eco_route: 22_eco_route.rst
 .. _23_release_1_1: 23_release_1_1.rst
 .. _24_routed_repair: 24_routed_repair.rst
+.. _25_release_1_1: 25_release_1_1.rst

@@ -12,7 +12,7 @@ Release 1.1 adds one read-only register, ID at 0x018, which reads 0x0C2E0101: th
 
 Run 20 (record `runs/20_release_1_1.rst`) is the release run: one `make signoff` in a fresh clone of commit 9c70dcf with `build/` empty rebuilt release 1.0 from its commit, applied the ECO and ran the sign-off, and the verdict was **SIGNOFF PASS** (30 checks passed, four not applicable). `signoff run --release` passed on the same build with nothing open, and `signoff run --record` wrote `runs/signoff.csv` from it.
 
-Run 23 (commit 5e50c1b, record `runs/23_release_1_1.rst`): one `make signoff` in a fresh clone whose `build/` held only release 1.0's build, checked by its sha256, gave **SIGNOFF PASS** on the same layout (the repaired DEF has run 19's sha256, 964a3007...a122e668) with every figure of run 20, `signoff run --release` passed on that build, and the project's checks and the hand-off check passed, each failing on its bad inputs. That commit adds the scan shift timing models and their check, the testbench's expected ID from `tests/cases/release.id`, and the indexed corner check, and leaves the routing rules and the DRC deck to the sign-off. Run 24 (commit de55f8b, record `runs/24_routed_repair.rst`) changed the repair stage's route and ran `make signoff` again in the same clone: the ECO stages reran, the repaired DEF kept run 19's sha256, and the verdict was again **SIGNOFF PASS** with the project's checks and the hand-off check passing. The commits after de55f8b change only records and documents.
+Run 23 (commit 5e50c1b, record `runs/23_release_1_1.rst`): one `make signoff` in a fresh clone whose `build/` held only release 1.0's build, checked by its sha256, gave **SIGNOFF PASS** on the same layout (the repaired DEF has run 19's sha256, 964a3007...a122e668) with every figure of run 20, `signoff run --release` passed on that build, and the project's checks and the hand-off check passed, each failing on its bad inputs. That commit adds the scan shift timing models and their check, the testbench's expected ID from `tests/cases/release.id`, and the indexed corner check, and leaves the routing rules and the DRC deck to the sign-off. Run 24 (commit de55f8b, record `runs/24_routed_repair.rst`) changed the repair stage's route and ran `make signoff` again in the same clone: the ECO stages reran, the repaired DEF kept run 19's sha256, and the verdict was again **SIGNOFF PASS** with the project's checks and the hand-off check passing. Run 25 (commit 4d78ad7, record `runs/25_release_1_1.rst`) is the last: one `make signoff` in a fresh clone with `build/` empty rebuilt release 1.0 to its sha256, applied the ECO and gave **SIGNOFF PASS** on the same layout with every figure of run 20 in 3 h 24 min, `signoff run --release` passed on that build, the project's checks and the hand-off check passed and failed on their bad inputs, and `make eco-cost` in the same build repeated run 24's repaired DEF to its sha256, with `routing`, `frozen` and the timing checks passing on the copy. The commits after 4d78ad7 change only records and documents, and CI passed on 4d78ad7.
 
 | Item | Run 20 |
 |---|---|
@@ -20,7 +20,7 @@ Run 23 (commit 5e50c1b, record `runs/23_release_1_1.rst`): one `make signoff` in
 | Function | `equiv` passes against the synthesis of the 1.1 RTL and `rtl` against the 1.1 RTL; `gatesim` passes on the routed netlist with 231 and 7 cycles, and its bench reads ID |
 | Timing | setup +28.3 ps at SS and hold +7.9 ps at FF, as in run 16; every mode and corner within 0.3 ps of run 16 |
 | Layout | `routing` (rules, opens, shorts), `lvs` and the DRC draw pass |
-| ECO cost | 5 min 8 s from release 1.0's database to the routed, extracted ECO database, in three route rounds (run 20); a routed hold repair of 26 buffers spread over the die, on a copy, 15 min 25 s with 12 route threads (`make eco-cost`, run 24); a rebuild of release 1.0 from synthesis took 1 h 17 min |
+| ECO cost | 5 min 8 s from release 1.0's database to the routed, extracted ECO database, in three route rounds (run 20); a routed hold repair of 26 buffers spread over the die, on a copy, 15 min 25 s with 12 route threads (`make eco-cost`, run 24; 24 min 44 s in run 25 with a sign-off run beside it); a rebuild of release 1.0 from synthesis took 1 h 17 min |
 
 The ID register's route holds every other net as special wires, and the router does not keep the corner spacing between its routes and those shapes: runs 17 and 18 failed `routing` on five and six such markers. The stage now checks the rule itself after each round (`flow/corner_check.py`) and routes the offending nets again with keep-outs, and run 19 was the first to pass (`runs/19_release_1_1.rst`). Cell area is 6,186.4 um2, wire length 344,782 um and power 88.19 mW (an estimate). Take release 1.1's views from a build of this repository: their ports, outline and pins are release 1.0's.
 
@@ -58,18 +58,18 @@ Figures on paths that touch the memories rest on their typical-only timing views
 - The project's own checks on the repaired database, each seen failing on a bad input: floorplan and scan, scan shift through all 16 chains, no unknown control output after reset, clock insertion and skew, clock-pin slew at TT, the SLVT share, every master-row write against the model, and the testbench's expected ID. Rules that the sign-off judges (the routing rules and the DRC deck) are left to it.
 - DRC: the default draw and draws 2 and 3 pass on run 16's layout, and the default draw on release 1.1's (runs 17 to 21).
 - Release 1.1: the ID register in the specification, the RTL and the bench, and the ECO on release 1.0's routed database, signed off in run 20 with `--release` passing, `frozen`, `equiv`, `rtl`, `lvs` and `gatesim` among the checks. The ECO's route checks its own corner spacing after each round (`flow/corner_check.py`, about 8 s a round, and on two small DEFs in CI).
-- A routed repair spread over the die (run 24). `make eco-cost` repairs a copy of the ECO database with a 10 ps hold margin: 25 hold buffers and one slew buffer for 26 endpoints, 558 nets dropped and routed with every other net a signal net, the router clean after six passes, no corner-spacing violation, extracted, in 15 min 25 s (12 min 49 s of it in the detailed route on 12 threads). On that copy `signoff run --only routing,frozen,timing` passes: `routing` clean, ports, pins, outline and clock tree unchanged (cells_added 43 with the ID register's 17, none moved or removed, nets_rerouted 1,343), setup +29.9 ps at SS and hold +8.6 ps at FF.
+- A routed repair spread over the die (runs 24 and 25). `make eco-cost` repairs a copy of the ECO database with a 10 ps hold margin: 25 hold buffers and one slew buffer for 26 endpoints, 558 nets dropped and routed with every other net a signal net, the router clean after six passes, no corner-spacing violation, extracted, in 15 min 25 s (12 min 49 s of it in the detailed route on 12 threads). On that copy `signoff run --only routing,frozen,timing` passes: `routing` clean, ports, pins, outline and clock tree unchanged (cells_added 43 with the ID register's 17, none moved or removed, nets_rerouted 1,343), setup +29.9 ps at SS and hold +8.6 ps at FF.
 
 ### Known limitations
 
 - The sign-off's DRC draws 44 of the die's 216 windows, so the whole die has not been shown clean by the deck, and a draw need not include the ECO's window. Run 21 compared the deck's markers in the window around the ID register's ECO once, against release 1.0's layout: 10 new markers, all under rules that release 1.0 breaks 28 and 43 times in the same window (M4.S.5 and V1.S.4). That comparison is no longer part of the checks.
 - The repair's route takes the clock tree's non-default rule off the clock nets that keep their wires, because the router, reading the database, applies its double spacing to their tapered pin vias (1,618 markers on release 1.0's unchanged database, `make route-reload`, run 22). A clock net that the repair drops is routed with its rule, and one that the router rips up to clear a marker is routed again without it. Three earlier schemes did not close: the held nets with keep-outs (53 to 62 corner violations over four rounds, run 21), every net a signal net with the rule kept, and the nets around each violation left as signal nets (854 end-of-line and spacing markers against the held nets, run 22).
-- The ID register's route holds every other net as special wires, as release 1.1 was made. The router does not keep the corner spacing against those held shapes, so the stage checks that rule itself and routes the offending nets again; its check covers corner spacing on M2 to M7 only. The sign-off's `routing` check, which covers every rule of the technology LEF, passes on the result (runs 19 to 24).
+- The ID register's route holds every other net as special wires, as release 1.1 was made. The router does not keep the corner spacing against those held shapes, so the stage checks that rule itself and routes the offending nets again; its check covers corner spacing on M2 to M7 only. The sign-off's `routing` check, which covers every rule of the technology LEF, passes on the result (runs 19 to 25).
 - With `scan_en` held at 1, OpenSTA passes no rising edge through the kit's clock gates. The scan shift models are therefore written with a copy of the kit's ICG Liberty without the condition on that arc (`scripts/clock_gate_liberty.py`). A top level that times the netlist in shift mode needs the same copy, because with the kit's own Liberty 6,340 of the 6,935 register clock pins and 107 ports go untimed (`doc/integration.rst`).
 - A mutant that inverts the clock-gate enable of slot 13 of the builder's row packer survives the sign-off's testbench. It leaves a stale cost in an unused slot of a flushed master row, which no port can observe, and that bench may not reach inside the block. Since the release, the project's own master-row check (`make check-master-rows`, in `make checks` and CI) compares every write to the master memories with the model's rows, zeros in unused slots included, and catches this mutant in all twelve runs.
 - Icarus Verilog does not accept several SystemVerilog constructs of the RTL, so the four-state reset check runs on the gate netlists instead.
 - The scan order within the last coded diagonal follows the AV1 default scans as rules written from the AV1 specification's tables, and has not been compared with an AV1 decoder.
-- `duplicates` still finds a net-driver walk shared by scan stitching, the floorplan check and the ID register's ECO, the argument checks of the clock report and the clock-slew check, the option parsing of the two shell checks, the case-file reading of the testbench and the master-row check (the testbench stays as signed off), and the RTL pairs (builder, scan path, lanes), which are left alone under the freeze.
+- `duplicates` (run on the whole tree and on `rtl/`, `flow/` and `scripts/` at commit 4d78ad7) still finds a net-driver walk shared by scan stitching, the floorplan check and the ID register's ECO, the argument checks of the clock report and the clock-slew check, the option parsing of the two shell checks, the block's instance and port wires repeated in the testbench and in the reset and scan-shift benches, the port lists of the memory models, two make rules of the flow's stage pattern, and the RTL pairs (builder, scan path, lanes), which are left alone under the freeze.
 - Runs 13 to 15 wrote hand-off models without the extracted wires. Use only views from run 16 on.
 
 ## RTL freeze
@@ -100,4 +100,4 @@ You need the machine's EDA tools on `PATH` (Verilator, Icarus Verilog, Yosys, Op
 
 `build/` holds every result and is not committed.
 
-To rebuild and check release 1.1, clone the repository, link `build/` to an empty folder with about 12 GB free, and run `make signoff`. It builds release 1.0 from commit d966e8a (1 h 17 min on 15 cores in run 20, 1 h 0 min of it in the detailed route, with 12 threads and up to 22 GB of memory), applies the ECO in about 5 minutes, and ends with the sign-off verdict, the project's checks and the hand-off check. The clone needs the repository's history, since release 1.0 is unpacked from it. The views are then in `build/handoff`, and `doc/integration.rst` tells a top level how to use each of them. To check one view again, run its target (`make handoff-check`, `make check-clock-slew` and so on). The stages rerun only when the content of their sources changes, so these targets reuse the routed database.
+To rebuild and check release 1.1, clone the repository, link `build/` to an empty folder with about 12 GB free, and run `make signoff`. It builds release 1.0 from commit d966e8a (1 h 17 min on 15 cores in run 20, 1 h 0 min of it in the detailed route, with 12 threads and up to 22 GB of memory; 2 h 8 min in run 25, 1 h 45 min of it in the detailed route), applies the ECO in 5 to 9 minutes, and ends with the sign-off verdict, the project's checks and the hand-off check. The clone needs the repository's history, since release 1.0 is unpacked from it. The views are then in `build/handoff`, and `doc/integration.rst` tells a top level how to use each of them. To check one view again, run its target (`make handoff-check`, `make check-clock-slew` and so on). The stages rerun only when the content of their sources changes, so these targets reuse the routed database.
