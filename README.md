@@ -56,7 +56,7 @@ Figures on paths that touch the memories rest on their typical-only timing views
 - The flow from a clean checkout to a routed, repaired and signed-off block at the frozen outline, with hold margins per endpoint class from correlation (`doc/plan.rst`), registers kept off the clock trunk, and stages that rerun on the content of their sources.
 - The hand-off folder with its manifest, functional and scan shift models timed with the extracted wires, and its check as a top level reads it, each check seen failing on a bad input. `doc/integration.rst` gives the pin table, abutment, supplies, power, clocks, port hold, scan chains and the use of each view.
 - The project's own checks on the repaired database, each seen failing on a bad input: floorplan and scan, scan shift through all 16 chains, no unknown control output after reset, clock insertion and skew, clock-pin slew at TT, the SLVT share, every master-row write against the model, and the testbench's expected ID. Rules that the sign-off judges (the routing rules and the DRC deck) are left to it.
-- DRC: the default draw and draws 2 and 3 pass on run 16's layout, and the default draw on release 1.1's (runs 17 to 21).
+- DRC: the default draw and draws 2 and 3 pass on run 16's layout, and the default draw on release 1.1's (runs 17 to 25).
 - Release 1.1: the ID register in the specification, the RTL and the bench, and the ECO on release 1.0's routed database, signed off in run 20 with `--release` passing, `frozen`, `equiv`, `rtl`, `lvs` and `gatesim` among the checks. The ECO's route checks its own corner spacing after each round (`flow/corner_check.py`, about 8 s a round, and on two small DEFs in CI).
 - A routed repair spread over the die (runs 24 and 25). `make eco-cost` repairs a copy of the ECO database with a 10 ps hold margin: 25 hold buffers and one slew buffer for 26 endpoints, 558 nets dropped and routed with every other net a signal net, the router clean after six passes, no corner-spacing violation, extracted, in 15 min 25 s (12 min 49 s of it in the detailed route on 12 threads). On that copy `signoff run --only routing,frozen,timing` passes: `routing` clean, ports, pins, outline and clock tree unchanged (cells_added 43 with the ID register's 17, none moved or removed, nets_rerouted 1,343), setup +29.9 ps at SS and hold +8.6 ps at FF.
 
