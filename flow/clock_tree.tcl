@@ -6,19 +6,76 @@ load_corners
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Take the macros off the core clock
-# The tree builder would give the macros a tree of their own, clocked well before the flops.
-# They are joined to the register tree once it is built instead.
+# Find the memory clock gates by their macro sinks
+# Each of the 18 memory clock pins has a gate of its own, which must drive that pin alone.
+set memory_gate_count 18
+set memory_gates [dict create]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set macro_pins {}
+  set other_sinks 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins $iterm
+    } else {
+      incr other_sinks
+    }
+  }
+  if {[llength $macro_pins] == 0} {
+    continue
+  }
+  if {[llength $macro_pins] != 1 || $other_sinks != 0} {
+    error "cts: gate [$gate getName] drives [llength $macro_pins] memory clock pins and $other_sinks other pins"
+  }
+  dict set memory_gates $gate [lindex $macro_pins 0]
+}
+puts "cts: [dict size $memory_gates] memory clock gates found"
+if {[dict size $memory_gates] != $memory_gate_count} {
+  error "cts: [dict size $memory_gates] memory clock gates found, $memory_gate_count expected"
+}
+
+# Stop on a macro clocked straight from clk
 set clock_net [[$block findBTerm clk] getNet]
-set macro_pins [dict create]
 foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    dict lappend macro_pins $inst [[$iterm getMTerm] getName]
-    $iterm disconnect
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    error "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is on clk without a gate"
   }
 }
-puts "cts: [dict size $macro_pins] macros taken off clk"
+
+# Give each memory gate a strong output stage at its macro's clock pin
+# A bare ICGx1 drives the 25 fF pin with a 325 ps transition at SS. ICGx6p67DC gives 40 ps and
+# 53 ps there, against 44 ps and 38 ps of the BUFx12 leaf driver that it replaces. ICG cells
+# stay dont-use for every other step, so nothing sizes these 18 back down.
+set memory_gate_master [[ord::get_db] findMaster ICGx6p67DC_ASAP7_75t_L]
+dict for {gate pin} $memory_gates {
+  $gate swapMaster $memory_gate_master
+  set macro_box [[$pin getInst] getBBox]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set gap [expr {round(1.0 * $dbu)}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set gate_x [expr {[$macro_box xMin] - $gap - [$memory_gate_master getWidth]}]
+  } else {
+    set gate_x [expr {[$macro_box xMax] + $gap}]
+  }
+  $gate setLocation $gate_x [expr {$pin_y - [$memory_gate_master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+}
+
+# Take the memory gates off the core clock
+# The tree builder would give them and their macros a tree of their own, clocked well before
+# the flops. They are joined to the register tree once it is built instead.
+dict for {gate pin} $memory_gates {
+  [$gate findITerm CLK] disconnect
+}
+puts "cts: [dict size $memory_gates] memory clock gates taken off clk and placed at their pins"
 
 # Split a list of sink pins into clusters by location
 # Each cut is at the median across the longer side, until a cluster holds max_size pins.
@@ -58,7 +115,7 @@ proc cluster_center {iterms} {
 set cluster_size 24
 set clones 0
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
+  if {![string match ICG* [[$gate getMaster] getName]] || [dict exists $memory_gates $gate]} {
     continue
   }
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -141,11 +198,11 @@ foreach net [$block getNets] {
 puts "cts: $trunk_registers registers taken off trunk nets"
 
 # Clock gate on the clk tree nearest a point
-proc nearest_gate {x y} {
+proc nearest_gate {x y skip} {
   set best ""
   set best_distance 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $skip $inst]} {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
@@ -169,40 +226,22 @@ proc nearest_gate {x y} {
   return $best
 }
 
-# Hang each macro on the register tree
-# Each macro gets a strong leaf driver of its own, fed from the net that clocks the nearest
-# clock gate, so it stands level with the gates. The driver is LVT, because with SLVT drivers
-# the earliest bank was clocked 81 ps before the latest flop (run 10). The gated flops that drive the banks are
-# then clocked about one gate delay after the macros, which keeps hold buffers off the macro
-# inputs. The ungated registers run about 60 ps later still, behind the tree builder's delay
-# buffers.
-set macro_index 0
-dict for {macro pins} $macro_pins {
-  set box [[$macro findITerm [lindex $pins 0]] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set gate [nearest_gate $pin_x $pin_y]
-  if {$gate eq ""} {
-    error "no clock gate on clk near [$macro getName]"
+# Hang each memory gate on the register tree
+# Each memory gate is fed from the net that clocks the nearest register gate, so it stands level
+# with the gates, where release 1.1 had its macro's leaf driver. The gated flops that drive the
+# memories are then clocked about one gate delay after the memory pins, which keeps hold
+# buffers off the macro inputs. The ungated registers run later still, behind the tree
+# builder's delay buffers.
+dict for {gate pin} $memory_gates {
+  lassign [$gate getLocation] gate_x gate_y
+  set feed_gate [nearest_gate $gate_x $gate_y $memory_gates]
+  if {$feed_gate eq ""} {
+    error "cts: no clock gate on clk near [$gate getName]"
   }
-  set feed [[$gate findITerm CLK] getNet]
-  set load_pins {}
-  foreach pin $pins {
-    [$macro findITerm $pin] connect $feed
-    lappend load_pins [get_pins "[$macro getName]/$pin"]
-  }
-  set macro_box [$macro getBBox]
-  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    set buffer_x [expr {[$macro_box xMin] / double($dbu) - 3.0}]
-  } else {
-    set buffer_x [expr {[$macro_box xMax] / double($dbu) + 3.0}]
-  }
-  set buffer_y [expr {$pin_y / double($dbu)}]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $load_pins \
-    -location [list $buffer_x $buffer_y] -buffer_name clkbuf_macro_$macro_index \
-    -net_name clknet_macro_$macro_index
-  puts [format "cts: %s on %s beside gate %s" [$macro getName] [$feed getName] [$gate getName]]
-  incr macro_index
+  set feed [[$feed_gate findITerm CLK] getNet]
+  [$gate findITerm CLK] connect $feed
+  puts [format "cts: %s for %s/%s on %s beside gate %s" [$gate getName] [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [$feed getName] [$feed_gate getName]]
 }
 detailed_placement
 

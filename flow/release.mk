@@ -11,7 +11,7 @@ RELEASE_FLOW := $(RELEASE_BUILD)/flow
 RELEASE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # The flow starts from release 1.0's layout unless FLOW_BASE is set empty.
-FLOW_BASE ?= $(RELEASE_FLOW)
+FLOW_BASE ?=
 
 .PHONY: release-1.0
 

@@ -173,6 +173,7 @@ module bewick_cre
   for (genvar index = 0; index < 8; index++) begin : gen_bank
     cre_bank u_bank (
       .clk           (clk),
+      .scan_en       (scan_en),
       .write_enable  (bank_write_enable[index]),
       .write_address (bank_write_address[index]),
       .write_data    (bank_write_data[index]),
@@ -228,6 +229,7 @@ module bewick_cre
 
   cre_master_ram u_master (
     .clk        (clk),
+    .scan_en    (scan_en),
     .ce         (master_ce),
     .we         (master_we),
     .address    (master_address),

@@ -2,6 +2,7 @@
 
 module cre_master_ram (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   address,
@@ -9,8 +10,27 @@ module cre_master_ram (
   output logic [191:0] read_data
 );
 
+  // Gate each macro's clock by the chip enable
+  // Each macro has a gate of its own, so that each gate drives one clock pin beside it.
+  logic wide_clk;
+  logic narrow_clk;
+
+  cre_clock_gate u_wide_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (wide_clk)
+  );
+
+  cre_clock_gate u_narrow_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (narrow_clk)
+  );
+
   fakeram_256x128 u_ram_wide (
-    .clk     (clk),
+    .clk     (wide_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (address),
@@ -19,7 +39,7 @@ module cre_master_ram (
   );
 
   fakeram_256x64 u_ram_narrow (
-    .clk     (clk),
+    .clk     (narrow_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (address),
