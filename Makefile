@@ -35,7 +35,7 @@ ci: model-test
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 8
 	$(MAKE) check-master-rows check-master-rows-fault check-bench-id-fault CHECK_CPUS=$(FLOW_CPUS)
 	$(MAKE) corner-check-test CHECK_CPUS=$(FLOW_CPUS)
-	$(MAKE) place flow-check flow-check-fault FLOW_BUILD=$(CI_FLOW) FLOW_BASE=
+	$(MAKE) place flow-check flow-check-fault cts-gate-fault FLOW_BUILD=$(CI_FLOW) FLOW_BASE=
 	$(MAKE) early FLOW_BUILD=$(CI_FLOW) FLOW_BASE=
 
 # constraints and taps on the placed database

@@ -67,9 +67,10 @@ ECO_FILES := $(addprefix $(FLOW_OUT)/6_eco.,odb def spef)
 
 $(FLOW_OUT)/6_eco.odb: private FLOW_OPENROAD = $(ROUTE_OPENROAD)
 $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef $(FLOW_STAMPS)/eco.md5
-	@rm -f $(ECO_FILES)
+	@rm -f $(ECO_FILES) $(FLOW_OUT)/6_eco_ndr_routed.txt
 	$(call flow_stage,eco,$@)
 	$(call flow_files_written,$(ECO_FILES))
+	@test -e $(FLOW_OUT)/6_eco_ndr_routed.txt || { echo "flow: the repair stage wrote no list of nets routed with their rule"; exit 1; }
 
 $(FLOW_OUT)/6_eco.def $(FLOW_OUT)/6_eco.spef: $(FLOW_OUT)/6_eco.odb
 	$(flow_side_check)

@@ -19,6 +19,19 @@ read_spef -corner ff $flow_out/6_final.spef
 # and route them, so that the cost of a routed repair can be measured on a block that needs none.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
 
+# Wires of a net as the database encodes them
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set items {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend items [$wire getOpcode $index] [$wire getData $index]
+  }
+  return [join $items ,]
+}
+
 # Count what is left
 # The slack commands answer in seconds, so they are scaled to ps.
 proc report_violations {title} {
@@ -35,6 +48,7 @@ proc report_violations {title} {
 # Write the database unchanged in wires, when nothing is left to repair
 proc finish_without_routing {} {
   global flow_out
+  close [open $flow_out/6_eco_ndr_routed.txt w]
   write_db $flow_out/6_eco.odb
   write_def $flow_out/6_eco.def
   file copy -force $flow_out/6_final.spef $flow_out/6_eco.spef
@@ -197,10 +211,12 @@ set dropped [eco_drop_wires $before]
 # pin vias get their non-default rule's double spacing (1,618 markers on release 1.0, make
 # route-reload), so the rule comes off the nets that keep their wires for the route.
 set rules {}
+set held_wires [dict create]
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
     lappend rules [list $net $rule]
+    dict set held_wires [$net getName] [wire_signature $net]
     $net setNonDefaultRule NULL
   }
 }
@@ -209,10 +225,53 @@ global_route -end_incremental
 global_route -congestion_report_file $flow_out/reports/6_eco_congestion.rpt
 set_debug_level DRT report 1
 detailed_route -output_drc $flow_out/reports/6_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+# Route again with its rule each clock net that the router changed
+# With its rule off, a held clock net that the router rips up is routed again at the default
+# spacing. Each such net loses those wires and is routed once more with its rule on, and its
+# rule comes off again for the next round, so that its new tapered pin vias are not read back
+# against it. The rounds end when no net has changed since it was last routed with its rule.
+set ndr_routed {}
+set ndr_round 0
+while 1 {
+  set changed {}
+  foreach pair $rules {
+    lassign $pair net rule
+    if {[wire_signature $net] ne [dict get $held_wires [$net getName]]} {
+      lappend changed $pair
+    }
+  }
+  puts "eco: [llength $changed] clock nets changed since they were routed with their rule"
+  if {[llength $changed] == 0} {
+    break
+  }
+  incr ndr_round
+  if {$ndr_round > 3} {
+    error "eco: clock nets still change after three routes with their rule"
+  }
+  foreach pair $changed {
+    lassign $pair net rule
+    odb::dbWire_destroy [$net getWire]
+    $net setNonDefaultRule $rule
+    if {[lsearch -exact $ndr_routed [$net getName]] < 0} {
+      lappend ndr_routed [$net getName]
+    }
+  }
+  detailed_route -output_drc $flow_out/reports/6_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  foreach pair $changed {
+    lassign $pair net rule
+    dict set held_wires [$net getName] [wire_signature $net]
+    $net setNonDefaultRule NULL
+  }
+}
 foreach pair $rules {
   lassign $pair net rule
   $net setNonDefaultRule $rule
 }
+puts "eco: [llength $ndr_routed] clock nets routed again with their rule in $ndr_round rounds"
+set handle [open $flow_out/6_eco_ndr_routed.txt w]
+puts $handle [join $ndr_routed "\n"]
+close $handle
 
 # Stop on any marker that the router left
 set left [regexp -all {violation type:} [read_file $flow_out/reports/6_eco_drc.rpt]]

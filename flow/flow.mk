@@ -64,7 +64,7 @@ endef
 flow_side_check = @test -s $@ -a ! $@ -ot $< \
                     || { echo "flow: $@ is missing or older than $<, so remove $(notdir $<) to run its stage again"; exit 1; }
 
-.PHONY: synth floorplan pdn place flow-check flow-check-fault flow-image route-image route-markers route-reload feed-points flow-clean \
+.PHONY: synth floorplan pdn place flow-check flow-check-fault cts-gate-fault flow-image route-image route-markers route-reload feed-points flow-clean \
         flow-adopt FORCE
 
 synth: $(FLOW_OUT)/1_synth.odb
@@ -162,6 +162,27 @@ flow-check: $(FLOW_CHECK_DB)
 flow-check-fault: $(FLOW_CHECK_DB)
 	@FLOW_FAULT_FROM=$(FLOW_CHECK_DB) $(FLOW_ENV) $(FLOW_PIN) openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/rotate_macro.tcl
 	@! FLOW_START_DB=$(FLOW_STAGE_OUT)/2_scan.odb FLOW_PLACED_DB=$(FLOW_OUT)/check_fault.odb $(FLOW_CHECK)
+
+# Remove one memory clock gate in a copy of the placed database, which the clock tree stage
+# must refuse before it builds anything
+CTS_FAULT_OUT := $(FLOW_OUT)/cts_fault
+CTS_FAULT_SAYS := 17 memory clock gates found, 18 expected
+
+cts-gate-fault: $(FLOW_STAGE_OUT)/4_place.odb
+	@rm -rf $(CTS_FAULT_OUT) && mkdir -p $(CTS_FAULT_OUT)
+	@echo "flow: clock tree stage on a database with one memory clock gate removed must fail"
+	@FLOW_FAULT_FROM=$< $(subst FLOW_OUT=$(FLOW_OUT),FLOW_OUT=$(CTS_FAULT_OUT),$(FLOW_ENV)) $(FLOW_PIN) \
+	  openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/drop_memory_gate.tcl > $(CTS_FAULT_OUT)/drop.log 2>&1 \
+	  || { tail -20 $(CTS_FAULT_OUT)/drop.log; exit 1; }
+	@grep '^fault:' $(CTS_FAULT_OUT)/drop.log
+	@if $(subst FLOW_OUT=$(FLOW_OUT),FLOW_OUT=$(CTS_FAULT_OUT),$(FLOW_ENV)) $(FLOW_PIN) \
+	    openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) $(FLOW_ROOT)/flow/clock_tree.tcl \
+	    > $(CTS_FAULT_OUT)/clock_tree.log 2>&1; then \
+	  echo "flow: FAIL: the clock tree stage ran on a database with a memory clock gate missing"; exit 1; fi
+	@grep -q '$(CTS_FAULT_SAYS)' $(CTS_FAULT_OUT)/clock_tree.log \
+	  || { tail -20 $(CTS_FAULT_OUT)/clock_tree.log; echo "flow: FAIL: the clock tree stage failed for another reason"; exit 1; }
+	@grep '^cts:\|Error' $(CTS_FAULT_OUT)/clock_tree.log
+	@echo "flow: the clock tree stage failed as expected ($(CTS_FAULT_SAYS))"
 
 # Layout pictures
 # The finish and repair stages write their own DEF.

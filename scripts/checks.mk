@@ -41,12 +41,12 @@ endef
 
 .PHONY: checks checks-fault check-reset-x check-reset-x-fault check-reset-x-scan check-reset-x-rtl check-scan check-scan-fault \
         check-scan-small check-scan-small-fault check-clock check-clock-fault check-clock-small check-clock-slew \
-        check-clock-slew-fault check-slvt check-slvt-fault check-master-rows check-master-rows-fault \
+        check-clock-slew-fault check-clock-ndr check-clock-ndr-fault check-slvt check-slvt-fault check-master-rows check-master-rows-fault \
         corner-check-test
 
-checks: check-reset-x check-reset-x-scan check-scan check-clock check-clock-slew check-slvt check-master-rows
+checks: check-reset-x check-reset-x-scan check-scan check-clock check-clock-slew check-clock-ndr check-slvt check-master-rows
 
-checks-fault: check-reset-x-fault check-scan-fault check-clock-fault check-clock-slew-fault check-slvt-fault \
+checks-fault: check-reset-x-fault check-scan-fault check-clock-fault check-clock-slew-fault check-clock-ndr-fault check-slvt-fault \
               check-master-rows-fault
 
 # Four-state reset
@@ -126,6 +126,18 @@ check-clock-slew:
 
 check-clock-slew-fault:
 	$(call check_fault,clock_slew,CHECK_DB=$(CHECK_CTS_DB) CHECK_FAULT=1 $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/clock_slew.tcl,clock-pin slew over the limit at TT)
+
+# Non-default rule of the clock nets after the repair stage
+CHECK_ROUTED_DEF ?= $(CHECK_FLOW)/6_final.def
+CHECK_REPAIRED_DEF ?= $(CHECK_FLOW)/6_eco.def
+CHECK_NDR_LIST ?= $(CHECK_FLOW)/6_eco_ndr_routed.txt
+CHECK_NDR := $(CHECK_PIN) python3 $(CHECK_ROOT)/scripts/clock_ndr.py $(CHECK_ROUTED_DEF) $(CHECK_REPAIRED_DEF) $(CHECK_NDR_LIST)
+
+check-clock-ndr:
+	$(call check_run,clock_ndr,$(CHECK_NDR))
+
+check-clock-ndr-fault:
+	$(call check_fault,clock_ndr,$(CHECK_NDR) --fault,has other wires and was not routed again)
 
 # SLVT share
 check-slvt:
