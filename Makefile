@@ -35,8 +35,8 @@ ci: model-test
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 8
 	$(MAKE) check-master-rows check-master-rows-fault check-bench-id-fault CHECK_CPUS=$(FLOW_CPUS)
 	$(MAKE) corner-check-test CHECK_CPUS=$(FLOW_CPUS)
-	$(MAKE) place flow-check flow-check-fault cts-gate-fault FLOW_BUILD=$(CI_FLOW) FLOW_BASE=
-	$(MAKE) early FLOW_BUILD=$(CI_FLOW) FLOW_BASE=
+	$(MAKE) place flow-check flow-check-fault cts-gate-fault FLOW_BUILD=$(CI_FLOW)
+	$(MAKE) early FLOW_BUILD=$(CI_FLOW)
 
 # constraints and taps on the placed database
 early:
@@ -47,7 +47,7 @@ early:
 # The project's checks run whatever the verdict, and the target fails if either fails.
 SIGNOFF_FAILED := $(BUILD)/signoff/full_failed
 
-signoff: synth eco views route-image handoff
+signoff: synth eco views route-image handoff release-1.0-floorplan
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full -j 8 || touch $(SIGNOFF_FAILED)
 	$(MAKE) -k flow-check checks checks-fault handoff-check handoff-check-fault

@@ -2,10 +2,10 @@
 
 .PHONY: scan cts global-route route final gds eco eco-cost
 
-scan: $(FLOW_STAGE_OUT)/5_1_scan.odb
-cts: $(FLOW_STAGE_OUT)/5_2_cts.odb
-global-route: $(FLOW_STAGE_OUT)/5_3_grt.odb
-route: $(FLOW_STAGE_OUT)/5_4_route.odb
+scan: $(FLOW_OUT)/5_1_scan.odb
+cts: $(FLOW_OUT)/5_2_cts.odb
+global-route: $(FLOW_OUT)/5_3_grt.odb
+route: $(FLOW_OUT)/5_4_route.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 eco: $(FLOW_OUT)/6_eco.odb $(FLOW_OUT)/6_eco.spef $(FLOW_OUT)/6_eco.gds
@@ -21,9 +21,6 @@ ROUTE_OPENROAD := $(subst FLOW_THREADS=$(FLOW_THREADS),FLOW_THREADS=$(ROUTE_THRE
                   ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
                   taskset -c $(ROUTE_CPUS) $(FLOW_TIME) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 FINAL_FILES := $(addprefix $(FLOW_OUT)/6_final.,odb def spef)
-
-# Built on release 1.0's layout, the flow takes the stages up to routing from its build.
-ifeq ($(FLOW_BASE),)
 
 # Scan chains and clock tree
 $(FLOW_OUT)/5_1_scan.odb: $(FLOW_OUT)/4_place.odb $(FLOW_STAMPS)/scan_stitch.md5
@@ -46,18 +43,6 @@ $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_4_route.odb $(FLOW_STAMPS)/finish.md5
 	$(call flow_stage,finish,$@)
 	$(call flow_files_written,$(FINAL_FILES))
 
-else
-
-# Add the ID register to release 1.0's repaired database
-# The stage routes only the new nets and those around the new cells, so it takes the router.
-$(FLOW_OUT)/6_final.odb: private FLOW_OPENROAD = ECO_START_DB=$(FLOW_BASE)/6_eco.odb \
-                                                 ECO_START_SPEF=$(FLOW_BASE)/6_eco.spef $(ROUTE_OPENROAD)
-$(FLOW_OUT)/6_final.odb: $(FLOW_BASE)/6_eco.odb $(FLOW_BASE)/6_eco.spef $(FLOW_STAMPS)/eco_id.md5
-	@rm -f $(FINAL_FILES)
-	$(call flow_stage,eco_id,$@)
-	$(call flow_files_written,$(FINAL_FILES))
-
-endif
 
 $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.spef: $(FLOW_OUT)/6_final.odb
 	$(flow_side_check)

@@ -11,7 +11,6 @@ FLOW_HOME ?= /opt/orfs/flow
 
 FLOW_OUT := $(abspath $(FLOW_BUILD))
 FLOW_LOGS := $(FLOW_OUT)/logs
-FLOW_STAGE_OUT := $(or $(FLOW_BASE),$(FLOW_OUT))
 FLOW_PIN := taskset -c $(FLOW_CPUS)
 FLOW_TIME := env time -f 'stage time: %e s, peak memory: %M KB'
 
@@ -68,9 +67,9 @@ flow_side_check = @test -s $@ -a ! $@ -ot $< \
         flow-adopt FORCE
 
 synth: $(FLOW_OUT)/1_synth.odb
-floorplan: $(FLOW_STAGE_OUT)/2_scan.odb
-pdn: $(FLOW_STAGE_OUT)/3_pdn.odb
-place: $(FLOW_STAGE_OUT)/4_place.odb
+floorplan: $(FLOW_OUT)/2_scan.odb
+pdn: $(FLOW_OUT)/3_pdn.odb
+place: $(FLOW_OUT)/4_place.odb
 
 # Stage sources by content
 # Each stage depends on a stamp of its sources' checksums, which is rewritten only when they
@@ -92,16 +91,15 @@ $(FLOW_STAMPS)/%.md5: FORCE
 FLOW_COMMON := $(FLOW_ROOT)/flow/common.tcl
 FLOW_SDC_FILES := $(FLOW_ROOT)/constraints/bewick_cre_func.sdc /opt/signoff/sdc.tcl
 FLOW_TCL_STAGES := floorplan scan_replace tapcell pdn global_place repair_design detail_place \
-                   scan_stitch clock_tree global_route detail_route finish eco_id eco views
+                   scan_stitch clock_tree global_route detail_route finish eco views
 FLOW_TIMED_STAGES := global_place repair_design detail_place scan_stitch clock_tree global_route \
-                     finish eco_id eco views
+                     finish eco views
 
 $(FLOW_STAMPS)/synth.md5: $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv)) $(FLOW_ROOT)/flow/config.mk $(FLOW_SDC_FILES)
 $(call flow_stamps,$(FLOW_TCL_STAGES)): $(FLOW_STAMPS)/%.md5: $(FLOW_ROOT)/flow/%.tcl $(FLOW_COMMON)
 $(call flow_stamps,$(FLOW_TIMED_STAGES)): $(FLOW_SDC_FILES)
-$(call flow_stamps,eco_id eco): $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/eco_route.py \
+$(call flow_stamps,eco): $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/eco_route.py \
                                 $(FLOW_ROOT)/flow/corner_check.py
-$(FLOW_STAMPS)/eco_id.md5: $(FLOW_ROOT)/rtl/cre_apb.sv
 $(FLOW_STAMPS)/write_def.md5: $(FLOW_ROOT)/scripts/write_def.tcl
 $(FLOW_STAMPS)/layout_image.md5: $(FLOW_ROOT)/scripts/layout_image.py
 
@@ -125,8 +123,6 @@ $(FLOW_OUT)/1_synth.odb: $(FLOW_STAMPS)/synth.md5
 	@cp $(ORFS_RESULTS)/1_synth.odb $@
 
 # Each stage reads the database before it
-# Built on release 1.0's layout, the flow takes these stages from its build.
-ifeq ($(FLOW_BASE),)
 $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/1_synth.odb $(FLOW_STAMPS)/floorplan.md5
 	$(call flow_stage,floorplan,$@)
 
@@ -147,28 +143,27 @@ $(FLOW_OUT)/4_repair.odb: $(FLOW_OUT)/4_global.odb $(FLOW_STAMPS)/repair_design.
 
 $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/4_repair.odb $(FLOW_STAMPS)/detail_place.md5
 	$(call flow_stage,detail_place,$@)
-endif
 
 # Floorplan and scan check
 FLOW_CHECK := $(FLOW_ENV) $(FLOW_PIN) openroad -no_init -no_splash -exit -threads 1 $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 # Check the stitched database once the flow stitches chains.
-FLOW_CHECK_DB := $(if $(wildcard $(FLOW_ROOT)/flow/scan_stitch.tcl),$(FLOW_STAGE_OUT)/5_1_scan.odb,$(FLOW_STAGE_OUT)/4_place.odb)
+FLOW_CHECK_DB := $(if $(wildcard $(FLOW_ROOT)/flow/scan_stitch.tcl),$(FLOW_OUT)/5_1_scan.odb,$(FLOW_OUT)/4_place.odb)
 
 flow-check: $(FLOW_CHECK_DB)
-	@FLOW_START_DB=$(FLOW_STAGE_OUT)/2_scan.odb FLOW_PLACED_DB=$(FLOW_CHECK_DB) $(FLOW_CHECK)
+	@FLOW_START_DB=$(FLOW_OUT)/2_scan.odb FLOW_PLACED_DB=$(FLOW_CHECK_DB) $(FLOW_CHECK)
 
 # Rotate one bank in a copy of the checked database, which the check must refuse
 flow-check-fault: $(FLOW_CHECK_DB)
 	@FLOW_FAULT_FROM=$(FLOW_CHECK_DB) $(FLOW_ENV) $(FLOW_PIN) openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/rotate_macro.tcl
-	@! FLOW_START_DB=$(FLOW_STAGE_OUT)/2_scan.odb FLOW_PLACED_DB=$(FLOW_OUT)/check_fault.odb $(FLOW_CHECK)
+	@! FLOW_START_DB=$(FLOW_OUT)/2_scan.odb FLOW_PLACED_DB=$(FLOW_OUT)/check_fault.odb $(FLOW_CHECK)
 
 # Remove one memory clock gate in a copy of the placed database, which the clock tree stage
 # must refuse before it builds anything
 CTS_FAULT_OUT := $(FLOW_OUT)/cts_fault
 CTS_FAULT_SAYS := 17 memory clock gates found, 18 expected
 
-cts-gate-fault: $(FLOW_STAGE_OUT)/4_place.odb
+cts-gate-fault: $(FLOW_OUT)/4_place.odb
 	@rm -rf $(CTS_FAULT_OUT) && mkdir -p $(CTS_FAULT_OUT)
 	@echo "flow: clock tree stage on a database with one memory clock gate removed must fail"
 	@FLOW_FAULT_FROM=$< $(subst FLOW_OUT=$(FLOW_OUT),FLOW_OUT=$(CTS_FAULT_OUT),$(FLOW_ENV)) $(FLOW_PIN) \
@@ -189,11 +184,12 @@ cts-gate-fault: $(FLOW_STAGE_OUT)/4_place.odb
 $(FLOW_OUT)/4_place.def $(FLOW_OUT)/5_3_grt.def: $(FLOW_OUT)/%.def: $(FLOW_OUT)/%.odb $(FLOW_STAMPS)/write_def.md5
 	DEF_STAGE=$* $(FLOW_ENV) $(FLOW_PIN) openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/write_def.tcl
 
-# Cells that the ID register's ECO adds are ringed.
-LAYOUT_MARK ?= $(if $(FLOW_BASE),^eco_id_)
+# The 18 memory clock gates are ringed.
+LAYOUT_MARK ?= u_(bank|master)\.u_[a-z]+_gate\.u_icg$$
+LAYOUT_MARK_LABEL ?= memory clock gate
 
 $(FLOW_OUT)/%.png: $(FLOW_OUT)/%.def $(FLOW_STAMPS)/layout_image.md5
-	LAYOUT_MARK='$(LAYOUT_MARK)' $(FLOW_PIN) $(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/scripts/layout_image.py $< $@
+	LAYOUT_MARK='$(LAYOUT_MARK)' LAYOUT_MARK_LABEL='$(LAYOUT_MARK_LABEL)' $(FLOW_PIN) $(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/scripts/layout_image.py $< $@
 
 flow-image: $(FLOW_OUT)/4_place.png
 
@@ -203,17 +199,17 @@ feed-points: $(FLOW_OUT)/3_pdn.odb
 route-image: $(FLOW_OUT)/6_eco.png
 
 # Markers of the router's first pass by rule, layer and place
-route-markers: $(FLOW_STAGE_OUT)/6_final.def
+route-markers: $(FLOW_OUT)/6_final.def
 	$(FLOW_PIN) $(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/scripts/route_markers.py \
-	  $(FLOW_STAGE_OUT)/reports/5_4_route_drc.rpt-0.rpt $< $(FLOW_OUT)/5_4_route_pass0.png
+	  $(FLOW_OUT)/reports/5_4_route_drc.rpt-0.rpt $< $(FLOW_OUT)/5_4_route_pass0.png
 
 flow-clean:
 	rm -rf $(FLOW_OUT)
 
-# The router's first pass on release 1.0's routed database, unchanged, and its markers by rule
-# and by distance to the worker tiles' edges
+# The router's first pass on the repaired database, unchanged, and its markers by rule and by
+# distance to the worker tiles' edges
 RELOAD_OUT := $(FLOW_OUT)/route_reload
-route-reload: $(FLOW_STAGE_OUT)/6_eco.odb
+route-reload: $(FLOW_OUT)/6_eco.odb
 	@mkdir -p $(RELOAD_OUT)
 	@echo "flow: router pass on $< -> $(RELOAD_OUT)"
 	@RELOAD_DB=$< RELOAD_REPORT=$(RELOAD_OUT)/markers.rpt $(ROUTE_OPENROAD) $(FLOW_ROOT)/scripts/route_reload.tcl \

@@ -1,35 +1,72 @@
-# Bewick-CRE release 1.0 start
+# Bewick-CRE earlier releases
 
-# Release 1.1 is release 1.0's routed database with the ID register added by functional ECO.
-# Release 1.0 is built from its own commit, in a folder of its own, with the thread counts of
-# its sign-off run, and its repaired DEF must match that run's.
+# Each earlier release is built from its own commit, in a folder of its own, with the thread
+# counts of its sign-off run, and its repaired DEF must match that run's.
+RELEASE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Release 1.0, signed off in run 16
 RELEASE_COMMIT := d966e8a6092264f65252b283deae7767f4ce4668
 RELEASE_DEF_SHA256 := bebcab0f4498c593aaf8076173ca1beecb4ec11b385058dd71e8ce932fff8704
 RELEASE_BUILD := $(abspath $(BUILD))/release_1.0
 RELEASE_SRC := $(RELEASE_BUILD)/src
 RELEASE_FLOW := $(RELEASE_BUILD)/flow
-RELEASE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+RELEASE_SETTINGS := FLOW_THREADS=4 FLOW_CPUS=0-3 ROUTE_THREADS=12 ROUTE_CPUS=0-11 ROUTE_ITERATIONS=20
 
-# The flow starts from release 1.0's layout unless FLOW_BASE is set empty.
-FLOW_BASE ?=
+# Release 1.1, release 1.0's repaired layout with the ID register added by functional ECO
+# Run 19 recorded the first and last eight digits of its repaired DEF's sha256, and runs 20 to
+# 25 matched them.
+RELEASE_1_1_COMMIT := 4d78ad7
+RELEASE_1_1_DEF_SHA256_HEAD := 964a3007
+RELEASE_1_1_DEF_SHA256_TAIL := a122e668
+RELEASE_1_1_BUILD := $(abspath $(BUILD))/release_1.1
+RELEASE_1_1_SRC := $(RELEASE_1_1_BUILD)/src
 
-.PHONY: release-1.0
+.PHONY: release-1.0 release-1.0-floorplan release-1.1 release-1.0-src release-1.1-src
 
-# Unpack the release and run its flow to the repaired database
+# Unpack a commit into a folder
+define release_unpack
+	@git -C $(RELEASE_ROOT) cat-file -e $(1)^{commit} \
+	  || { echo "release: commit $(1) is not in this clone"; exit 1; }
+	@mkdir -p $(2)
+	@git -C $(RELEASE_ROOT) archive $(1) | tar -x -C $(2)
+endef
+
+release-1.0-src:
+	$(call release_unpack,$(RELEASE_COMMIT),$(RELEASE_SRC))
+
+release-1.1-src:
+	$(call release_unpack,$(RELEASE_1_1_COMMIT),$(RELEASE_1_1_SRC))
+
+# Run release 1.0's flow to the repaired database
 # Command-line settings of this make are kept from the release's make, so that it runs as it
 # did at release. Its stages go by the content of their sources, so nothing reruns once built.
-release-1.0:
-	@git -C $(RELEASE_ROOT) cat-file -e $(RELEASE_COMMIT)^{commit} \
-	  || { echo "release: commit $(RELEASE_COMMIT) is not in this clone"; exit 1; }
-	@mkdir -p $(RELEASE_SRC)
-	@git -C $(RELEASE_ROOT) archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_SRC)
+release-1.0: release-1.0-src
 	@echo "release: release 1.0 from $(RELEASE_COMMIT) in $(RELEASE_BUILD)"
 	@env -u MAKEFLAGS -u MFLAGS make --no-print-directory -C $(RELEASE_SRC) eco FLOW_BUILD=$(RELEASE_FLOW) \
-	  FLOW_THREADS=4 FLOW_CPUS=0-3 ROUTE_THREADS=12 ROUTE_CPUS=0-11 ROUTE_ITERATIONS=20
+	  $(RELEASE_SETTINGS)
 	@cd $(RELEASE_FLOW) && sha256sum 6_eco.def | tee $(RELEASE_BUILD)/6_eco.def.sha256
 	@echo "$(RELEASE_DEF_SHA256)  6_eco.def" | (cd $(RELEASE_FLOW) && sha256sum --check --quiet) \
 	  || { echo "release: 6_eco.def differs from release 1.0's ($(RELEASE_DEF_SHA256))"; exit 1; }
 	@echo "release: 6_eco.def matches release 1.0's"
 
-# Files of the release build are made by its own make
-$(RELEASE_FLOW)/%: | release-1.0 ;
+# Run release 1.0's flow to its floorplan, the start of the frozen check
+# Ports, pins and outline are made at floorplan, and no later stage of release 1.0 or of its
+# ECO moved them (the frozen check of runs 16 to 25), so this database stands for both releases'
+# abstract without their hour of routing.
+release-1.0-floorplan: release-1.0-src
+	@echo "release: release 1.0's floorplan from $(RELEASE_COMMIT) in $(RELEASE_BUILD)"
+	@env -u MAKEFLAGS -u MFLAGS make --no-print-directory -C $(RELEASE_SRC) floorplan FLOW_BUILD=$(RELEASE_FLOW) \
+	  $(RELEASE_SETTINGS)
+
+# Run release 1.1's flow, from release 1.0's build, to its repaired database
+# Its make finds release 1.0 in this clone and builds it in the same folder as release-1.0.
+release-1.1: release-1.1-src
+	@echo "release: release 1.1 from $(RELEASE_1_1_COMMIT) in $(RELEASE_1_1_BUILD)"
+	@env -u MAKEFLAGS -u MFLAGS make --no-print-directory -C $(RELEASE_1_1_SRC) eco \
+	  RELEASE_ROOT=$(RELEASE_ROOT) BUILD=$(abspath $(BUILD)) FLOW_BUILD=$(RELEASE_1_1_BUILD)/flow $(RELEASE_SETTINGS)
+	@cd $(RELEASE_1_1_BUILD)/flow && sha256sum 6_eco.def | tee $(RELEASE_1_1_BUILD)/6_eco.def.sha256
+	@sum=$$(cut -c1-64 $(RELEASE_1_1_BUILD)/6_eco.def.sha256); \
+	  case $$sum in \
+	    $(RELEASE_1_1_DEF_SHA256_HEAD)*$(RELEASE_1_1_DEF_SHA256_TAIL)) echo "release: 6_eco.def matches release 1.1's";; \
+	    *) echo "release: 6_eco.def differs from release 1.1's ($(RELEASE_1_1_DEF_SHA256_HEAD)...$(RELEASE_1_1_DEF_SHA256_TAIL))"; exit 1;; \
+	  esac

@@ -7,12 +7,12 @@ CHECK_FLOW ?= build/flow
 CHECK_OUT ?= build/checks
 CHECK_NETLIST ?= $(CHECK_FLOW)/1_synth.v
 CHECK_SCAN_DB ?= $(firstword $(wildcard $(CHECK_FLOW)/6_eco.odb) $(CHECK_FLOW)/5_1_scan.odb)
-CHECK_SCAN_CHAINS ?= $(or $(FLOW_BASE),$(CHECK_FLOW))/scan_chains.txt
+CHECK_SCAN_CHAINS ?= $(CHECK_FLOW)/scan_chains.txt
 CHECK_CTS_DB ?= $(firstword $(wildcard $(CHECK_FLOW)/6_eco.odb) $(CHECK_FLOW)/5_2_cts.odb)
 CHECK_SPEF ?= $(wildcard $(CHECK_FLOW)/6_eco.spef)
 CHECK_SLVT_DB ?= $(firstword $(wildcard $(addprefix $(CHECK_FLOW)/,6_eco.odb 5_2_cts.odb 5_1_scan.odb)) \
                    $(CHECK_FLOW)/4_place.odb)
-CHECK_PLACED_DB ?= $(or $(FLOW_BASE),$(CHECK_FLOW))/4_place.odb
+CHECK_PLACED_DB ?= $(CHECK_FLOW)/4_place.odb
 
 # Run settings
 # Each check runs one thread on cores 12 to 14, clear of the flow (0 to 3) and the router (4 to 11).

@@ -367,6 +367,7 @@ print(f"image: {macro_count} macros")
 # Mark the cells that an ECO added
 # LAYOUT_MARK is a pattern of instance names. Each cell is a few pixels wide, so it gets a ring.
 mark_pattern = os.environ.get("LAYOUT_MARK", "")
+mark_label = os.environ.get("LAYOUT_MARK_LABEL", "marked")
 mark_shapes = layer(0xe00000, 0xe00000, 1, 2)
 marked = [box for name, (master, box) in instances.items() if mark_pattern and re.search(mark_pattern, name)]
 for box in marked:
@@ -417,7 +418,7 @@ entries += [(f"{label} ({100.0 * unit_counts[index] / total:.0f}%)", unit_shapes
 entries += [(f"no unit ({100.0 * neutral_total / total:.0f}%), fill, taps", neutral_shapes)]
 entries += [("SRAM macro", macro_shapes)]
 if marked:
-    entries += [(f"added by ECO ({len(marked)} cells)", mark_shapes)]
+    entries += [(f"{mark_label} ({len(marked)} cells)", mark_shapes)]
 entries += [("Pins by interface", None)]
 entries += [(label, pin_shapes[index]) for index, (label, _, _) in enumerate(INTERFACES)]
 for label, shapes in entries:
