@@ -147,3 +147,38 @@ The hold rule and the core reset were reviewed once more against the plan, this 
      - high
      - The delivery rule stays, and the mark stays, so a reset with a complete master needs no new snapshot. The early reset now blocks every master write, and ``cdf_tready`` rises in the cycle that writes the complete mark, so the mark is written exactly when the ready was seen high.
      - ``reset_mark +reset_delay=3``: a reset 4 edges after the final beat, which failed before the fix. The same run without the delay (1 edge after) passes too, and is not in the bench list, which holds at most 12 runs.
+
+Review of release 2.0
+---------------------
+
+Release 2.0 gates each memory clock pin with the enable of that pin (see the plan, sections "Memory clock gates" and "Power"). The change was reviewed against the requirements, against the plan including its release 2.0 sections, and against release 1.1, the released design. No functional fault was found. Each memory enable comes from a reset flop, and the enable of the master store is held at 1 during a core reset, so the state mark is still read. The findings concern the physical design of the gates and the power estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2.1
+     - A bare ``ICGx1`` driving a memory clock pin (about 25 to 28 fF) gives about 160 ps of delay and a 325 to 348 ps transition at SS (about 210 to 224 ps at TT). That is four times the 60 ps clock-pin slew limit at TT and beyond the 227 ps maximum transition of the macro. Because ICG cells are dont-use, no repair upsizes the gate.
+     - high
+     - Each memory gate uses the strong ``ICGx6p67DC`` cell, which is taken off dont-use for these 18 instances only, and is placed at the pin.
+     - The clock-pin slew check at TT (``make check-clock-slew``) and the clocks and electrical checks of the sign-off on all 18 memory pins. Run 26: at most 26.4 ps at a memory pin at TT.
+   * - R2.2
+     - In release 1.1 the memory pins are the earliest sinks, driven through an LVT ``BUFx12`` leaf driver (about 50 ps at SS and 29 ps at FF), which keeps hold buffers off the macro inputs. A weak gate in its place moves them about 117 ps later. Skew then passes 80 ps, about 1,300 macro inputs fail hold at FF, and the S1 read path loses 117 ps of setup.
+     - high
+     - Each memory gate is fed from the net that fed the leaf driver in release 1.1 (the net clocking the nearest register gate), with a delay within about 5 ps of the old buffer. The macro-input hold margin is derived again from the new tree.
+     - The clock insertion and skew report (``make check-clock``), the hold correlation script at FF, and the sign-off timing on the routed layout. Run 26: memory pins at 206.2 to 237.4 ps at SS, the earliest sinks, skew 70.2 ps, and +14.2 ps of hold at the macro inputs at FF.
+   * - R2.3
+     - The clock-tree stage found the macros on the net of port ``clk``. With gates in front of them, it would report 0 macros without an error, and its gate cloning would move each memory gate to the lower-left corner of its macro, 26 to 34 um from the pins.
+     - medium
+     - A step before the cloning finds the 18 memory gates by their macro sinks, places each at the clock pins of its macro and leaves them out of the cloning. The step stops unless it finds exactly 18 gates.
+     - The gate count in the stage and the layout picture. ``make cts-gate-fault`` runs the stage on a database with one gate removed, where the stage must stop. On run 26's placed database it stopped with "17 memory clock gates found, 18 expected", and CI runs it.
+   * - R2.4
+     - The duty figures in the plan were wrong. The scanner runs in 73% of the cycles (not 63%), a segment reads 4.2 banks on average (not at most five), and the masters run in 11% of the cycles (not under 10%). The total of 53.4 mW stands. If all banks were read in every scan cycle, however, the block would draw 61.8 mW, and the 62 mW goal therefore depends on the per-bank read enables.
+     - low
+     - The plan states the corrected figures.
+     - The power figure of the sign-off on the workload run, with the clock-pin power of each memory read from its instance table and compared with the estimate in the run record. Run 26: 47.46 mW, and 14.03 mW of memory clock-pin power against 14.0 mW estimated for the same run length.

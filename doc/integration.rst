@@ -3,14 +3,12 @@ Integration notes
 
 Bewick-CRE is delivered as a hard macro, placed twenty times in the transcoder and twice in each encoder core. ``make handoff`` gathers its views from the repaired database (``6_eco``) into ``build/handoff``, and ``make handoff-check`` reads them back as a top level does. This page tells you what the neighbours of the macro must do, what they can expect from it, and how to use each view.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 adds one read-only register, ID at 0x018, which returns the block code and the release number (``doc/interface.rst``). Software on the transcoder can read it from each of the twenty instances to tell which release it drives. Nothing else in the function changes.
+Release 2.0 gates the clock of each of the ten memories by the memory's own enables, which cuts the power of each instance from 88.19 mW (release 1.1, run 20) to 47.46 mW at SS on the workload run (run 26). The function is unchanged apart from the ID register, which reads 0x0C2E0200. The block is synthesized, placed, clocked and routed anew, but its ports, pins, pin order, outline, floorplan, macro placement and power grid are those of releases 1.0 and 1.1, and the sign-off's ``frozen`` check compares the first four with release 1.0's floorplan database. A top level built around release 1.1 therefore keeps its floorplan, pin table, supply straps and abutment. Take new views from a build of this repository (``make signoff`` or ``make handoff``), because the netlist, SPEF, GDS and timing models all change, and balance your clock against the new clock tree paths below.
 
-The release is made as a functional ECO on release 1.0's routed and repaired database, so a top level built around release 1.0 keeps its floorplan, pin table, supply straps, abutment and clock plan. In run 20, the release run, the sign-off's ``frozen`` check compared the 1.1 layout with release 1.0's and found the ports, pin shapes, pin order, outline and clock tree unchanged, and no cell of release 1.0 moved or removed apart from fill; the sign-off passed, and ``signoff run --release`` passed on the same build. Timing at every mode and corner is within 0.3 ps of release 1.0's. Take release 1.1's views from a build of this repository (``make signoff`` or ``make handoff``): they differ from release 1.0's in the netlist, the SPEF, the GDS and the timing models near the APB read path, and not in the LEF's outline or pins, so the top level's floorplan and pin placement stand.
-
-An ECO of this kind costs minutes, not a rebuild. In run 20 the ID register's 17 cells went from release 1.0's database to a routed, extracted database in 5 min 8 s, in three route rounds: the first routed the 179 dropped nets, and the next two routed again the few nets whose corners came too close to a held neighbour. A routed repair spread over the die costs a quarter of an hour. With a 10 ps hold margin on a copy of release 1.1's database, the repair stage inserted 25 hold buffers and one slew buffer for 26 endpoints, dropped 558 nets and routed them with every other net a signal net, clean after six router passes and with no corner-spacing violation, in 15 min 25 s, of which 12 min 49 s in the detailed route on 12 threads (``make eco-cost``, run 24). ``signoff run --only routing,frozen,timing`` passed on the copy, with the ports, pins, outline and clock tree unchanged and no cell moved. The router may move neighbouring nets on its way (1,343 nets differ from release 1.0's, the ID register's 161 among them), so expect a new extraction and new timing views after such a repair. A rebuild of release 1.0 from synthesis took 1 h 17 min on the same machine (run 20).
+Earlier releases can be rebuilt from their commits: ``make release-1.0`` (commit d966e8a) and ``make release-1.1`` (commit 4d78ad7), each checked against its recorded DEF checksum.
 
 Placement and pins
 ------------------
@@ -42,20 +40,22 @@ The core stands 1.080 um inside the die on every side. That ring holds only the 
 Supplies
 --------
 
-The block's grid has M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 straps, with its ``VDD`` and ``VSS`` pins on M8 and M9 (2 um straps every 6 um for each net). Continue your M8 and M9 straps on the same tracks across the macro's edges. The block's own drop is computed with the supplies fed only at the ends of those straps, at the block's edges, and no bump over the block. In run 16 that drop is 1.71% of the supply on VDD (10.8 mV, at bank 2) and 1.44% on VSS (9.1 mV, at bank 3), so about 1.3% of the 3% is left for the path from the bump to the block's edge. These figures are estimates, because the memories' power is their stated figure added to their Liberty power. The static IR-drop limit of 3% applies to the whole path from the bump, so the drop inside the macro must be subtracted from your own budget.
+The block's grid has M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 straps, with its ``VDD`` and ``VSS`` pins on M8 and M9 (2 um straps every 6 um for each net). Continue your M8 and M9 straps on the same tracks across the macro's edges. The block's own drop is computed with the supplies fed only at the ends of those straps, at the block's edges, and no bump over the block. In run 26 that drop is 0.84% of the supply on VDD (5.3 mV) and 0.74% on VSS (4.7 mV), so about 2.2% of the 3% is left for the path from the bump to the block's edge. Release 1.1 dropped 1.71% and 1.44% (run 16), before its memory clocks were gated. These figures are estimates, because the memories' power is their stated figure added to their Liberty power. The static IR-drop limit of 3% applies to the whole path from the bump, so the drop inside the macro must be subtracted from your own budget.
 
-Each instance draws 88.3 mW at SS on the workload run of run 16, 77.9 mW of it in the ten memories (an estimate for the same reason), so the twenty instances draw about 1.76 W.
+Each instance draws 47.46 mW at SS on the workload run of run 26, 37.38 mW of it in the ten memories, so the twenty instances draw about 0.95 W (release 1.1: 88.19 mW and 1.76 W). Of the memories' share, 22 mW is their stated power (2 mW a bank, 3 mW a master macro), 1.29 mW is leakage, and 14.03 mW is clock-pin energy, about 1.69 mW for each bank and 0.24 mW for each master macro. The clock-pin energy follows the traffic: every level beat clocks all eight write ports, every scan cycle clocks the banks that its segment reads, and the masters run only during snapshots, reloads and the state mark read. A workload with more traffic than the workload run therefore draws more, up to 54.5 mW more than the idle figure if every memory were clocked on every cycle. These figures are estimates for the same reason.
 
 Clocks and resets
 -----------------
 
 ``clk`` must come from the same balanced tree that clocks the quantizer and the comparator, with the macro's own insertion delay (at most 350 ps at SS) balanced against theirs. ``pclk`` is asynchronous to ``clk`` and may be stopped while no register access is made.
 
-In run 16 the timing models carry the clock tree path from the ``clk`` pin as 183.7 to 248.0 ps at SS and 119.9 to 162.1 ps at FF (rising edge), and ``pclk``'s as 96.4 to 110.3 ps at SS and 64.0 to 70.0 ps at FF. They cover every flop and memory clock pin, without derates, and ``make handoff-check`` finds them within 2 ps of the hand-off netlist timed with its SPEF. Balance the quantizer's and the comparator's clock against these values. The project's clock report gives 217.7 to 283.7 ps at SS (skew 66.0 ps), because it counts the driving cell that the sign-off constraints put on the ``clk`` port (about 34 ps), which the models leave out for your own tree to supply.
+In run 26 the timing models carry the clock tree path from the ``clk`` pin as 172.7 to 241.2 ps at SS and 112.8 to 156.0 ps at FF (rising edge), and ``pclk``'s as 96.6 to 109.5 ps at SS and 64.1 to 69.3 ps at FF. They cover every flop and memory clock pin, without derates, and ``make handoff-check`` finds them within 2 ps of the hand-off netlist timed with its SPEF. Balance the quantizer's and the comparator's clock against these values. The project's clock report gives 206.2 to 276.4 ps at SS (skew 70.2 ps), because it counts the driving cell that the sign-off constraints put on the ``clk`` port, which the models leave out for your own tree to supply.
+
+Each memory clock pin is driven by its own clock gate (``ICGx6p67DC_ASAP7_75t_L``) placed beside the pin and fed from the net that clocks the nearest register clock gate. The memory pins are the earliest sinks of ``clk``, at 206.2 to 237.4 ps at SS in the project's clock report, against 215.0 to 276.4 ps at the flops, and their clock-pin slew is at most 26.4 ps at TT. Release 1.1 clocked them at about the same time through a buffer in the same place (217.7 ps at the earliest in run 16).
 
 Runs 13 to 15 wrote their models without reading the extracted parasitics back, so their clock tree paths (122.5 to 171.7 ps at SS in run 15) and their arcs lacked the wires. Do not use views from those runs.
 
-At FF, hold into the block from its input ports has at least 12.4 ps of slack with the port budgets of the constraints, and hold at the outputs at least 40.8 ps (``apb_prdata[6]``), in run 16. The block keeps 7.9 ps of hold at its worst internal endpoint and 12.5 ps at the memory pins, so a top level that times the block flat loses that margin first.
+At FF, hold into the block from its input ports has at least 8.9 ps of slack with the port budgets of the constraints, and hold at the outputs at least 40.7 ps (``apb_prdata[5]``), in run 26. The block keeps 7.9 ps of hold at its worst internal endpoint and 14.2 ps at the memory pins, so a top level that times the block flat loses that margin first.
 
 ``rst_n`` is the ARESETn of the level, header, CDF and rate streams. When you assert it, the quantizer must restart at a candidate boundary, the entropy coder at a snapshot boundary, and the comparator must drop any rate that it has not taken. The master tables survive the reset, and the block accepts headers again as soon as its state mark says that the last snapshot was complete. ``presetn`` resets only the registers.
 
@@ -65,7 +65,7 @@ Scan
 The block has 16 scan chains, stitched in placement order, with one ``scan_en`` for all of them. Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``pclk`` registers. In scan shift mode every port gets 4 ns of its 10 ns period on each side.
 
 ====== ======== ===============================
-Chains Clock    Flops in each chain (run 16)
+Chains Clock    Flops in each chain (run 26)
 ====== ======== ===============================
 0-14   ``clk``  454, and 455 in chains 7 and 14
 15     ``pclk`` 113
@@ -118,7 +118,7 @@ Time the top level in functional mode with ``bewick_cre_SS.lib`` and ``bewick_cr
 
 Time scan shift in the same way with ``bewick_cre_shift_SS.lib`` and ``bewick_cre_shift_FF.lib``, with your shift clocks on ``clk`` and ``pclk``. The shift models are written under ``bewick_cre_shift.sdc``, which holds ``scan_en`` at 1, so ``scan_en`` has no arc in them either. Every ``scan_in`` bit has setup and hold and every ``scan_out`` bit a clock to output, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``. Each other port has the arcs that shift mode times, on the clock of its interface, and the clock tree paths are those of the functional models. Note that the shift views need a copy of the kit's clock gate Liberty, described below, and that a top level which times the block's netlist in shift mode needs it too.
 
-To time the block inside its neighbours, read ``bewick_cre.v`` with the ASAP7 and memory Liberty views, ``bewick_cre.spef`` and one of the two SDC files, in shift mode with the copy of the clock gate Liberty described below. The SDC files need nothing else: each input and output delay counts from the clock pin of the register nearest the mean clock arrival (``-reference_pin``), which is how the budgets below are defined. In run 16 the functional SDC gives 28.3 ps of setup at SS on the netlist and SPEF, the sign-off's own figure, on a path inside lane 0. On a path from an input port the two differ by the clock port's driving cell. The hand-off SDC files have none, while the sign-off times ``clk`` through a ``BUFx2_ASAP7_75t_L`` driver, whose late delay on the way to the reference register and early delay on the capture clock differ by about 9 ps, and no reconvergence credit removes that, because the input delay counts from another register. That was the difference in run 15, whose worst path started at ``cdf_tvalid`` (26.5 against 18.8 ps). Take the sign-off's figure for the block alone.
+To time the block inside its neighbours, read ``bewick_cre.v`` with the ASAP7 and memory Liberty views, ``bewick_cre.spef`` and one of the two SDC files, in shift mode with the copy of the clock gate Liberty described below. The SDC files need nothing else: each input and output delay counts from the clock pin of the register nearest the mean clock arrival (``-reference_pin``), which is how the budgets below are defined. In run 26 the sign-off gives 39.2 ps of setup at SS, on a path from the write side's head pointer into the scanner. On a path from an input port the two differ by the clock port's driving cell. The hand-off SDC files have none, while the sign-off times ``clk`` through a ``BUFx2_ASAP7_75t_L`` driver, whose late delay on the way to the reference register and early delay on the capture clock differ by about 9 ps, and no reconvergence credit removes that, because the input delay counts from another register. That was the difference in run 15, whose worst path started at ``cdf_tvalid`` (26.5 against 18.8 ps). Take the sign-off's figure for the block alone.
 
 ASAP7 has a single set of extraction rules (``rcx_patterns.rules``, with one density model) and no rules for a slow or fast corner. The SPEF is therefore one extraction, to be read at both corners. In runs 13, 15 and 16 it is the same as the sign-off's own extraction apart from its header.
 
@@ -152,46 +152,46 @@ To time the block's netlist in shift mode, make the copy of the LVT and SLVT SEQ
      $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
      liberty/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
-The script stops unless it finds the condition exactly once in every ICG cell. A plain OpenSTA session that reads the kit's own Liberty with ``bewick_cre_shift.sdc`` still leaves those registers and the 107 ports untimed, so do not take its slack as a check of them. The sign-off's own shift run times them (5.67 ns of output setup slack at SS in run 16 at the worst output).
+The script stops unless it finds the condition exactly once in every ICG cell. A plain OpenSTA session that reads the kit's own Liberty with ``bewick_cre_shift.sdc`` still leaves those registers and the 107 ports untimed, so do not take its slack as a check of them. The sign-off's own shift run times them (5.71 ns of output setup slack at SS in run 26 at the worst output).
 
 Timing views
 ------------
 
 The port budgets count from the mean clock arrival at the port registers. The outside of the macro has 320 ps on the level and header interfaces, 355 ps on the rate port, 440 ps on the CDF stream, 356 ps on the scan ports and 2.5 ns on APB in functional mode, and 4 ns on every port in scan shift mode. The models of both modes are written without a driving cell on the clock ports, because a driver would add about 25 ps to every arc. ``flow/views.tcl`` stops if either SDC gives a clock port a driver.
 
-``make handoff-check`` checks at SS that each model leaves the outside its mode's shares. A top level can balance the clock pin anywhere between the model's minimum and maximum clock tree path (``Lmin``, ``Lmax``), so the check takes the worse end for each direction. With ``P`` the period, ``U`` the setup uncertainty (30 ps), ``S`` the model's setup time and ``C`` its clock to output at 3 fF, the outside has ``P - U - S - Lmax`` on an input and ``P - U - (C - Lmin)`` on an output. OpenSTA, timing the model with an ideal clock, counts ``Lmin`` at capture and ``Lmax`` at launch, so a port passes when its slack against its share is at least ``Lmax - Lmin``. Run 16's functional model at SS gives, for the worst port of each interface (``make handoff-check``):
+``make handoff-check`` checks at SS that each model leaves the outside its mode's shares. A top level can balance the clock pin anywhere between the model's minimum and maximum clock tree path (``Lmin``, ``Lmax``), so the check takes the worse end for each direction. With ``P`` the period, ``U`` the setup uncertainty (30 ps), ``S`` the model's setup time and ``C`` its clock to output at 3 fF, the outside has ``P - U - S - Lmax`` on an input and ``P - U - (C - Lmin)`` on an output. OpenSTA, timing the model with an ideal clock, counts ``Lmin`` at capture and ``Lmax`` at launch, so a port passes when its slack against its share is at least ``Lmax - Lmin``. Run 26's functional model at SS gives, for the worst port of each interface (``make handoff-check``):
 
 =========== ==== ===== ============ ================ ============= ==========
 Ports       Dir  Clock S or C (ps)  Lmin to Lmax     Outside (ps)  Share (ps)
 =========== ==== ===== ============ ================ ============= ==========
-``lvl_*``   in   clk   150.6        183.7 to 248.0   460.4         320
-``lvl_*``   out  clk   501.5        183.7 to 248.0   541.3         320
-``hdr_*``   in   clk   158.4        183.7 to 248.0   452.6         320
-``hdr_*``   out  clk   473.6        183.7 to 248.0   569.1         320
-``rate_*``  in   clk   159.9        183.7 to 248.0   451.1         355
-``rate_*``  out  clk   400.6        183.7 to 248.0   642.2         355
-``cdf_*``   in   clk   65.6         183.7 to 248.0   545.4         440
-``cdf_*``   out  clk   380.0        183.7 to 248.0   662.8         440
-``scan_in`` in   clk   -9.6         183.7 to 248.0   620.6         356
-``scan_in`` in   pclk  30.5         96.4 to 110.3    4,829.2       356
-``apb_*``   in   pclk  299.2        96.4 to 110.3    4,560.5       2,500
-``apb_*``   out  pclk  239.8        96.4 to 110.3    4,826.6       2,500
+``lvl_*``   in   clk   120.2        172.7 to 241.2   497.6         320
+``lvl_*``   out  clk   426.7        172.7 to 241.2   605.0         320
+``hdr_*``   in   clk   187.2        172.7 to 241.2   430.6         320
+``hdr_*``   out  clk   432.3        172.7 to 241.2   599.3         320
+``rate_*``  in   clk   199.1        172.7 to 241.2   418.7         355
+``rate_*``  out  clk   373.8        172.7 to 241.2   657.8         355
+``cdf_*``   in   clk   72.6         172.7 to 241.2   545.3         440
+``cdf_*``   out  clk   389.5        172.7 to 241.2   642.2         440
+``scan_in`` in   clk   -3.2         172.7 to 241.2   621.0         356
+``scan_in`` in   pclk  25.6         96.6 to 109.5    4,834.9       356
+``apb_*``   in   pclk  286.9        96.6 to 109.5    4,573.6       2,500
+``apb_*``   out  pclk  243.8        96.6 to 109.5    4,822.8       2,500
 =========== ==== ===== ============ ================ ============= ==========
 
 A negative setup time means that the input may change after the clock edge at the pin, because the clock reaches the capturing register later than the data.
 
-In scan shift mode both clocks have a 10 ns period and every port has a 4 ns share each way. On release 1.1's repaired database (run 21's build), the SS shift model gives, for the worst port on each clock (``make handoff-check``):
+In scan shift mode both clocks have a 10 ns period and every port has a 4 ns share each way. On run 26's build, the SS shift model gives, for the worst port on each clock (``make handoff-check``):
 
 ===== ==== ================== ============ ================ ============= ==========
 Clock Dir  Worst port         S or C (ps)  Lmin to Lmax     Outside (ps)  Share (ps)
 ===== ==== ================== ============ ================ ============= ==========
-clk   in   ``rate_ready``     159.9        183.7 to 248.0   9,562.1       4,000
-clk   out  ``lvl_tready``     501.5        183.7 to 248.0   9,652.3       4,000
-pclk  in   ``apb_paddr[8]``   331.4        96.7 to 110.4    9,528.1       4,000
-pclk  out  ``apb_prdata[23]`` 241.2        96.7 to 110.4    9,825.4       4,000
+clk   in   ``rate_ready``     199.1        172.7 to 241.2   9,529.7       4,000
+clk   out  ``scan_out[13]``   455.6        172.7 to 241.2   9,687.1       4,000
+pclk  in   ``apb_paddr[11]``  286.9        96.6 to 109.5    9,573.6       4,000
+pclk  out  ``scan_out[15]``   250.0        96.6 to 109.5    9,816.6       4,000
 ===== ==== ================== ============ ================ ============= ==========
 
-These are the functional model's figures for the same ports on that build. The kit's scan flops keep a setup and hold check on ``D`` without a condition beside the checks that depend on ``SE``, so shift mode also times the functional paths into them, and the sign-off does the same.
+The input figures are the functional model's for the same ports. The kit's scan flops keep a setup and hold check on ``D`` without a condition beside the checks that depend on ``SE``, so shift mode also times the functional paths into them, and the sign-off does the same.
 
 Checking the hand-off
 ---------------------

@@ -127,12 +127,12 @@ Address Name             Access Reset      Fields
 0x00C   RATE_COUNT       RO     0x00000000 rates that have left the rate port since the core reset, wrapping
 0x010   SNAPSHOT_COUNT   RO     0x00000000 snapshots ended since the core reset, wrapping
 0x014   CONFIG           RO     LANES      bits 3:0 lane count
-0x018   ID               RO     0x0C2E0101 bits 31:16 block code 0x0C2E, bits 15:8 release major, bits 7:0 release minor
+0x018   ID               RO     0x0C2E0200 bits 31:16 block code 0x0C2E, bits 15:8 release major, bits 7:0 release minor
 ======= ================ ====== ========== ======================================================================
 
 BUSY is set while a header has been accepted and its rate has not left. TABLES_READY is set once a complete snapshot has been seen since the core reset. SNAPSHOT_OPEN is set from a snapshot's first beat until its last row is written.
 
-ID identifies the block and its release. The upper half holds the block code and the lower half the major and minor numbers of the release. On a chip with many instances, you can read it to tell which release each instance carries.
+ID identifies the block and its release. The upper half holds the block code and the lower half the major and minor numbers of the release. On a chip with many instances, you can read it to tell which release each instance carries. Release 2.0 reads 0x0C2E0200, and release 1.1 reads 0x0C2E0101. The value is taken from the release number of the reference model, which also sets the ID that the testbench expects.
 
 ERROR bits are set by events in the core: HEADER for an invalid header, LAST_ZERO for a zero last coded level, LEVEL_LAST for a misplaced or missing ``lvl_tlast`` on a valid size, CDF_SHORT for a ``cdf_tlast`` before beat 389 and CDF_LONG for a missing one. Writing 1 to a bit clears it. A bit that an event sets in the same cycle as a write clears it stays set.
 
@@ -173,4 +173,4 @@ Mark read after a core reset and a new snapshot           The mark is read befor
 Scan
 ----
 
-``scan_en`` high selects scan shift on both clocks (10 ns each in shift mode). Chains 0 to 14 hold only ``clk`` flops and chain 15 only ``pclk`` flops. ``scan_out`` is tied low in the RTL and driven by the chains after stitching. Clock gates pass the clock while ``scan_en`` is high.
+``scan_en`` high selects scan shift on both clocks (10 ns each in shift mode). Chains 0 to 14 hold only ``clk`` flops and chain 15 only ``pclk`` flops. ``scan_out`` is tied low in the RTL and driven by the chains after stitching. Clock gates pass the clock while ``scan_en`` is high. This includes the gates on the memory clock pins (release 2.0), and shift mode therefore clocks the memories as before.

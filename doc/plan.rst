@@ -189,7 +189,7 @@ Full 4x4, cycles a candidate    7      7
 Last issue to rate (latency)    8      8
 =============================== ====== ======
 
-The lane count was set to 5 after the first synthesis, because five lanes bring the placed design nearest the planned 48,000 cells (see the run record "Lane count" in ``runs/``).
+The lane count was set to 5 after the first synthesis, because five lanes bring the placed design nearest the planned 48,000 cells (see the run record "Lane count" in ``runs/``). That figure has since been corrected to about 41,000 placed cells. The design was neither padded nor cut to meet either figure.
 
 A 32x32 with a small ``eob`` is write-limited (128 beats). For example, a full 32x32 A, a 32x32 B with ``eob = 3`` and a full 32x32 C give C's first beat at ``I_last(A) + 2`` at the earliest, so C issues about 130 cycles after A's last segment, not on the next cycle.
 
@@ -233,6 +233,8 @@ Eight ``fakeregfile_64x64`` banks (one read and one write port, 64 words of 64 b
 
 The eight levels of a beat (one row segment, or two rows of a 4-wide block) fall in eight different banks, and so do up to eight consecutive rows of a diagonal (banks ``(d + r) mod 8``, or ``(d + 3 r) mod 8`` for 4-wide blocks). A segment therefore reads in one cycle and a beat writes in one cycle. Write data and masks are driven once for each slot (16 data nets and 4 mask nets a bank), which keeps the number of nets that need hold repair small.
 
+The two clock pins of a bank are gated separately. ``rclk`` is gated by the read enable ``ren_in`` (the scanner's ``bank_read`` for that bank), and ``wclk`` by the write enable ``wen_in``. A bank therefore receives a read clock edge only in a cycle that reads it, and a write clock edge only in a cycle that writes it. While the read clock is stopped, ``rdata_out`` holds the last word read, as the macro already does with ``ren_in`` low, and the function does not change (see `Memory clock gates`_).
+
 Master store
 ~~~~~~~~~~~~
 
@@ -250,12 +252,14 @@ Rows      Count  Contents                                                  Index
 
 Within a table, cost ``ctx x symbols + symbol`` follows the table's first cost, and cost ``j`` of a set lies in row ``j div 14``, slot ``j mod 14``. A reload of set (z, P, k) reads the ten rows of its set, the six of its range set, one end-of-block position row and one DC-sign row, 18 in all.
 
+The clock pin ``clk`` of each master macro is gated by the chip enable ``ce_in`` of the store. The masters are therefore clocked only for a row or mark write, a reload read and the read of the state mark after a core reset. While the clock is stopped, the read data holds the last row read, as the macro already does with ``ce_in`` low. The enable is held at 1 during a core reset, so that the state mark is still read.
+
 Control, clocks and resets
 --------------------------
 
 The APB registers live in the ``pclk`` domain. The enable bit crosses to ``clk`` through a two-stage synchronizer. Status, sticky errors and counts cross to ``pclk`` by a toggle request and acknowledge handshake, so every multi-bit crossing is qualified by a synchronized control bit. ``rst_n`` and ``presetn`` are asynchronous inputs, each synchronized in its own domain. Every flop uses its domain's synchronized reset synchronously, because ASAP7 scan flops have no asynchronous reset. The ready outputs are driven low from the reset synchronizer one cycle ahead of the rest of the domain, so no port accepts a transfer into logic that is in reset. SRAMs, clock gates and synchronizers sit behind wrappers (``cre_bank``, ``cre_master_ram``, ``cre_clock_gate`` and ``cre_sync``).
 
-Every flop is scanned. The flow replaces the flops by scan flops after floorplanning and stitches 16 chains by location after global placement, 15 on ``clk`` and one on ``pclk``, so that no chain crosses a domain and no lockup latch is needed. No chain ends on the first stage of a synchronizer. Clock gates (ASAP7 ``ICGx1``, enable from logic, test enable from ``scan_en``) switch the active tables by row, the diagonal stores, the builder, the pipeline registers by valid and the APB registers.
+Every flop is scanned. The flow replaces the flops by scan flops after floorplanning and stitches 16 chains by location after global placement, 15 on ``clk`` and one on ``pclk``, so that no chain crosses a domain and no lockup latch is needed. No chain ends on the first stage of a synchronizer. Clock gates (ASAP7 ``ICGx1``, enable from logic, test enable from ``scan_en``) switch the active tables by row, the diagonal stores, the builder, the pipeline registers by valid and the APB registers. Since release 2.0, each memory clock pin is also driven by a separate gate (see `Memory clock gates`_).
 
 Floorplan
 ---------
@@ -281,9 +285,70 @@ Static IR drop must stay within 3% on each rail at SS, counting each bank at 2 m
 Clocking
 --------
 
-The core clock enters at the south edge and feeds one balanced tree for the flops and all ten macros, with at most 350 ps of insertion delay and 80 ps of skew at SS. The path to the north-west banks is about 185 um, so clock wires are estimated on M5, clock buffers and gates may be SLVT (counted in the 28%), each clock gate is cloned for each leaf cluster so that it stands in for a leaf buffer, and each macro has its own leaf driver. The macros' clock pins are joined to the register tree after it is built, so that they are balanced with their flops.
+The core clock enters at the south edge and feeds one balanced tree for the flops and all ten macros, with at most 350 ps of insertion delay and 80 ps of skew at SS. The path to the north-west banks is about 185 um, so clock wires are estimated on M5, clock buffers and gates may be SLVT (counted in the 28%), each clock gate is cloned for each leaf cluster so that it stands in for a leaf buffer, and each macro has its own leaf driver. The macros' clock pins are joined to the register tree after it is built, so that they are balanced with their flops. Since release 2.0, the gate on each memory clock pin takes the place of the leaf driver (see `Memory clock gates`_).
 
 Every register clock pin must slew at most 60 ps at TT. The tree builder can hang a register on a net that also feeds buffers or clock gates, where the wire to it runs tens of microns from a trunk buffer (65 um in run 15, which slewed 69.3 ps at TT). The clock-tree stage therefore gives each such register a leaf buffer of its own, halfway between the trunk buffer and the register. Leaf nets are short enough without it: their worst pin stayed under 28 ps at TT in run 15. ``make check-clock-slew`` times every register clock pin at TT on the extracted database.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 clocks all ten memories on every edge. In release 2.0, each of the 18 memory clock pins is driven by a separate clock gate (``cre_clock_gate``, an ICG with enable and test enable), instantiated inside the wrapper that holds the macro. The gates are ``u_read_gate`` and ``u_write_gate`` in ``cre_bank``, and ``u_wide_gate`` and ``u_narrow_gate`` in ``cre_master_ram``.
+
+======================= ============================= ================================================================
+Pin                     Gate enable                   The pin runs for
+======================= ============================= ================================================================
+``rclk`` of each bank   ``ren_in`` (read enable)      a segment that reads the bank (the scanner's ``bank_read``)
+``wclk`` of each bank   ``wen_in`` (write enable)     a level beat (every beat writes all eight banks)
+``clk`` of each master  ``ce_in`` (chip enable)       a row or mark write, a reload read, the mark read after a core reset
+======================= ============================= ================================================================
+
+Each gate is enabled by the same signal that drives the enable input of its pin, and that signal comes from a reset flop. The latch in the gate therefore sees the enable in the low phase before the edge at which the macro would have sampled it, and the macro receives an edge in exactly the cycles in which it would have acted on one. The test enable of the memory gates is ``scan_en``, as for the other clock gates, and scan shift therefore clocks the memories as before.
+
+A bare ``ICGx1`` is too weak to drive a memory clock pin (about 25 to 28 fF). Because ICG cells are dont-use, no repair would upsize it (design review, finding R2.1). The clock-tree stage (``flow/clock_tree.tcl``) handles the memory gates in five steps:
+
+1. It finds the 18 memory gates by their macro sinks (an ICG whose output drives exactly one macro clock pin), and stops if the count is not 18.
+2. It swaps each of them to ``ICGx6p67DC_ASAP7_75t_L``, which stays dont-use for all other cells and all other steps.
+3. It places each gate beside the clock pin of its macro and leaves it out of the gate cloning.
+4. It takes the 18 gates off ``clk`` while the register tree is built.
+5. It then connects each gate to the net that clocks the nearest register clock gate, where release 1.1 had the BUFx12 LVT leaf driver of the macro.
+
+In release 1.1 the memory pins were the earliest sinks, which keeps hold buffers off the macro inputs. The gate must therefore arrive no later than the buffer it replaces (finding R2.2). The table below gives the three cells timed alone in OpenSTA with the LVT libraries, at a 28 fF load and 35 ps input slew, outside any flow run.
+
+====================== ================= ================= =================
+Cell                   SS delay / slew   TT delay / slew   FF delay / slew
+                       (ps)              (ps)              (ps)
+====================== ================= ================= =================
+``ICGx1``              158 / 325         104 / 210         not timed
+``ICGx6p67DC``         40.3 / 52.8       28.1 / 34.5       20.8 / 24.9
+``BUFx12`` (1.1 leaf)  43.9 / 37.8       33.1 / 26.3       26.1 / 20.5
+====================== ================= ================= =================
+
+The strong gate arrives about 4 ps earlier than the old buffer at SS and 5 ps earlier at FF, and its 34.5 ps transition at TT is within the 60 ps clock-pin limit. The macro-input hold margins of `Hold margin before routing`_ were measured on the clock tree of release 1.0, so they were measured again on release 2.0's tree (run 26, ``scripts/hold_correlation.tcl``). The worst macro input went from +19.2 ps on the global-route estimate to +14.2 ps with the sign-off extraction, and the four macro inputs under 20 ps in the estimate lost at most 1.8 ps, so the margins stand unchanged.
+
+Power
+-----
+
+Power is judged at SS on the ``workload`` run of the testbench and must be at most 62 mW (``power_mw``, new in release 2.0). The run takes about 6,500 cycles (5.78 us) for 91 candidates and 2,608 level beats. Each memory is counted at its stated power (2 mW a bank and 3 mW a master macro, 22 mW in all) added to its Liberty power.
+
+The Liberty of the PDK charges 1.345 pJ on each rising and each falling edge of a memory clock pin, regardless of the enables, which makes 2.69 pJ for each cycle that a pin runs. When they are clocked on every edge, as in release 1.1, the 18 pins draw 18 x 2.69 pJ x 1.125 GHz = 54.5 mW. This is most of the 77.9 mW drawn by the memories and of the 88.19 mW drawn by the block on the workload run (run 20). The stated macro power and the 1.3 mW of memory leakage do not depend on activity, and 33.7 mW of the block power does not change with gating.
+
+With the gates, each pin runs only in the cycles in which its enable is high, as the following table shows.
+
+======================= ============================================================= ============= ========
+Pins                    Cycles that run                                               Pin-cycles    mW
+======================= ============================================================= ============= ========
+``wclk``, 8 banks       every level beat writes all eight banks                       8 x 2,608     9.7
+``rclk``, 8 banks       the scanner runs in 4,742 cycles (73%) and reads 4.2 banks    4,742 x 4.2   9.3
+                        a segment on average through ``bank_read``
+``clk``, 2 masters      about 730 each (11%): two snapshots of 166 row and mark       2 x 730       0.7
+                        writes, 21 reloads of 18 rows, the state mark read after
+                        reset
+Memory clock pins                                                                                   19.7
+Not changed by gating                                                                               33.7
+Block                                                                                               53.4
+======================= ============================================================= ============= ========
+
+Each figure is computed as pin-cycles x 2.69 pJ / 5.78 us. If all banks were read in every scan cycle, the read clocks would draw 17.7 mW and the block 61.8 mW. Meeting the 62 mW goal therefore depends on the per-bank read enables. These figures are estimates made from the power report of run 20 and the cycle counts of the workload. The measured figure comes from the sign-off run of release 2.0, which will compare the clock-pin power of each memory, read from its instance table, with this estimate.
 
 Timing budgets
 --------------

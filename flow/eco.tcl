@@ -210,17 +210,24 @@ set dropped [eco_drop_wires $before]
 # router keeps every rule against them. Read back from the database, the clock nets' tapered
 # pin vias get their non-default rule's double spacing (1,618 markers on release 1.0, make
 # route-reload), so the rule comes off the nets that keep their wires for the route.
+# The clock nets whose wires the repair dropped keep their rule and are listed as routed with it.
 set rules {}
 set held_wires [dict create]
+set ndr_routed {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-    lappend rules [list $net $rule]
-    dict set held_wires [$net getName] [wire_signature $net]
-    $net setNonDefaultRule NULL
+  if {$rule eq "NULL"} {
+    continue
   }
+  if {[$net getWire] eq "NULL"} {
+    lappend ndr_routed [$net getName]
+    continue
+  }
+  lappend rules [list $net $rule]
+  dict set held_wires [$net getName] [wire_signature $net]
+  $net setNonDefaultRule NULL
 }
-puts "eco: non-default rule taken off [llength $rules] routed nets for the route"
+puts "eco: non-default rule taken off [llength $rules] routed nets for the route, kept on [llength $ndr_routed] dropped ones"
 global_route -end_incremental
 global_route -congestion_report_file $flow_out/reports/6_eco_congestion.rpt
 set_debug_level DRT report 1
@@ -231,7 +238,6 @@ detailed_route -output_drc $flow_out/reports/6_eco_drc.rpt -droute_end_iter $::e
 # spacing. Each such net loses those wires and is routed once more with its rule on, and its
 # rule comes off again for the next round, so that its new tapered pin vias are not read back
 # against it. The rounds end when no net has changed since it was last routed with its rule.
-set ndr_routed {}
 set ndr_round 0
 while 1 {
   set changed {}
@@ -268,7 +274,7 @@ foreach pair $rules {
   lassign $pair net rule
   $net setNonDefaultRule $rule
 }
-puts "eco: [llength $ndr_routed] clock nets routed again with their rule in $ndr_round rounds"
+puts "eco: [llength $ndr_routed] clock nets routed with their rule, after $ndr_round more rounds"
 set handle [open $flow_out/6_eco_ndr_routed.txt w]
 puts $handle [join $ndr_routed "\n"]
 close $handle
