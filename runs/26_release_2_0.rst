@@ -82,14 +82,14 @@ Leakage (all cells)         not recorded     2.51
 
 The memory group holds the stated 22 mW (2 mW a bank, 3 mW a master macro), 1.29 mW of leakage and the clock-pin energy. The instance table (``power/instances.tsv``) gives each memory's internal power, which is its clock-pin energy:
 
-=========================== ==================== =================================== ==========================
-Memory                      Release 1.1, every   Estimate of the plan, rescaled to   Run 26, instance table
-                            edge (mW)            the 8,136 ns run (mW)               (mW)
-=========================== ==================== =================================== ==========================
-Each bank (``rclk``, ``wclk``) 6.05              1.69                                1.691 to 1.696
-Each master macro (``clk``) 3.03                 0.25                                0.241
-All ten memories            54.5                 14.0                                14.03
-=========================== ==================== =================================== ==========================
+================================ ==================== =================================== ==========================
+Memory                           Release 1.1, every   Estimate of the plan, rescaled to   Run 26, instance table
+                                 edge (mW)            the 8,136 ns run (mW)               (mW)
+================================ ==================== =================================== ==========================
+Each bank (``rclk``, ``wclk``)   6.05                 1.69                                1.691 to 1.696
+Each master macro (``clk``)      3.03                 0.25                                0.241
+All ten memories                 54.5                 14.0                                14.03
+================================ ==================== =================================== ==========================
 
 The plan's estimate is 19.7 mW of memory clock power over the 5.78 us in which the workload moves data. The sign-off averages over the whole run of 8,136 ns, reset and the first snapshot included, so the same energy (113.9 nJ) gives 14.0 mW there, which is what the instance table holds. Release 1.1's column is 2 x 1.345 pJ at 1.125 GHz for each pin. All power figures are estimates, because the memories have typical-only views and their stated power.
 
