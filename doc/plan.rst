@@ -348,7 +348,9 @@ Not changed by gating                                                           
 Block                                                                                               53.4
 ======================= ============================================================= ============= ========
 
-Each figure is computed as pin-cycles x 2.69 pJ / 5.78 us. If all banks were read in every scan cycle, the read clocks would draw 17.7 mW and the block 61.8 mW. Meeting the 62 mW goal therefore depends on the per-bank read enables. These figures are estimates made from the power report of run 20 and the cycle counts of the workload. The measured figure comes from the sign-off run of release 2.0, which will compare the clock-pin power of each memory, read from its instance table, with this estimate.
+Each figure is computed as pin-cycles x 2.69 pJ / 5.78 us. If all banks were read in every scan cycle, the read clocks would draw 17.7 mW and the block 61.8 mW. Meeting the 62 mW goal therefore depends on the per-bank read enables. These figures are estimates made from the power report of run 20 and the cycle counts of the workload.
+
+The sign-off averages power over the whole workload run, reset and the first snapshot included (8,136 ns in run 26), not over the 5.78 us in which data moves. The same 113.9 nJ of memory clock energy then gives 14.0 mW, and the instance table of run 26 holds 14.03 mW for the ten memories (1.69 mW for each bank and 0.24 mW for each master macro). The block draws 47.46 mW on that measure. The sign-off's figure is also an estimate, because the memories have typical-only views and stated power.
 
 Timing budgets
 --------------
