@@ -1,7 +1,7 @@
 26 Release 2.0, memory clocks gated
 ===================================
 
-The first build of release 2.0, from synthesis at the fixed floorplan, at commit 11bd8f6 for the RTL and the stages up to routing and at commit 76c0d8e for the later stages (their sources did not change in between). Each of the 18 memory clock pins now has its own clock gate, enabled by the pin's own enable, and the block draws 47.46 mW at SS on the workload run, against 88.19 mW for release 1.1 (run 20). The repair stage found nothing to repair. The figure checks of the sign-off passed on this build and wrote ``runs/signoff.csv`` (``signoff run --record``, commit 4934afb), and the rest of the sign-off's checks and the project's checks ran on it as well (below). Run 27 is the release run from an empty build.
+The first build of release 2.0, from synthesis at the fixed floorplan, at commit 11bd8f6 for the RTL and the stages up to routing and at commit 76c0d8e for the later stages (their sources did not change in between). Each of the 18 memory clock pins now has its own clock gate, enabled by the pin's own enable, and the block draws 47.46 mW at SS on the workload run, against 88.19 mW for release 1.1 (run 20). The repair stage found nothing to repair. The figure checks of the sign-off passed on this build and wrote ``runs/signoff.csv`` (``signoff run --record``, commit 4934afb). ``signoff run --release`` then passed on the same build at commit a67a553, with every check (below). Run 27 is the release run from an empty build.
 
 .. image:: 26_release_2_0.png
 
@@ -104,3 +104,20 @@ Checks on this build
     SIGNOFF PARTIAL bewick_cre (not signed off): 12 passed; not applicable: record; not run: ...
 
 Worst slack by mode and corner (ps): setup +39.2 at SS, +189.4 at TT and +249.8 at FF; hold +22.4 at SS, +13.8 at TT and +7.9 at FF, in both modes. The worst setup path runs from ``u_write_side.head_pointer`` to ``u_scan_path.u_scanner.pending[11]``, and the worst hold endpoint is a scan input.
+
+The other checks ran on the same build in a second partial run (``coverage``, ``mutants``, ``gatesim``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``frozen``, ``macros``, ``grid``, ``ir``, ``drc``, ``lvs``, ``corners``, ``parasitics``, ``clocks``, ``electrical``), and all passed. ``ir`` gave 0.84% on VDD (5.3 mV) and 0.74% on VSS (4.7 mV), against 1.71% and 1.44% in run 16.
+
+``signoff run --release`` on the same build, with ``tb/pending`` emptied (commit a67a553), ran every check on three cores in about 40 minutes and ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_cycles_32x32=231 bench_cycles_4x4=7 bench_latency=8 synth_cells=35259 die_area_um2=21253
+      core_area_um2=20615 cell_area_um2=6196.2 wire_length_um=3.4377e+05 power_mw=47.456 period_ns=0.889
+      setup_slack_ns=0.039214 hold_slack_ns=0.007895 timed_endpoints=31168 exceptions=18 excepted_endpoints=308 ...
+    SIGNOFF PASS bewick_cre: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's checks (``make -k flow-check checks checks-fault handoff-check handoff-check-fault``) passed on this build, and each fault run failed for its stated reason. Among them: starting utilization 46.00% (cell density outside the macros 33.08%), 16 chains shifting, clock insertion 276.4 ps and skew 70.2 ps, clock-pin slew 26.84 ps at TT, SLVT share 9.92%, every master-row write as the model gives, and the hand-off views leaving each interface its share. ``make early`` and ``make corner-check-test`` passed on the same build.
+
+What went wrong
+---------------
+
+The first start of run 27 was killed by the kernel's out-of-memory killer 13 minutes into its detailed route (21.5 GB), while ``make eco-cost`` routed a copy of this build (20 GB) beside it and two sign-off runs shared the machine. ``make eco-cost`` was stopped and run 27 started again alone. The first ``make eco-cost`` had also been stopped earlier. Its log showed the rule taken off 686 of the 693 ruled nets, so 7 clock nets had lost their wires to the repair. Those are routed with their rule on, but the stage did not list them, and ``make check-clock-ndr`` would have failed on them. The stage now lists them (commit 5bf8236).
