@@ -33,7 +33,7 @@ Figures on paths that touch the memories rest on their typical-only timing views
 - The hand-off folder holds a manifest and the functional and scan shift models with extracted wires, and it has a check.
 - The project's own checks cover the floorplan, scan shift on 16 chains, reset X, clock insertion and skew, clock-pin slew, SLVT share, master-row writes and the expected ID. Each check has a planted fault.
 - Release 2.0's memory clock gating: the 18 gates are found by the clock tree stage, placed at their pins and fed where release 1.1's leaf drivers were (`make cts-gate-fault` shows the stage stopping when one is missing). Power on the workload run is 47.46 mW against the 62 mW goal, and each memory's clock-pin power in the sign-off's instance table matches the plan's estimate (run 26).
-- Every check of the sign-off passed on run 26's build, in two partial runs (`--record` with the figure checks, then the rest), with `frozen` keeping ports, pins, pin order and outline against release 1.0's floorplan database. The project's checks, the hand-off check and their fault runs passed on the same build. The clock nets keep the tree's non-default rule (`make check-clock-ndr`, 693 nets, none routed again).
+- `signoff run --release` gives SIGNOFF PASS on run 26's build (30 checks passed, four not applicable), with `frozen` keeping ports, pins, pin order and outline against release 1.0's floorplan database. The project's checks, the hand-off check and their fault runs passed on the same build. The clock nets keep the tree's non-default rule (`make check-clock-ndr`, 693 nets, none routed again).
 
 ## Open
 
@@ -44,7 +44,7 @@ Figures on paths that touch the memories rest on their typical-only timing views
 - Icarus Verilog rejects some of the RTL, and the reset X check therefore runs on gate netlists.
 - The scan order within the last coded diagonal has not been compared with an AV1 decoder.
 - `duplicates` (commit 4d78ad7) finds repeated code, which is left alone under the freeze.
-- Release 2.0 is not yet signed off by one `make signoff` from an empty build: run 27 does that.
+- Release 2.0 has not yet been signed off by one `make signoff` from an empty build. Run 26's build was made by the same sources, stage by stage, but not in one run.
 - The repair stage's rounds that route changed clock nets again with their rule have not run on the released layout, which needed no repair.
 - `frozen` compares against release 1.0's floorplan database, where the ports, pins and outline are made, not against a routed database of release 1.0 or 1.1. `make release-1.1` has not been run in full here (about 1.5 hours of machine time), and it checks only the first and last eight digits of the DEF checksum, which is all that run 19 recorded.
 - The sign-off averages power over the whole workload run (8,136 ns, reset and the first snapshot included), so a stream with more traffic draws more than 47.46 mW.
