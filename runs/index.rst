@@ -276,6 +276,16 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - 0
      - 0
      - 6,196 (39,004 cells)
+   * - 27
+     - `27_release_2_0`_
+     - 3833db1
+     - release 2.0 from an empty build: SIGNOFF PASS, run 26's DEF to its sha256, project and hand-off checks pass and fail on their faults
+     - +39.2
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 6,196 (39,004 cells)
 
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
@@ -303,6 +313,7 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _24_routed_repair: 24_routed_repair.rst
 .. _25_release_1_1: 25_release_1_1.rst
 .. _26_release_2_0: 26_release_2_0.rst
+.. _27_release_2_0: 27_release_2_0.rst
 
 Releases 1.0 and 1.1
 --------------------

@@ -6,7 +6,7 @@ Bewick-CRE is an AV1 coefficient rate estimator for the mode decision of a video
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the design review is in `doc/design_review.rst` and the integration notes are in `doc/integration.rst`. The runs and the release history are in `runs/index.rst`.
 
-| Target | Required | Release 2.0, run 26 (commit 76c0d8e, recorded at 4934afb) |
+| Target | Required | Release 2.0, run 27 (commit 3833db1) |
 |---|---|---|
 | Core clock at SS, 5% OCV | 889 ps, 30 ps setup uncertainty | setup slack +39.2 ps in both modes |
 | Hold at SS, TT and FF | 8 ps uncertainty | +7.9 ps at FF, +13.8 ps at TT and +22.4 ps at SS, with +14.2 ps at the memory pins at FF |
@@ -23,7 +23,7 @@ The specification is `doc/plan.rst`, the ports and registers are in `doc/interfa
 | Last issue to rate | at most 10 cycles | 8 |
 | Placed cells | about 48,000, corrected to about 41,000 in the plan | 39,004 cells and 3,058 taps |
 
-Figures on paths that touch the memories rest on their typical-only timing views, and power and IR drop rest on the stated power of the memories added to their Liberty power. These figures are therefore estimates. The plan estimates 53.4 mW on the workload run. That figure depends on the per-bank read enables, because with every bank read in every scan cycle the block would draw 61.8 mW.
+Run 27 repeats run 26's layout to the sha256 of its DEF, and the clock, slew, hold-by-class and IR figures were read on run 26's build (`runs/26_release_2_0.rst`). Figures on paths that touch the memories rest on their typical-only timing views, and power and IR drop rest on the stated power of the memories added to their Liberty power. These figures are therefore estimates. The plan estimates 53.4 mW on the workload run. That figure depends on the per-bank read enables, because with every bank read in every scan cycle the block would draw 61.8 mW.
 
 ## Closed
 
@@ -33,7 +33,7 @@ Figures on paths that touch the memories rest on their typical-only timing views
 - The hand-off folder holds a manifest and the functional and scan shift models with extracted wires, and it has a check.
 - The project's own checks cover the floorplan, scan shift on 16 chains, reset X, clock insertion and skew, clock-pin slew, SLVT share, master-row writes and the expected ID. Each check has a planted fault.
 - Release 2.0's memory clock gating: the 18 gates are found by the clock tree stage, placed at their pins and fed where release 1.1's leaf drivers were (`make cts-gate-fault` shows the stage stopping when one is missing). Power on the workload run is 47.46 mW against the 62 mW goal, and each memory's clock-pin power in the sign-off's instance table matches the plan's estimate (run 26).
-- `signoff run --release` gives SIGNOFF PASS on run 26's build (30 checks passed, four not applicable), with `frozen` keeping ports, pins, pin order and outline against release 1.0's floorplan database. The project's checks, the hand-off check and their fault runs passed on the same build. The clock nets keep the tree's non-default rule (`make check-clock-ndr`, 693 nets, none routed again).
+- Release 2.0 is signed off. One `make signoff` in a fresh clone of commit 3833db1 with `build/` empty (run 27) rebuilt every result from synthesis and gave **SIGNOFF PASS** (30 checks passed, four not applicable), and the project's checks, the hand-off check and their fault runs passed. Its DEF equals run 26's to the sha256, and `signoff run --release` passed on run 26's build. `frozen` keeps ports, pins, pin order and outline against release 1.0's floorplan database, and the clock nets keep the tree's non-default rule (`make check-clock-ndr`, 693 nets, none routed again).
 
 ## Open
 
@@ -43,8 +43,7 @@ Figures on paths that touch the memories rest on their typical-only timing views
 - A mutant that inverts a gate enable of the row packer survives the sign-off bench, because no port sees it. `make check-master-rows` catches it.
 - Icarus Verilog rejects some of the RTL, and the reset X check therefore runs on gate netlists.
 - The scan order within the last coded diagonal has not been compared with an AV1 decoder.
-- `duplicates` (commit 4d78ad7) finds repeated code, which is left alone under the freeze.
-- Release 2.0 has not yet been signed off by one `make signoff` from an empty build. Run 26's build was made by the same sources, stage by stage, but not in one run.
+- `duplicates` finds 71 pairs of repeated lines in `rtl/` (mostly of the same shape, such as port lists), 2 in `flow/` (make rules of the stage pattern) and 3 in `scripts/` (argument checks and option parsing), none of them added by release 2.0 (commit e766a2e). The RTL pairs are left alone under the freeze.
 - The repair stage's rounds that route changed clock nets again with their rule have not run on the released layout, which needed no repair.
 - `frozen` compares against release 1.0's floorplan database, where the ports, pins and outline are made, not against a routed database of release 1.0 or 1.1. `make release-1.1` has not been run in full here (about 1.5 hours of machine time), and it checks only the first and last eight digits of the DEF checksum, which is all that run 19 recorded.
 - The sign-off averages power over the whole workload run (8,136 ns, reset and the first snapshot included), so a stream with more traffic draws more than 47.46 mW.
@@ -53,7 +52,7 @@ Figures on paths that touch the memories rest on their typical-only timing views
 
 - Release 1.0 is commit d966e8a, the first sign-off (run 16).
 - Release 1.1 is commit 4d78ad7, which adds the ID register by functional ECO (runs 20 to 25).
-- Release 2.0 gates the memory clocks (runs 26 and 27), from commit 11bd8f6 on.
+- Release 2.0 is commit 3833db1, which gates the memory clocks (runs 26 and 27). Later commits change only records and documents.
 
 The RTL is frozen, and a later RTL change needs a reason from a report, a review or a failing test. In release 2.0 the change is the memory clock gates and the ID.
 
