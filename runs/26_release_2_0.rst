@@ -117,6 +117,19 @@ The other checks ran on the same build in a second partial run (``coverage``, ``
 
 The project's checks (``make -k flow-check checks checks-fault handoff-check handoff-check-fault``) passed on this build, and each fault run failed for its stated reason. Among them: starting utilization 46.00% (cell density outside the macros 33.08%), 16 chains shifting, clock insertion 276.4 ps and skew 70.2 ps, clock-pin slew 26.84 ps at TT, SLVT share 9.92%, every master-row write as the model gives, and the hand-off views leaving each interface its share. ``make early`` and ``make corner-check-test`` passed on the same build.
 
+The routed repair and the clock nets' rule
+------------------------------------------
+
+``make eco-cost`` repaired a copy of this build with a 10 ps hold margin, on 8 route threads beside run 27's sign-off, at commit f1599b5. It added or resized 21 cells, dropped the wires of 461 nets, 7 of them clock nets that kept their rule, and took the rule off the other 686 ruled nets for the route. The router cleared its markers in six passes (1,206 ... 0). After the route, 682 of the 686 held clock nets had other wires than before, so the stage routed them again with their rule on, in one more route (411, 6 and 0 markers), and then found none changed. The stage took 28 min 37 s, up to 21.8 GB::
+
+    eco: non-default rule taken off 686 routed nets for the route, kept on 7 dropped ones
+    eco: 682 clock nets changed since they were routed with their rule
+    eco: 0 clock nets changed since they were routed with their rule
+    eco: 689 clock nets routed with their rule, after 1 more rounds
+    corner check: 461 routed nets, 468 facing corner pairs examined, 0 closer than the rule
+
+``make check-clock-ndr`` passed on the copy (687 ruled nets with other wires, all among the 689 that the stage lists), and ``signoff run --only routing,slack`` on it passed (no marker, open or short, setup +17.6 ps at SS, hold +8.1 ps at FF). Setup fell by 21.6 ps against the unrepaired build, because almost every clock net was routed again. So a routed repair on release 2.0 costs about half an hour and a new extraction, and it keeps the tree's rule on every clock net.
+
 What went wrong
 ---------------
 

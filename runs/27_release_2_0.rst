@@ -1,7 +1,7 @@
 27 Release 2.0 from an empty build
 ==================================
 
-The release run of release 2.0. ``make signoff`` ran once in a fresh clone of commit 3833db1, with ``build/`` a link to an empty folder and no change to the checkout during the run. It synthesized the RTL, ran every stage of the flow to the repaired database, wrote the views and the hand-off folder, built release 1.0's floorplan from commit d966e8a for the ``frozen`` check, ran the full sign-off and then the project's checks and the hand-off check with their fault runs. The verdict was **SIGNOFF PASS** (30 checks passed, and ``antenna``, ``rebuilt``, ``levels`` and ``faults`` not applicable). The commits after 3833db1 change only records and documents.
+The release run of release 2.0. ``make signoff`` ran once in a fresh clone of commit 3833db1, with ``build/`` a link to an empty folder and no change to the checkout during the run. It synthesized the RTL, ran every stage of the flow to the repaired database, wrote the views and the hand-off folder, built release 1.0's floorplan from commit d966e8a for the ``frozen`` check, ran the full sign-off and then the project's checks and the hand-off check with their fault runs. The verdict was **SIGNOFF PASS** (30 checks passed, and ``antenna``, ``rebuilt``, ``levels`` and ``faults`` not applicable). The commits after 3833db1 change only records and documents. ``signoff run --release`` then passed on the same build, with nothing open (30 checks passed, own ``--out``, 6 jobs, 00:10 to 00:25).
 
 The routed DEF (``6_final.def``) and the repaired DEF (``6_eco.def``) have run 26's sha256, 5585f6f1...468cedda, so the layout is run 26's and so is its picture (``26_release_2_0.png``).
 

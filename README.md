@@ -33,7 +33,7 @@ Run 27 repeats run 26's layout to the sha256 of its DEF, and the clock, slew, ho
 - The hand-off folder holds a manifest and the functional and scan shift models with extracted wires, and it has a check.
 - The project's own checks cover the floorplan, scan shift on 16 chains, reset X, clock insertion and skew, clock-pin slew, SLVT share, master-row writes and the expected ID. Each check has a planted fault.
 - Release 2.0's memory clock gating: the 18 gates are found by the clock tree stage, placed at their pins and fed where release 1.1's leaf drivers were (`make cts-gate-fault` shows the stage stopping when one is missing). Power on the workload run is 47.46 mW against the 62 mW goal, and each memory's clock-pin power in the sign-off's instance table matches the plan's estimate (run 26).
-- Release 2.0 is signed off. One `make signoff` in a fresh clone of commit 3833db1 with `build/` empty (run 27) rebuilt every result from synthesis and gave **SIGNOFF PASS** (30 checks passed, four not applicable), and the project's checks, the hand-off check and their fault runs passed. Its DEF equals run 26's to the sha256, and `signoff run --release` passed on run 26's build. `frozen` keeps ports, pins, pin order and outline against release 1.0's floorplan database, and the clock nets keep the tree's non-default rule (`make check-clock-ndr`, 693 nets, none routed again).
+- Release 2.0 is signed off. One `make signoff` in a fresh clone of commit 3833db1 with `build/` empty (run 27) rebuilt every result from synthesis and gave **SIGNOFF PASS** (30 checks passed, four not applicable), and the project's checks, the hand-off check and their fault runs passed. Its DEF equals run 26's to the sha256, and `signoff run --release` passed on both builds. `frozen` keeps ports, pins, pin order and outline against release 1.0's floorplan database, and the clock nets keep the tree's non-default rule (`make check-clock-ndr`, 693 nets, none routed again).
 
 ## Open
 
@@ -44,7 +44,7 @@ Run 27 repeats run 26's layout to the sha256 of its DEF, and the clock, slew, ho
 - Icarus Verilog rejects some of the RTL, and the reset X check therefore runs on gate netlists.
 - The scan order within the last coded diagonal has not been compared with an AV1 decoder.
 - `duplicates` finds 71 pairs of repeated lines in `rtl/` (mostly of the same shape, such as port lists), 2 in `flow/` (make rules of the stage pattern) and 3 in `scripts/` (argument checks and option parsing), none of them added by release 2.0 (commit e766a2e). The RTL pairs are left alone under the freeze.
-- The repair stage's rounds that route changed clock nets again with their rule have not run on the released layout, which needed no repair.
+- The released layout needed no repair, so the repair stage's rounds that route changed clock nets again with their rule ran only on a copy (`make eco-cost`, run 26's record): 682 of 686 held clock nets were routed again with their rule, `make check-clock-ndr` passed, and setup fell to +17.6 ps.
 - `frozen` compares against release 1.0's floorplan database, where the ports, pins and outline are made, not against a routed database of release 1.0 or 1.1. `make release-1.1` has not been run in full here (about 1.5 hours of machine time), and it checks only the first and last eight digits of the DEF checksum, which is all that run 19 recorded.
 - The sign-off averages power over the whole workload run (8,136 ns, reset and the first snapshot included), so a stream with more traffic draws more than 47.46 mW.
 
@@ -73,7 +73,7 @@ You need Verilator, Icarus Verilog, Yosys, OpenROAD and KLayout on `PATH`, OpenR
 | `make check-clock-ndr` | every clock net of the released layout keeps the tree's non-default rule |
 | `make route-image route-markers` | layout picture, router markers |
 | `make flow-adopt` | stamps a build as made from these sources |
-| `make eco-cost` / `make route-reload` | routed repair on a copy / one router pass on release 1.0 |
+| `make eco-cost` / `make route-reload` | routed repair with a 10 ps hold margin on a copy / one router pass on the repaired database |
 | `make release-1.0` | release 1.0 from commit d966e8a, checked against its sha256 |
 | `make release-1.1` | release 1.1 from commit 4d78ad7, checked against run 19's recorded sha256 |
 | `make signoff` | release 2.0 from synthesis (and release 1.0's floorplan for the frozen check), then `signoff run` and the project's checks |
