@@ -8,6 +8,8 @@ Release 2.0
 
 Release 2.0 gates the clock of each of the ten memories by the memory's own enables, which cuts the power of each instance from 88.19 mW (release 1.1, run 20) to 47.46 mW at SS on the workload run (run 26). The function is unchanged apart from the ID register, which reads 0x0C2E0200. The block is synthesized, placed, clocked and routed anew, but its ports, pins, pin order, outline, floorplan, macro placement and power grid are those of releases 1.0 and 1.1, and the sign-off's ``frozen`` check compares the first four with release 1.0's floorplan database. A top level built around release 1.1 therefore keeps its floorplan, pin table, supply straps and abutment. Take new views from a build of this repository (``make signoff`` or ``make handoff``), because the netlist, SPEF, GDS and timing models all change, and balance your clock against the new clock tree paths below.
 
+A routed repair on release 2.0's layout costs about half an hour and a new extraction. On a copy with a 10 ps hold margin (``make eco-cost``, run 26's record), the repair added or resized 21 cells and routed 461 nets, and the router changed most of the clock nets on its way, so the stage routed 682 of them again with the tree's non-default rule. Routing stayed clean, and setup fell from +39.2 ps to +17.6 ps at SS, so expect new timing views after such a repair.
+
 Earlier releases can be rebuilt from their commits: ``make release-1.0`` (commit d966e8a) and ``make release-1.1`` (commit 4d78ad7), each checked against its recorded DEF checksum.
 
 Placement and pins
