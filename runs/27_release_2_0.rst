@@ -70,3 +70,8 @@ Signal wire length                  344,782 um           343,774 um
 =================================== ==================== ====================
 
 The clock, hold, slew and IR figures of release 2.0 are those of run 26's build, whose layout this run repeats to its sha256.
+
+CI
+--
+
+``.ci/run`` passed in a fresh clone of commit 9773707 with an empty ``HOME`` (exit 0 in about 10 minutes, 00:28 to 00:38), with nothing else running: the model's tests, ``signoff run --only lock,design,bench,coverage,mutants``, the master-row check and its fault, the testbench on a wrong expected ID, the corner check on its two DEFs, the flow to placement with the floorplan check and its fault, ``make cts-gate-fault`` and ``signoff run --early`` on the placed database.
