@@ -3,7 +3,7 @@
 # Units are ps and fF, as in the ASAP7 Liberty.
 
 # Core clock
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 
 # APB clock
 create_clock -name pclk -period 5000 [get_ports pclk]
@@ -87,9 +87,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # carries a chain's last flop, which toggles in this mode too.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_outside -max 356 $core_scan_inputs
+set_input_delay {*}$core_outside -max 333 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 356 $core_scan_outputs
+set_output_delay {*}$core_outside -max 333 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$apb_outside -max 2000 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[15]}]
@@ -100,15 +100,15 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 # clk and pclk are asynchronous. Each crossing enters a two-stage synchronizer or a register
 # that a synchronized bit qualifies, so its delay is bounded to one core period to keep the
 # bits of a word within one capture edge, and it has no hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous resets
 # rst_n and presetn have no clock and enter a two-stage synchronizer in their own domain,
 # so their delay is bounded to one period of that domain and they have no hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]

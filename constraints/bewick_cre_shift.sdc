@@ -68,16 +68,16 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Clock domain crossings
 # clk and pclk stay asynchronous while shifting, and the crossings keep their functional bound
-# of one 889 ps core period, with no hold check, as a crossing path is the same in both modes.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# of one 833 ps core period, with no hold check, as a crossing path is the same in both modes.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous resets
 # rst_n and presetn keep their functional bounds, one functional period of their own domain,
 # with no hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]

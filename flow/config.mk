@@ -22,7 +22,7 @@ export CORNER = WC
 
 # Clock for ABC
 # Name the core clock outright, because the SDC holds two clocks.
-export ABC_CLOCK_PERIOD_IN_PS = 889
+export ABC_CLOCK_PERIOD_IN_PS = 833
 
 # Threshold voltages
 # LVT comes first, so flops, ties and clock buffers are LVT. SLVT is allowed up to 28% of cells.

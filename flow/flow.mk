@@ -63,7 +63,7 @@ endef
 flow_side_check = @test -s $@ -a ! $@ -ot $< \
                     || { echo "flow: $@ is missing or older than $<, so remove $(notdir $<) to run its stage again"; exit 1; }
 
-.PHONY: synth floorplan pdn place flow-check flow-check-fault cts-gate-fault flow-image route-image route-markers route-reload feed-points flow-clean \
+.PHONY: endpoint-classes synth floorplan pdn place flow-check flow-check-fault cts-gate-fault flow-image route-image route-markers route-reload feed-points flow-clean \
         flow-adopt FORCE
 
 synth: $(FLOW_OUT)/1_synth.odb
@@ -218,3 +218,19 @@ route-reload: $(FLOW_OUT)/6_eco.odb
 	@python3 $(FLOW_ROOT)/scripts/marker_tiles.py $(RELOAD_OUT)/markers.rpt \
 	  --gcell $$(sed -n 's/^reload: GCell pitch \([0-9.]*\) um/\1/p' $(RELOAD_OUT)/route_reload.log) \
 	  | tee $(RELOAD_OUT)/markers_by_tile.txt
+
+# Failing setup endpoints at SS by start unit, end unit and path class
+# CLASS_STAGE names the database: 4_place and 5_2_cts are timed on placement wires, 5_3_grt on
+# the global routes, and 6_eco and 6_final on their extracted SPEF. CLASS_BELOW is the slack
+# threshold in ps.
+CLASS_STAGE ?= 4_place
+CLASS_BELOW ?= 0
+class_parasitics = $(if $(filter 4_% 5_1_% 5_2_%,$(1)),placement,$(if $(filter 5_3_%,$(1)),global_routing,$(FLOW_OUT)/$(1).spef))
+
+endpoint-classes: $(FLOW_OUT)/$(CLASS_STAGE).odb
+	@CLASS_DB=$< CLASS_PARASITICS=$(call class_parasitics,$(CLASS_STAGE)) CLASS_BELOW=$(CLASS_BELOW) \
+	  CLASS_OUT=$(FLOW_OUT)/reports/$(CLASS_STAGE)_classes.rpt $(FLOW_ENV) $(FLOW_PIN) \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) $(FLOW_ROOT)/scripts/endpoint_classes.tcl \
+	  > $(FLOW_LOGS)/$(CLASS_STAGE)_classes.log 2>&1 || { tail -20 $(FLOW_LOGS)/$(CLASS_STAGE)_classes.log; exit 1; }
+	@grep '^endpoint classes' $(FLOW_LOGS)/$(CLASS_STAGE)_classes.log
+	@cat $(FLOW_OUT)/reports/$(CLASS_STAGE)_classes.rpt

@@ -34,7 +34,7 @@ module cre_apb
 
   // Identification: the block code, then the release's major and minor numbers
   localparam logic [15:0] ID_BLOCK_CODE = 16'h0C2E;
-  localparam logic [7:0] ID_MAJOR = 8'd2;
+  localparam logic [7:0] ID_MAJOR = 8'd3;
   localparam logic [7:0] ID_MINOR = 8'd0;
 
   logic       pready_q;

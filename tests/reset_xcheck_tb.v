@@ -4,7 +4,7 @@
 
 module reset_xcheck_tb;
 
-  localparam real CLK_NS      = 0.889;
+  localparam real CLK_NS      = 0.833;
   localparam real PCLK_NS     = 5.0;
   localparam int  CORE_LOW    = 8;
   localparam int  APB_LOW     = 5;
