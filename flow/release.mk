@@ -21,7 +21,15 @@ RELEASE_1_1_DEF_SHA256_TAIL := a122e668
 RELEASE_1_1_BUILD := $(abspath $(BUILD))/release_1.1
 RELEASE_1_1_SRC := $(RELEASE_1_1_BUILD)/src
 
-.PHONY: release-1.0 release-1.0-floorplan release-1.1 release-1.0-src release-1.1-src
+# Release 2.0, the memory clock gates, signed off in runs 26 and 27
+# Both runs gave a repaired DEF with this sha256, as did a later make signoff of the same
+# commit in a fresh clone.
+RELEASE_2_0_COMMIT := 3833db12cbd05402170d9e018d2af363ffc93da0
+RELEASE_2_0_DEF_SHA256 := 5585f6f130719dfc8914221fa2acc2616e7db97a70454d6cdada07dd468cedda
+RELEASE_2_0_BUILD := $(abspath $(BUILD))/release_2.0
+RELEASE_2_0_SRC := $(RELEASE_2_0_BUILD)/src
+
+.PHONY: release-1.0 release-1.0-floorplan release-1.1 release-2.0 release-1.0-src release-1.1-src release-2.0-src
 
 # Unpack a commit into a folder
 define release_unpack
@@ -36,6 +44,9 @@ release-1.0-src:
 
 release-1.1-src:
 	$(call release_unpack,$(RELEASE_1_1_COMMIT),$(RELEASE_1_1_SRC))
+
+release-2.0-src:
+	$(call release_unpack,$(RELEASE_2_0_COMMIT),$(RELEASE_2_0_SRC))
 
 # Run release 1.0's flow to the repaired database
 # Command-line settings of this make are kept from the release's make, so that it runs as it
@@ -70,3 +81,13 @@ release-1.1: release-1.1-src
 	    $(RELEASE_1_1_DEF_SHA256_HEAD)*$(RELEASE_1_1_DEF_SHA256_TAIL)) echo "release: 6_eco.def matches release 1.1's";; \
 	    *) echo "release: 6_eco.def differs from release 1.1's ($(RELEASE_1_1_DEF_SHA256_HEAD)...$(RELEASE_1_1_DEF_SHA256_TAIL))"; exit 1;; \
 	  esac
+
+# Run release 2.0's flow, from synthesis, to its repaired database
+release-2.0: release-2.0-src
+	@echo "release: release 2.0 from $(RELEASE_2_0_COMMIT) in $(RELEASE_2_0_BUILD)"
+	@env -u MAKEFLAGS -u MFLAGS make --no-print-directory -C $(RELEASE_2_0_SRC) eco FLOW_BUILD=$(RELEASE_2_0_BUILD)/flow \
+	  $(RELEASE_SETTINGS)
+	@cd $(RELEASE_2_0_BUILD)/flow && sha256sum 6_eco.def | tee $(RELEASE_2_0_BUILD)/6_eco.def.sha256
+	@echo "$(RELEASE_2_0_DEF_SHA256)  6_eco.def" | (cd $(RELEASE_2_0_BUILD)/flow && sha256sum --check --quiet) \
+	  || { echo "release: 6_eco.def differs from release 2.0's ($(RELEASE_2_0_DEF_SHA256))"; exit 1; }
+	@echo "release: 6_eco.def matches release 2.0's"

@@ -277,6 +277,7 @@ module bewick_cre
   cre_status_crossing u_status_crossing (
     .clk                (clk),
     .rst                (core_reset),
+    .early_reset        (core_early_reset),
     .scan_en            (scan_en),
     .status_in          ({snapshot_busy, tables_ready, busy}),
     .error_events       ({cdf_long_error, cdf_short_error, level_last_error, last_zero_error, header_error}),

@@ -73,26 +73,49 @@ module cre_reduce
     assign delay_control[i + 1] = control;
   end
 
-  // Add the lanes and the candidate costs, in carry-save form first
+  // Add the lanes and the candidate costs
+  // A carry-save tree of three levels takes the six operands to two (6, 4, 3, 2), rather than
+  // a chain of four, and a Kogge-Stone prefix adder adds the two.
   logic [LANES:0][SUM_BITS-1:0] operands;
   logic [SUM_BITS-1:0]          sum;
 
+  function automatic logic [1:0][SUM_BITS-1:0] compress(input logic [SUM_BITS-1:0] a,
+                                                       input logic [SUM_BITS-1:0] b,
+                                                       input logic [SUM_BITS-1:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
   always_comb begin
-    logic [SUM_BITS-1:0] partial;
-    logic [SUM_BITS-1:0] carry;
-    logic [SUM_BITS-1:0] next_partial;
+    logic [1:0][SUM_BITS-1:0] first_a;
+    logic [1:0][SUM_BITS-1:0] first_b;
+    logic [1:0][SUM_BITS-1:0] second;
+    logic [1:0][SUM_BITS-1:0] third;
+    logic [SUM_BITS-1:0]      generate_bits;
+    logic [SUM_BITS-1:0]      propagate_bits;
+    logic [SUM_BITS-1:0]      half_sum;
+
     for (int k = 0; k < LANES; k++) begin
       operands[k] = SUM_BITS'(lane_cost[k]);
     end
     operands[LANES] = SUM_BITS'(delay_control[DELAY][EXTRA_BITS-1:0]);
-    partial = operands[0];
-    carry = operands[1];
-    for (int i = 2; i <= LANES; i++) begin
-      next_partial = partial ^ carry ^ operands[i];
-      carry = ((partial & carry) | (partial & operands[i]) | (carry & operands[i])) << 1;
-      partial = next_partial;
+    first_a = compress(operands[0], operands[1], operands[2]);
+    first_b = compress(operands[3], operands[4], operands[5]);
+    second = compress(first_a[0], first_a[1], first_b[0]);
+    third = compress(second[0], second[1], first_b[1]);
+
+    // Prefix carries: after the level of span s, bit j holds the group generate and
+    // propagate of bits j - 2s + 1 to j.
+    half_sum = third[0] ^ third[1];
+    generate_bits = third[0] & third[1];
+    propagate_bits = half_sum;
+    for (int span = 1; span < SUM_BITS; span = span * 2) begin
+      for (int j = SUM_BITS - 1; j >= span; j--) begin
+        generate_bits[j] = generate_bits[j] | (propagate_bits[j] & generate_bits[j - span]);
+        propagate_bits[j] = propagate_bits[j] & propagate_bits[j - span];
+      end
     end
-    sum = partial + carry;
+    sum = half_sum ^ {generate_bits[SUM_BITS-2:0], 1'b0};
   end
 
   // Register the segment sum

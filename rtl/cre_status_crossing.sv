@@ -4,6 +4,7 @@ module cre_status_crossing (
   // core side
   input  logic        clk,
   input  logic        rst,
+  input  logic        early_reset,
   input  logic        scan_en,
   input  logic [2:0]  status_in,
   input  logic [4:0]  error_events,
@@ -68,7 +69,11 @@ module cre_status_crossing (
     .sync_out (acknowledge_sync)
   );
 
-  assign send = settled && acknowledge_sync == request;
+  // No word is sent from the edge at which the synchronized reset first shows (early_reset,
+  // one edge before rst). Beats accepted after rst_n falls belong to candidates that the
+  // reset discards, and an error event that they raise is collected in pending_errors and
+  // cleared by rst, rather than sent in a word that the reset's change of request delivers.
+  assign send = settled && !early_reset && acknowledge_sync == request;
 
   always_ff @(posedge clk) begin
     if (rst) begin

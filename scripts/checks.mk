@@ -39,15 +39,25 @@ define check_fault
 	  echo "checks: $(1) failed as expected ($(3))" | tee -a $(CHECK_OUT)/$(1)_fault.txt
 endef
 
-.PHONY: checks checks-fault check-reset-x check-reset-x-fault check-reset-x-scan check-reset-x-rtl check-scan check-scan-fault \
+.PHONY: checks checks-fault check-equiv-release check-equiv-release-fault check-reset-x check-reset-x-fault check-reset-x-scan check-reset-x-rtl check-scan check-scan-fault \
         check-scan-small check-scan-small-fault check-clock check-clock-fault check-clock-small check-clock-slew \
         check-clock-slew-fault check-clock-ndr check-clock-ndr-fault check-slvt check-slvt-fault check-master-rows check-master-rows-fault \
         corner-check-test
 
-checks: check-reset-x check-reset-x-scan check-scan check-clock check-clock-slew check-clock-ndr check-slvt check-master-rows
+checks: check-equiv-release check-reset-x check-reset-x-scan check-scan check-clock check-clock-slew check-clock-ndr check-slvt check-master-rows
 
-checks-fault: check-reset-x-fault check-scan-fault check-clock-fault check-clock-slew-fault check-clock-ndr-fault check-slvt-fault \
+checks-fault: check-equiv-release-fault check-reset-x-fault check-scan-fault check-clock-fault check-clock-slew-fault check-clock-ndr-fault check-slvt-fault \
               check-master-rows-fault
+
+# Modules changed since release 2.0, each proven equivalent to the release's with the ID
+# constants set equal
+CHECK_EQUIV_RELEASE ?= 3833db12cbd05402170d9e018d2af363ffc93da0
+
+check-equiv-release:
+	$(call check_run,equiv_release,$(CHECK_PIN) $(CHECK_ROOT)/scripts/equiv_release.sh --release $(CHECK_EQUIV_RELEASE) --work $(abspath $(CHECK_OUT))/equiv_release)
+
+check-equiv-release-fault:
+	$(call check_fault,equiv_release,$(CHECK_PIN) $(CHECK_ROOT)/scripts/equiv_release.sh --fault --release $(CHECK_EQUIV_RELEASE) --work $(abspath $(CHECK_OUT))/equiv_release_fault,cre_apb (rtl/cre_apb.sv) NOT proven equivalent)
 
 # Four-state reset
 check-reset-x:
