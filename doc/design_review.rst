@@ -182,3 +182,53 @@ Release 2.0 gates each memory clock pin with the enable of that pin (see the pla
      - low
      - The plan states the corrected figures.
      - The power figure of the sign-off on the workload run, with the clock-pin power of each memory read from its instance table and compared with the estimate in the run record. Run 26: 47.46 mW, and 14.03 mW of memory clock-pin power against 14.0 mW estimated for the same run length.
+
+Review of release 3.0
+---------------------
+
+Release 3.0 closes the same design at 833 ps (see the plan, section "The 1.2 GHz grade"). The change was reviewed against the requirements, the plan and release 2.0 (run 27). Rows R3.1 to R3.5 come from the review of the plan. Rows R3.6 and R3.7 were found while the release was built, by the locked testbench at 833 ps and by the failing-endpoint classes of the trial builds (``runs/28_release_3_0_trials.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3.1
+     - A spare latency stage fails the testbench, which fixes the window at exactly 8 cycles (``LATENCY = 8``). One register in S6 makes the workload print latency 9 and fail, and the schedule check then derives every issue edge one cycle late.
+     - high
+     - The window stays 8 cycles and every path closes in its stage. No register is added on the rate path or in a one-cycle recurrence.
+     - ``bench``, ``gatesim`` and the figure ``bench_latency`` of the sign-off at 833 ps (latency 8).
+   * - R3.2
+     - ``flow/config.mk`` set ``ABC_CLOCK_PERIOD_IN_PS = 889``, and the flow reads the SDC's period only when it is unset, so the first grouping of failing endpoints would have been made on a netlist mapped for the old clock. The frozen outline also leaves about 200 um2 of cell growth before the floorplan check's 46 +/- 1% fails.
+     - medium
+     - ABC maps for 833 ps. Each trial record gives the synthesized area and the starting utilization against the outline. No new bound was needed: every release 3.0 build started between 45.86% and 46.10%.
+     - The floorplan check (``make flow-check``) and the trial records (run 28).
+   * - R3.3
+     - The sign-off's ``equiv`` and ``rtl`` compare the netlists with the new RTL only. A restructured issue recurrence that changed one corner of the issue rule would pass both.
+     - medium
+     - Each RTL module changed since release 2.0 is proven equivalent to release 2.0's with Yosys (``equiv_make``, ``equiv_simple``, ``equiv_induct``, ``equiv_status -assert``), with the intended changes undone in the copies first: the ID numbers, and the reset term of the status crossing (R3.6). The restructured ``cre_reduce`` is proven with no edit. The top is proven flat, so its proof covers the whole block with the memories' models (about 15 minutes).
+     - ``make check-equiv-release``, part of ``make checks``: ``bewick_cre``, ``cre_apb``, ``cre_reduce`` and ``cre_status_crossing`` proven (127,121, 85, 352 and 265 ``$equiv`` cells). Its fault run leaves the ID numbers unequal and fails on 1 unproven cell of ``cre_apb``.
+   * - R3.4
+     - Runs 26 and 27 recorded only the first and last eight digits of the repaired DEF's sha256.
+     - low
+     - ``make release-2.0`` builds commit 3833db1 and fails unless its repaired DEF has the sha256 ``5585f6f130719dfc8914221fa2acc2616e7db97a70454d6cdada07dd468cedda``.
+     - The target, with its check seen passing on run 27's build and failing on a changed DEF. It has not been run from an empty folder here.
+   * - R3.5
+     - The SLVT speed-up had been quoted as 14.3 ps against 12.1 ps for ``NAND2x1``, which overstates the LVT delay.
+     - low
+     - The plan gives 12.1 ps for LVT and 10.3 ps for SLVT, the first entries of the cells' SS rise tables (smallest slew and load), read from the PDK's Liberty for this review, with leakage of 12.3 nW and 77.6 nW.
+     - The plan, section "The 1.2 GHz grade".
+   * - R3.6
+     - In release 2.0 a level beat accepted at the first edge after ``rst_n`` falls, before the ready outputs drop, is checked against ``lvl_tlast`` and can raise LEVEL_LAST. The status crossing then loads that event into its held word at the edge where the reset takes effect, if a send falls on that edge, and the reset's change of ``request`` delivers the word. The locked testbench's ``reset_core`` failed so at 833 ps ("ERROR bit 2 reads 1 with no event"). A sweep of that run over every period from 0.700 to 1.000 ns in 1 ps steps failed release 2.0's RTL at 16 of the 301 periods, 0.886 ns among them, so the pass at 889 ps was a matter of phase.
+     - high
+     - No word is sent while the synchronized core reset shows (``early_reset``), so an event raised after ``rst_n`` falls is collected and cleared by the reset with the candidates that it discards. The interface states the rule.
+     - ``bench`` at 833 ps (``reset_core`` passes), and the same sweep on release 3.0's RTL, which fails at one period only, 0.700 ns, on another case that release 2.0's RTL fails there too (see the README's open items).
+   * - R3.7
+     - The segment sum of ``cre_reduce`` adds five lane costs and the candidate costs (six 16-bit operands into 19 bits) in one stage, through a chain of four carry-save levels and an adder. ABC, mapping for 833 ps, spends the stage: the path from ``lane_cost`` to ``reduce_sum`` took 742 ps on the synthesized netlist of one trial and missed by 78.9 ps at global route, with 45 ps of clock skew between the two gated registers. The same class was the worst of release 2.0's layout timed at 833 ps (-11.0 ps) and of the first trial.
+     - medium
+     - A carry-save tree of three levels (six operands to four, three and two) and a Kogge-Stone prefix adder, in the same stage. The synthesized path fell to 620 ps, and the class met timing at global route.
+     - ``make check-equiv-release`` (``cre_reduce`` proven against release 2.0), the bench, coverage and mutants, and the failing-endpoint classes of runs 28 and 29.

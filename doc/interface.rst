@@ -11,7 +11,7 @@ Every input is registered at the boundary and every output comes from a flop. Cl
 =============== ===== ====== ====== =================================================================
 Port            Dir   Width  Clock  Meaning
 =============== ===== ====== ====== =================================================================
-``clk``         in    1      .      core clock, 0.889 ns
+``clk``         in    1      .      core clock, 0.833 ns (release 3.0), 0.889 ns (release 2.0)
 ``rst_n``       in    1      async  core reset, active low
 ``pclk``        in    1      .      APB clock, 5.0 ns, asynchronous to ``clk``
 ``presetn``     in    1      async  APB reset, active low
@@ -127,16 +127,16 @@ Address Name             Access Reset      Fields
 0x00C   RATE_COUNT       RO     0x00000000 rates that have left the rate port since the core reset, wrapping
 0x010   SNAPSHOT_COUNT   RO     0x00000000 snapshots ended since the core reset, wrapping
 0x014   CONFIG           RO     LANES      bits 3:0 lane count
-0x018   ID               RO     0x0C2E0200 bits 31:16 block code 0x0C2E, bits 15:8 release major, bits 7:0 release minor
+0x018   ID               RO     0x0C2E0300 bits 31:16 block code 0x0C2E, bits 15:8 release major, bits 7:0 release minor
 ======= ================ ====== ========== ======================================================================
 
 BUSY is set while a header has been accepted and its rate has not left. TABLES_READY is set once a complete snapshot has been seen since the core reset. SNAPSHOT_OPEN is set from a snapshot's first beat until its last row is written.
 
-ID identifies the block and its release. The upper half holds the block code and the lower half the major and minor numbers of the release. On a chip with many instances, you can read it to tell which release each instance carries. Release 2.0 reads 0x0C2E0200, and release 1.1 reads 0x0C2E0101. The value is taken from the release number of the reference model, which also sets the ID that the testbench expects.
+ID identifies the block and its release. The upper half holds the block code and the lower half the major and minor numbers of the release. On a chip with many instances, you can read it to tell which release each instance carries. Release 3.0 reads 0x0C2E0300, release 2.0 reads 0x0C2E0200, and release 1.1 reads 0x0C2E0101. The value is taken from the release number of the reference model, which also sets the ID that the testbench expects.
 
 ERROR bits are set by events in the core: HEADER for an invalid header, LAST_ZERO for a zero last coded level, LEVEL_LAST for a misplaced or missing ``lvl_tlast`` on a valid size, CDF_SHORT for a ``cdf_tlast`` before beat 389 and CDF_LONG for a missing one. Writing 1 to a bit clears it. A bit that an event sets in the same cycle as a write clears it stays set.
 
-STATUS, ERROR events and the counts reach ``pclk`` through a toggle handshake, so a read returns a value that the core held at most 8 ``pclk`` cycles earlier, and every bit of it from the same core cycle. For 24 ``clk`` cycles after a core reset no transfer starts, so that a transfer cut off by the reset settles first. While the core is in reset, and until that first transfer, STATUS and the counts keep the last values transferred before the reset. Successive reads of a count never decrease, except across a core reset or a wrap. ``CTRL.ENABLE`` reaches the core through a two-stage synchronizer and takes effect within 4 ``clk`` cycles of the edge that completes the write.
+STATUS, ERROR events and the counts reach ``pclk`` through a toggle handshake, so a read returns a value that the core held at most 8 ``pclk`` cycles earlier, and every bit of it from the same core cycle. For 24 ``clk`` cycles after a core reset no transfer starts, so that a transfer cut off by the reset settles first. From the edge at which the synchronized reset first shows (the first edge at which the ready outputs are low) until then, no word is sent, and an ERROR event raised in that time, such as one from a level beat accepted after ``rst_n`` fell, is discarded with the candidates that the reset discards (release 3.0; in release 2.0 such an event could reach ERROR when a transfer started at the reset edge). While the core is in reset, and until that first transfer, STATUS and the counts keep the last values transferred before the reset. Successive reads of a count never decrease, except across a core reset or a wrap. ``CTRL.ENABLE`` reaches the core through a two-stage synchronizer and takes effect within 4 ``clk`` cycles of the edge that completes the write.
 
 Resets
 ------

@@ -3,7 +3,7 @@ Bewick-CRE plan
 
 Bewick-CRE estimates the AV1 coefficient rate of one candidate transform block at a time. For every candidate you send, it returns the number of bits that the entropy coder would spend on the block's coefficients, in units of 1/512 bit, computed from the coder's current probability tables. The result is bit-exact to the reference model in ``model/``.
 
-The block is one flat ASAP7 hard macro that is placed twenty times in the transcoder (two estimators in each of ten encoder cores). It runs its core logic on ``clk`` at 1.125 GHz (0.889 ns) at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, and its control registers on the APB clock ``pclk`` (200 MHz, asynchronous to ``clk``).
+The block is one flat ASAP7 hard macro that is placed twenty times in the transcoder (two estimators in each of ten encoder cores). It runs its core logic on ``clk`` at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, and its control registers on the APB clock ``pclk`` (200 MHz, asynchronous to ``clk``). Release 2.0 is the 1.125 GHz grade (0.889 ns). Release 3.0 is the 1.2 GHz grade (0.833 ns) with the same abstract (see `The 1.2 GHz grade`_), and the timing figures below are those of the 1.125 GHz grade unless that section gives others.
 
 This page is the specification. Port-level behaviour, the register map and the snapshot format are in the interface document (``doc/interface.rst``).
 
@@ -388,3 +388,23 @@ The flow's own extraction of the routed database gives the same slack at every e
 Each stage's margin for a class is the worst shift plus a residual of 3 ps, which covers the hold that timing the block flat at the top level takes away. The flop-to-flop and scan endpoints share the repair's global margin, which is set by the larger of the two: 12 ps after the clock tree (8.4 + 3, rounded up) and 10 ps after global routing (6.9 + 3, rounded up). For the macro inputs the rule gives 23 ps after the clock tree (19.1 + 3) and 19 ps after global routing (15.4 + 3). The repair sessions add the difference to the global margin (11 ps and 9 ps) as hold uncertainty on the macros' clock pins, on top of the clock's own 8 ps. OpenSTA applies a pin's uncertainty in place of the clock's to every hold check at that macro, and the flow checks at each macro that the hold slack moves by exactly the added amount. Setup and the sign-off constraints are unchanged, and the scan inputs also keep their 15 ps of tighter input delay. What routing still takes beyond these margins is left to the routed repair stage, which swaps clock buffers between threshold voltages.
 
 You can measure the shift again with ``scripts/hold_correlation.tcl``. It writes one table of hold endpoints for each view (an estimate on a pre-route database or a SPEF on a routed one), and compares two tables by class.
+
+The 1.2 GHz grade
+-----------------
+
+Release 3.0 is the block's faster grade. It is the same design closed at 1.2 GHz (833 ps) at SS with 5% on-chip variation, for encoder cores that run at that clock. It keeps release 2.0's abstract, so that the transcoder can place either grade: the ports, pins, pin order, outline, floorplan, macro placement, power grid, and the 18 memory clock gates with their placement are release 2.0's. Release 2.0 (889 ps, 1.125 GHz) stays the grade of the requirements' 1.125 GHz clock, and the ``frozen`` check of the sign-off keeps ports, pins, pin order and outline.
+
+What may change and what may not
+   The rate window stays exactly 8 cycles. The specification, the interface and the testbench state 8 (the testbench's ``LATENCY``), and the comparator schedules on it. No stage is added on the rate path, and none inside a one-cycle recurrence (segment issue, the diagonal stores and gather, the accumulator, the queue and the write-side pointers), so every path has to close inside its own stage. The RTL may change inside a stage where a report shows that a class of paths is structural, and each module changed for timing is proven equivalent to release 2.0's (``make check-equiv-release``). Synthesis, placement, the tree, sizing and the threshold voltages may change. The cycle figures stay 231 and 7, and the clock limits (350 ps of insertion, 80 ps of skew, 60 ps of clock-pin slew at TT) and the 28% SLVT share hold as before.
+
+Stage budget
+   The budget of `Timing budgets`_ loses the whole 56 ps by which the period shrinks, because the uncertainty (30 ps), the setup (23 ps) and clock to output (85 ps) of a scan flop, the skew allowance (40 ps) and the derate of about 45 ps do not scale with the period. A stage therefore has about 595 ps of logic and wire, against 650 ps at 889 ps, and the S1 read has about 345 ps for slot select, rotation and wire after the 218 ps bank read, against 400 ps.
+
+The SLVT lever
+   At SS an SLVT cell is about 15% faster than its LVT twin and leaks about six times as much. For ``NAND2x1`` at the smallest slew and load of its SS tables the delay is 10.3 ps against 12.1 ps (rising output), and the leakage of the Liberty's first state is 77.6 nW against 12.3 nW. Release 2.0 used 9.9% SLVT cells (run 27), so the 28% share leaves room. At 833 ps every cell on a near-critical path is expected to be SLVT already, and what the threshold voltage cannot make up must come from sizing, placement or structure.
+
+Power estimate
+   On release 2.0's workload run (run 26, 47.46 mW over 8,136 ns) about 24.5 mW does not follow the clock: the memories' stated 22 mW, their 1.29 mW of leakage and 1.22 mW of cell leakage. The other 22.95 mW is energy per cycle. At 833 ps the same workload takes the same cycles in 7,656 ns, so that part grows by 889/833 to 24.5 mW. With up to 0.8 mW more leakage from a larger SLVT share, the block should draw about 50 mW on the whole run, against the 62 mW goal. The sign-off averages over the whole run, reset and the first snapshot included. In the traffic window, from the first accepted header (1,781 ns) to the last rate taken (7,543 ns), the same energy falls in 5,762 ns, and the block would draw up to about 58 mW if all of the per-cycle energy fell inside the window. Both figures are estimates, because the memories have typical-only views and stated power.
+
+Utilization
+   The outline is fixed, and the floorplan check accepts a starting utilization of 46 +/- 1%. Release 2.0 synthesized to 8,897 um2 and started at 46.00%, which leaves about 200 um2 of cell growth (one point of the core area, 3.7% of the about 5,500 um2 of standard cells after scan replacement) before the bound. The run records give the synthesized area and the starting utilization of each release 3.0 build against that bound.

@@ -126,3 +126,13 @@ handoff-check-fault: handoff $(HANDOFF_BUDGETS) $(FLOW_OUT)/$(VIEW_STAGE).def
 	@test -n "$(HANDOFF_KIT_SEQ)" || { echo "handoff: no SEQ Liberty at SS in $(ASAP7_DIR)/lib/NLDM"; exit 1; }
 	@for lib in $(HANDOFF_KIT_SEQ); do name=$$(basename $$lib); zcat -f $$lib > $(HANDOFF_GATE_FAULT_DIR)/liberty/$${name%.gz}; done
 	$(call handoff_fault,handoff_clock_gates,HANDOFF_MODE=shift $(subst HANDOFF_LIBERTY=$(HANDOFF_LIBERTY),HANDOFF_LIBERTY=$(HANDOFF_GATE_FAULT_DIR)/liberty,$(subst HANDOFF_DIR=$(HANDOFF_OUT),HANDOFF_DIR=$(HANDOFF_GATE_FAULT_DIR),$(HANDOFF_SDC_CHECK))),register clock pins get no rising clock edge)
+
+# Traffic window of the workload run, and the power in it
+# window-power runs the sign-off's power check with signoff/bewick_cre_window.toml, whose times
+# come from traffic-window; the whole run's figure stays the signed-off one.
+.PHONY: traffic-window window-power
+traffic-window:
+	scripts/traffic_window.sh --work $(abspath $(BUILD))/traffic_window
+
+window-power:
+	$(SIGNOFF) run signoff/bewick_cre_window.toml --only power --out $(BUILD)/signoff/window -j 8

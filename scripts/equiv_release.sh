@@ -13,8 +13,7 @@
 #     copy loses the early_reset term of send and the early_reset port
 #     (rtl/cre_status_crossing.sv), and the top loses that port's connection (rtl/bewick_cre.sv).
 # Every other difference, such as the restructured segment sum of cre_reduce, must be proven.
-# The top is proven with its submodules as black boxes, since the changed submodules have
-# proofs of their own; the other modules are proven flat.
+# Each module is proven flat, the top (and so the whole block) included.
 #
 # The clock gate cell model holds a latch, which async2sync turns into logic that SAT can read,
 # on both sides alike.
@@ -106,12 +105,9 @@ for file in $changed; do
       printf '%s ' "$1/rtl/cre_pkg.sv"
       ls "$1"/rtl/*.sv "$1"/models/*.v | grep -v '/cre_pkg.sv$' | tr '\n' ' '
     }
-    if [ "$module" = bewick_cre ]; then
-      others=$(cat "$root"/rtl/*.sv "$root"/models/*.v | sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' | grep -vx bewick_cre | tr '\n' ' ')
-      prepare="blackbox $others; proc; memory; async2sync; opt_clean"
-    else
-      prepare="proc; flatten; memory; async2sync; opt_clean"
-    fi
+    # read_slang elaborates a module's whole hierarchy into it, so the top's proof covers the
+    # whole block, the memories' models included, and takes about 15 minutes.
+    prepare="proc; flatten; memory; async2sync; opt_clean"
     # cre_reduce has no default parameters: it gets those of its one instance in cre_scan_path.
     parameters=""
     if [ "$module" = cre_reduce ]; then
