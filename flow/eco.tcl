@@ -178,10 +178,83 @@ proc swap_vt_for_hold {margin setup_floor} {
     $swaps $margin $shortfall]
   return $swaps
 }
-if {$hold_margin == 0 && [swap_vt_for_hold $swap_margin $swap_setup_floor] > 0 &&
-    ![report_violations "after the threshold-voltage swaps"]} {
-  puts "eco: repaired without routing"
-  finish_without_routing
+
+# Swap data cells of setup misses to SLVT in place
+# A routed repair with buffers or new sizes routes the whole block again, and on release 2.0's
+# layout it changed 682 of 686 held clock nets and cost 21.6 ps of setup (make eco-cost, run 26),
+# which 833 ps does not leave. A setup miss is therefore first repaired like a hold miss, by
+# threshold voltage alone: for each path under the target, each LVT cell of its data path that
+# is not a register and drives no clock net goes to its SLVT twin, nearest the endpoint first.
+# A swap stays only if it raises the worst setup slack, keeps the worst hold slack at or above
+# the lower of the swap margin and its value before, and adds no slew or capacitance violation;
+# otherwise it is undone.
+set setup_target 3.0
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc swap_vt_for_setup {target hold_margin} {
+  set block [ord::get_db_block]
+  set hold_floor [expr {min($hold_margin, [sta::worst_slack_cmd min] * 1e12)}]
+  set electrical [electrical_violations]
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set swaps 0
+  set tried [dict create]
+  while {$setup < $target} {
+    set progress 0
+    foreach path_end [find_timing_paths -path_delay max -slack_max $target \
+                        -group_path_count 100 -endpoint_path_count 1] {
+      foreach name [path_cells [$path_end path]] {
+        if {[dict exists $tried $name]} {
+          continue
+        }
+        dict set tried $name 1
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] ||
+            [drives_clock $inst]} {
+          continue
+        }
+        set old [[$inst getMaster] getName]
+        set twin [vt_twin $old SL]
+        if {$twin eq ""} {
+          continue
+        }
+        replace_cell $name $twin
+        set new_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+        set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+        if {$new_setup > $setup + 0.05 && $hold >= $hold_floor && [electrical_violations] <= $electrical} {
+          puts [format "eco: %s from %s to %s, worst setup %.1f -> %.1f ps" $name $old $twin $setup $new_setup]
+          set setup $new_setup
+          incr swaps
+          set progress 1
+          break
+        }
+        replace_cell $name $old
+      }
+      if {$progress} {
+        break
+      }
+    }
+    if {!$progress} {
+      break
+    }
+  }
+  puts [format "eco: %d threshold-voltage swaps for setup, worst setup %.1f ps (target %.1f ps)" \
+    $swaps $setup $target]
+  return $swaps
+}
+if {$hold_margin == 0} {
+  set swaps [swap_vt_for_setup $setup_target $swap_margin]
+  incr swaps [swap_vt_for_hold $swap_margin $swap_setup_floor]
+  if {$swaps > 0 && ![report_violations "after the threshold-voltage swaps"]} {
+    puts "eco: repaired without routing"
+    finish_without_routing
+  }
 }
 
 # Remember every cell's place and master, and the fill
