@@ -3,6 +3,28 @@ Integration notes
 
 Bewick-CRE is delivered as a hard macro, placed twenty times in the transcoder and twice in each encoder core. ``make handoff`` gathers its views from the repaired database (``6_eco``) into ``build/handoff``, and ``make handoff-check`` reads them back as a top level does. This page tells you what the neighbours of the macro must do, what they can expect from it, and how to use each view.
 
+Release 3.0, the 1.2 GHz grade
+------------------------------
+
+Release 3.0 (commit 673108c, run 31) is the same design closed at 833 ps (1.2 GHz) at SS with 5% on-chip variation, for encoder cores that run at that clock. Its ports, pins, pin order, outline, floorplan, macro placement, power grid and memory clock gates are release 2.0's, and the sign-off's ``frozen`` check finds no change of the first four, so the transcoder can place either grade in the same site with the same pin table, straps and abutment. Release 2.0 (commit 3833db1, 889 ps) stays the grade for cores at 1.125 GHz. The function is release 2.0's apart from the ID register, which reads 0x0C2E0300, and one rule of the core reset: an ERROR event raised from the edge at which the synchronized reset first shows is discarded with the candidates that the reset discards (see the interface, section "Registers"). Take new views from a build of this repository, because the netlist, SPEF, GDS and timing models all change.
+
+================================ ========================== ==========================
+Figure                           Release 2.0 (run 27)       Release 3.0 (run 31)
+================================ ========================== ==========================
+Core clock                       889 ps (1.125 GHz)         833 ps (1.2 GHz)
+Setup at SS                      +39.2 ps                   +3.5 ps
+Hold at FF                       +7.9 ps                    +5.4 ps
+Clock insertion / skew at SS     276.4 / 70.2 ps            274.8 / 59.3 ps
+Memory clock pins at SS          206.2 to 237.4 ps          215.5 to 252.3 ps
+IR drop VDD / VSS                0.84% / 0.74%              0.85% / 0.74%
+Power, whole workload run        47.46 mW (8,136 ns)        48.92 mW (7,656 ns)
+Power, traffic window            not measured               55.29 mW (5,762 ns)
+================================ ========================== ==========================
+
+Budget 55.3 mW an instance at SS for release 3.0, 1.11 W for twenty instances. The sign-off's figure, 48.92 mW, averages the whole workload run, whose first 1,782 ns hold the reset, the register checks and the first snapshot, while no candidate flows. The traffic window, from the first accepted header to the last rate taken (1,782 to 7,544 ns, ``make traffic-window`` and ``make window-power``), is how an instance runs in the transcoder, which keeps it busy. In that window the memories draw 43.0 mW, the clock tree 5.57 mW, the flops 2.91 mW, the logic 3.81 mW, and leakage is 2.50 mW. A stream denser than the workload run draws more, because the memory clock pins follow the traffic: with every memory clocked on every cycle, the 18 pins alone would draw 18 x 2.69 pJ x 1.2 GHz = 58.1 mW. For release 2.0 the sign-off's 47.46 mW stands, and its traffic window has not been measured. All these figures are estimates, because the memories have typical-only views and stated power.
+
+At 833 ps a routed repair has no room: on release 2.0's layout it cost 21.6 ps of setup (``make eco-cost``). Release 3.0's repair stage therefore swaps cells between threshold voltages in place before anything else, and on run 31 one swap took setup from -0.8 ps to +3.5 ps with no wire changed.
+
 Release 2.0
 -----------
 
@@ -10,7 +32,7 @@ Release 2.0 gates the clock of each of the ten memories by the memory's own enab
 
 A routed repair on release 2.0's layout costs about half an hour and a new extraction. On a copy with a 10 ps hold margin (``make eco-cost``, run 26's record), the repair added or resized 21 cells and routed 461 nets, and the router changed most of the clock nets on its way, so the stage routed 682 of them again with the tree's non-default rule. Routing stayed clean, and setup fell from +39.2 ps to +17.6 ps at SS, so expect new timing views after such a repair.
 
-Earlier releases can be rebuilt from their commits: ``make release-1.0`` (commit d966e8a) and ``make release-1.1`` (commit 4d78ad7), each checked against its recorded DEF checksum.
+Earlier releases can be rebuilt from their commits: ``make release-1.0`` (commit d966e8a), ``make release-1.1`` (commit 4d78ad7) and ``make release-2.0`` (commit 3833db1), each checked against its recorded DEF checksum (release 1.1's only in its first and last eight digits).
 
 Placement and pins
 ------------------
@@ -51,13 +73,13 @@ Clocks and resets
 
 ``clk`` must come from the same balanced tree that clocks the quantizer and the comparator, with the macro's own insertion delay (at most 350 ps at SS) balanced against theirs. ``pclk`` is asynchronous to ``clk`` and may be stopped while no register access is made.
 
-In run 26 the timing models carry the clock tree path from the ``clk`` pin as 172.7 to 241.2 ps at SS and 112.8 to 156.0 ps at FF (rising edge), and ``pclk``'s as 96.6 to 109.5 ps at SS and 64.1 to 69.3 ps at FF. They cover every flop and memory clock pin, without derates, and ``make handoff-check`` finds them within 2 ps of the hand-off netlist timed with its SPEF. Balance the quantizer's and the comparator's clock against these values. The project's clock report gives 206.2 to 276.4 ps at SS (skew 70.2 ps), because it counts the driving cell that the sign-off constraints put on the ``clk`` port, which the models leave out for your own tree to supply.
+In run 31 (release 3.0) the timing models carry the clock tree path from the ``clk`` pin as 180.8 to 238.3 ps at SS and 115.7 to 161.2 ps at FF (rising edge), and ``pclk``'s as 96.4 to 108.9 ps at SS and 64.0 to 68.8 ps at FF (run 26, release 2.0: 172.7 to 241.2 and 112.8 to 156.0 ps for ``clk``). They cover every flop and memory clock pin, without derates, and ``make handoff-check`` finds them within 2 ps of the hand-off netlist timed with its SPEF. Balance the quantizer's and the comparator's clock against these values. The project's clock report gives 215.5 to 274.8 ps at SS in run 31 (skew 59.3 ps; run 26: 206.2 to 276.4 ps, 70.2 ps), because it counts the driving cell that the sign-off constraints put on the ``clk`` port, which the models leave out for your own tree to supply.
 
-Each memory clock pin is driven by its own clock gate (``ICGx6p67DC_ASAP7_75t_L``) placed beside the pin and fed from the net that clocks the nearest register clock gate. The memory pins are the earliest sinks of ``clk``, at 206.2 to 237.4 ps at SS in the project's clock report, against 215.0 to 276.4 ps at the flops, and their clock-pin slew is at most 26.4 ps at TT. Release 1.1 clocked them at about the same time through a buffer in the same place (217.7 ps at the earliest in run 16).
+Each memory clock pin is driven by its own clock gate (``ICGx6p67DC_ASAP7_75t_L``) placed beside the pin and fed from the net that clocks the nearest register clock gate. The memory pins are the earliest sinks of ``clk``, at 215.5 to 252.3 ps at SS in the project's clock report of run 31, against 216.9 to 274.8 ps at the flops, and their clock-pin slew is at most 26.3 ps at TT (run 26: 206.2 to 237.4 ps, against 215.0 to 276.4 ps, and 26.4 ps). Release 1.1 clocked them at about the same time through a buffer in the same place (217.7 ps at the earliest in run 16).
 
 Runs 13 to 15 wrote their models without reading the extracted parasitics back, so their clock tree paths (122.5 to 171.7 ps at SS in run 15) and their arcs lacked the wires. Do not use views from those runs.
 
-At FF, hold into the block from its input ports has at least 8.9 ps of slack with the port budgets of the constraints, and hold at the outputs at least 40.7 ps (``apb_prdata[5]``), in run 26. The block keeps 7.9 ps of hold at its worst internal endpoint and 14.2 ps at the memory pins, so a top level that times the block flat loses that margin first.
+At FF, hold into the block from its input ports has at least 10.3 ps of slack with the port budgets of the constraints, and hold at the outputs at least 39.9 ps (``apb_prdata[26]``), in run 31. The block keeps 5.4 ps of hold at its worst internal endpoint (a scan input) and 7.5 ps at the memory pins, so a top level that times the block flat loses that margin first. Release 2.0 kept 7.9 ps and 14.2 ps (run 26).
 
 ``rst_n`` is the ARESETn of the level, header, CDF and rate streams. When you assert it, the quantizer must restart at a candidate boundary, the entropy coder at a snapshot boundary, and the comparator must drop any rate that it has not taken. The master tables survive the reset, and the block accepts headers again as soon as its state mark says that the last snapshot was complete. ``presetn`` resets only the registers.
 
@@ -120,7 +142,7 @@ Time the top level in functional mode with ``bewick_cre_SS.lib`` and ``bewick_cr
 
 Time scan shift in the same way with ``bewick_cre_shift_SS.lib`` and ``bewick_cre_shift_FF.lib``, with your shift clocks on ``clk`` and ``pclk``. The shift models are written under ``bewick_cre_shift.sdc``, which holds ``scan_en`` at 1, so ``scan_en`` has no arc in them either. Every ``scan_in`` bit has setup and hold and every ``scan_out`` bit a clock to output, chains 0 to 14 on ``clk`` and chain 15 on ``pclk``. Each other port has the arcs that shift mode times, on the clock of its interface, and the clock tree paths are those of the functional models. Note that the shift views need a copy of the kit's clock gate Liberty, described below, and that a top level which times the block's netlist in shift mode needs it too.
 
-To time the block inside its neighbours, read ``bewick_cre.v`` with the ASAP7 and memory Liberty views, ``bewick_cre.spef`` and one of the two SDC files, in shift mode with the copy of the clock gate Liberty described below. The SDC files need nothing else: each input and output delay counts from the clock pin of the register nearest the mean clock arrival (``-reference_pin``), which is how the budgets below are defined. In run 26 the sign-off gives 39.2 ps of setup at SS, on a path from the write side's head pointer into the scanner. On a path from an input port the two differ by the clock port's driving cell. The hand-off SDC files have none, while the sign-off times ``clk`` through a ``BUFx2_ASAP7_75t_L`` driver, whose late delay on the way to the reference register and early delay on the capture clock differ by about 9 ps, and no reconvergence credit removes that, because the input delay counts from another register. That was the difference in run 15, whose worst path started at ``cdf_tvalid`` (26.5 against 18.8 ps). Take the sign-off's figure for the block alone.
+To time the block inside its neighbours, read ``bewick_cre.v`` with the ASAP7 and memory Liberty views, ``bewick_cre.spef`` and one of the two SDC files, in shift mode with the copy of the clock gate Liberty described below. The SDC files need nothing else: each input and output delay counts from the clock pin of the register nearest the mean clock arrival (``-reference_pin``), which is how the budgets below are defined. In run 31 the sign-off gives 3.5 ps of setup at SS at 833 ps, on a path inside lane 2 from ``context_base_select`` to ``terms_base`` (run 26, release 2.0 at 889 ps: 39.2 ps, from the write side's head pointer into the scanner). On a path from an input port the two differ by the clock port's driving cell. The hand-off SDC files have none, while the sign-off times ``clk`` through a ``BUFx2_ASAP7_75t_L`` driver, whose late delay on the way to the reference register and early delay on the capture clock differ by about 9 ps, and no reconvergence credit removes that, because the input delay counts from another register. That was the difference in run 15, whose worst path started at ``cdf_tvalid`` (26.5 against 18.8 ps). Take the sign-off's figure for the block alone.
 
 ASAP7 has a single set of extraction rules (``rcx_patterns.rules``, with one density model) and no rules for a slow or fast corner. The SPEF is therefore one extraction, to be read at both corners. In runs 13, 15 and 16 it is the same as the sign-off's own extraction apart from its header.
 
@@ -159,38 +181,38 @@ The script stops unless it finds the condition exactly once in every ICG cell. A
 Timing views
 ------------
 
-The port budgets count from the mean clock arrival at the port registers. The outside of the macro has 320 ps on the level and header interfaces, 355 ps on the rate port, 440 ps on the CDF stream, 356 ps on the scan ports and 2.5 ns on APB in functional mode, and 4 ns on every port in scan shift mode. The models of both modes are written without a driving cell on the clock ports, because a driver would add about 25 ps to every arc. ``flow/views.tcl`` stops if either SDC gives a clock port a driver.
+The port budgets count from the mean clock arrival at the port registers. The outside of the macro has 320 ps on the level and header interfaces, 355 ps on the rate port, 440 ps on the CDF stream, 40% of the period on the scan ports (333 ps at 833 ps, 356 ps for release 2.0) and 2.5 ns on APB in functional mode, and 4 ns on every port in scan shift mode. The models of both modes are written without a driving cell on the clock ports, because a driver would add about 25 ps to every arc. ``flow/views.tcl`` stops if either SDC gives a clock port a driver.
 
-``make handoff-check`` checks at SS that each model leaves the outside its mode's shares. A top level can balance the clock pin anywhere between the model's minimum and maximum clock tree path (``Lmin``, ``Lmax``), so the check takes the worse end for each direction. With ``P`` the period, ``U`` the setup uncertainty (30 ps), ``S`` the model's setup time and ``C`` its clock to output at 3 fF, the outside has ``P - U - S - Lmax`` on an input and ``P - U - (C - Lmin)`` on an output. OpenSTA, timing the model with an ideal clock, counts ``Lmin`` at capture and ``Lmax`` at launch, so a port passes when its slack against its share is at least ``Lmax - Lmin``. Run 26's functional model at SS gives, for the worst port of each interface (``make handoff-check``):
+``make handoff-check`` checks at SS that each model leaves the outside its mode's shares. A top level can balance the clock pin anywhere between the model's minimum and maximum clock tree path (``Lmin``, ``Lmax``), so the check takes the worse end for each direction. With ``P`` the period, ``U`` the setup uncertainty (30 ps), ``S`` the model's setup time and ``C`` its clock to output at 3 fF, the outside has ``P - U - S - Lmax`` on an input and ``P - U - (C - Lmin)`` on an output. OpenSTA, timing the model with an ideal clock, counts ``Lmin`` at capture and ``Lmax`` at launch, so a port passes when its slack against its share is at least ``Lmax - Lmin``. Run 31's functional model at SS, at 833 ps, gives for the worst port of each interface (``make handoff-check`` in the fresh clone of run 31's record):
 
 =========== ==== ===== ============ ================ ============= ==========
 Ports       Dir  Clock S or C (ps)  Lmin to Lmax     Outside (ps)  Share (ps)
 =========== ==== ===== ============ ================ ============= ==========
-``lvl_*``   in   clk   120.2        172.7 to 241.2   497.6         320
-``lvl_*``   out  clk   426.7        172.7 to 241.2   605.0         320
-``hdr_*``   in   clk   187.2        172.7 to 241.2   430.6         320
-``hdr_*``   out  clk   432.3        172.7 to 241.2   599.3         320
-``rate_*``  in   clk   199.1        172.7 to 241.2   418.7         355
-``rate_*``  out  clk   373.8        172.7 to 241.2   657.8         355
-``cdf_*``   in   clk   72.6         172.7 to 241.2   545.3         440
-``cdf_*``   out  clk   389.5        172.7 to 241.2   642.2         440
-``scan_in`` in   clk   -3.2         172.7 to 241.2   621.0         356
-``scan_in`` in   pclk  25.6         96.6 to 109.5    4,834.9       356
-``apb_*``   in   pclk  286.9        96.6 to 109.5    4,573.6       2,500
-``apb_*``   out  pclk  243.8        96.6 to 109.5    4,822.8       2,500
+``lvl_*``   in   clk   122.1        180.8 to 238.3   442.6         320
+``lvl_*``   out  clk   430.6        180.8 to 238.3   553.2         320
+``hdr_*``   in   clk   168.8        180.8 to 238.3   395.9         320
+``hdr_*``   out  clk   440.6        180.8 to 238.3   543.1         320
+``rate_*``  in   clk   149.3        180.8 to 238.3   415.3         355
+``rate_*``  out  clk   396.9        180.8 to 238.3   586.8         355
+``cdf_*``   in   clk   61.4         180.8 to 238.3   503.3         440
+``cdf_*``   out  clk   398.1        180.8 to 238.3   585.6         440
+``scan_in`` in   clk   26.2         180.8 to 238.3   538.5         333
+``scan_in`` in   pclk  27.7         96.4 to 108.9    4,833.4       333
+``apb_*``   in   pclk  272.3        96.4 to 108.9    4,588.8       2,500
+``apb_*``   out  pclk  236.1        96.4 to 108.9    4,830.3       2,500
 =========== ==== ===== ============ ================ ============= ==========
 
-A negative setup time means that the input may change after the clock edge at the pin, because the clock reaches the capturing register later than the data.
+The tightest interface is the header input, with 75.9 ps over its share, then the rate input (60.3 ps) and the CDF input (63.3 ps). Release 2.0's models, read at 833 ps, would have left the rate input only 7.7 ps. A negative setup time would mean that the input may change after the clock edge at the pin, because the clock reaches the capturing register later than the data.
 
-In scan shift mode both clocks have a 10 ns period and every port has a 4 ns share each way. On run 26's build, the SS shift model gives, for the worst port on each clock (``make handoff-check``):
+In scan shift mode both clocks have a 10 ns period and every port has a 4 ns share each way. On run 31's build, the SS shift model gives, for the worst port on each clock (``make handoff-check``):
 
 ===== ==== ================== ============ ================ ============= ==========
 Clock Dir  Worst port         S or C (ps)  Lmin to Lmax     Outside (ps)  Share (ps)
 ===== ==== ================== ============ ================ ============= ==========
-clk   in   ``rate_ready``     199.1        172.7 to 241.2   9,529.7       4,000
-clk   out  ``scan_out[13]``   455.6        172.7 to 241.2   9,687.1       4,000
-pclk  in   ``apb_paddr[11]``  286.9        96.6 to 109.5    9,573.6       4,000
-pclk  out  ``scan_out[15]``   250.0        96.6 to 109.5    9,816.6       4,000
+clk   in   ``hdr_size[4]``    168.8        180.8 to 238.3   9,562.9       4,000
+clk   out  ``scan_out[13]``   461.5        180.8 to 238.3   9,689.2       4,000
+pclk  in   ``apb_paddr[11]``  272.3        96.4 to 108.9    9,588.8       4,000
+pclk  out  ``scan_out[15]``   242.2        96.4 to 108.9    9,824.2       4,000
 ===== ==== ================== ============ ================ ============= ==========
 
 The input figures are the functional model's for the same ports. The kit's scan flops keep a setup and hold check on ``D`` without a condition beside the checks that depend on ``SE``, so shift mode also times the functional paths into them, and the sign-off does the same.

@@ -61,7 +61,7 @@ The stage found setup at -0.8 ps and hold at +5.4 ps on the flow's own extractio
 Sign-off
 --------
 
-``signoff run signoff/bewick_cre.toml --record`` on ``build/flow`` wrote ``runs/signoff.csv``. The same run in the fresh clone, before the record was written, passed every check but ``record`` (28 passed; ``record`` failed only because ``runs/signoff.csv`` still held release 2.0's period, power and setup, and ``lock`` was not applicable outside the project's workplace).
+``signoff run signoff/bewick_cre.toml --record`` on ``build/flow`` gave **SIGNOFF PASS** (29 passed; the lock compared; ``record`` not applicable while it writes) and wrote ``runs/signoff.csv`` (commit add1469). ``signoff run --release`` on the same build then gave **SIGNOFF PASS** with 30 checks passed and four not applicable (antenna, rebuilt, levels, faults), ``record`` among the passed. The same sign-off in the fresh clone's ``make signoff``, before the record was written, passed every check but ``record`` (28 passed; ``record`` failed only because ``runs/signoff.csv`` still held release 2.0's period, power and setup, and ``lock`` was not applicable outside the project's workplace).
 
 Excerpt (``build/signoff/full``):
 
@@ -92,3 +92,13 @@ Leakage (all cells)         2.51             2.52
 =========================== ================ ================
 
 The plan's estimate was about 50 mW: 24.5 mW that does not follow the clock and 24.5 mW of energy per cycle at 833 ps. The run draws 48.92 mW, because the SLVT share did not grow (no extra leakage) and the per-cycle part came to 24.4 mW. These figures are estimates, since the memories have typical-only views and stated power.
+
+In the traffic window of the workload run, from the first accepted header to the last rate taken (1,782.2 to 7,544.1 ns, ``make traffic-window``), the sign-off's power check with ``signoff/bewick_cre_window.toml`` (``make window-power``) gives 55.29 mW: memories 43.00, clock tree 5.57, sequential 2.91, combinational 3.81 mW, leakage 2.50 mW (318.6 nJ in 5,761.9 ns). The plan's estimate was up to about 58 mW.
+
+Hand-off and the project's checks
+---------------------------------
+
+In the fresh clone's ``make signoff``, the hand-off views were written at 833 ps and ``make handoff-check`` passed: every interface keeps its share, the header input with the least room (395.9 ps of outside against 320 ps), the rate input 415.3 against 355 ps, and the models' clock tree paths (180.8 to 238.3 ps for ``clk`` at SS) equal the netlist's. The project's checks on ``build/flow`` (``make check-clock check-clock-slew check-slvt check-clock-ndr``): insertion 274.8 ps and skew 59.3 ps, memory pins 215.5 to 252.3 ps, worst clock-pin slew 31.81 ps (26.34 ps at a memory pin), SLVT 9.90% (3,874 of 39,137 cells), 693 clock nets with their rule and none routed again. ``make check-equiv-release`` proved ``bewick_cre`` (127,121 ``$equiv`` cells), ``cre_apb``, ``cre_reduce`` and ``cre_status_crossing``, and its fault run failed on ``cre_apb`` as planned.
+
+.. image:: 31_release_3_0.png
+   :alt: Routed layout of run 31, cells coloured by unit, with the 18 memory clock gates ringed

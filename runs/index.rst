@@ -287,6 +287,46 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - 0
      - 6,196 (39,004 cells)
 
+   * - 28
+     - `28_release_3_0_trial`_
+     - 097bd5a
+     - release 3.0's first trial at 833 ps, to global routing: release 2.0's RTL and flow with the period's settings; detailed route stopped when the locked bench failed at 833 ps (R3.6)
+     - +2.2 (estimate)
+     - 0
+     - +9.9
+     - 0
+     - not run
+     - 6,221 (39,251 cells)
+   * - 29
+     - `29_status_crossing`_
+     - 14bd1cd (crossing only)
+     - the status crossing's fix, to global routing: ABC's new mapping put the lane-to-reduce class at -78.9 ps
+     - -78.9 (estimate)
+     - -333.8
+     - +10.0
+     - 0
+     - not run
+     - 6,219 (39,308 cells)
+   * - 30
+     - `30_reduce_sum`_
+     - not committed
+     - the segment sum as one addition, to global routing
+     - +5.0 (estimate)
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 6,230 (39,311 cells)
+   * - 31
+     - `31_release_3_0`_
+     - 14bd1cd, 673108c
+     - release 3.0: the segment sum as a three-level tree and a prefix adder; routed clean, one setup miss swapped to SLVT in place; SIGNOFF PASS with --record, 48.92 mW
+     - +3.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,207 (39,137 cells)
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
 .. _03_five_lanes: 03_five_lanes.rst
@@ -314,6 +354,10 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _25_release_1_1: 25_release_1_1.rst
 .. _26_release_2_0: 26_release_2_0.rst
 .. _27_release_2_0: 27_release_2_0.rst
+.. _28_release_3_0_trial: 28_release_3_0_trial.rst
+.. _29_status_crossing: 29_status_crossing.rst
+.. _30_reduce_sum: 30_reduce_sum.rst
+.. _31_release_3_0: 31_release_3_0.rst
 
 Releases 1.0 and 1.1
 --------------------
