@@ -327,6 +327,16 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - 0
      - 0
      - 6,207 (39,137 cells)
+   * - 32
+     - `32_release_3_0`_
+     - 673108c
+     - release 3.0 from an empty build: SIGNOFF PASS with run 31's figures, repaired DEF equal to run 31's to the sha256
+     - +3.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,207 (39,137 cells)
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
 .. _03_five_lanes: 03_five_lanes.rst
@@ -358,6 +368,7 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _29_status_crossing: 29_status_crossing.rst
 .. _30_reduce_sum: 30_reduce_sum.rst
 .. _31_release_3_0: 31_release_3_0.rst
+.. _32_release_3_0: 32_release_3_0.rst
 
 Releases 1.0 and 1.1
 --------------------

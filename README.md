@@ -23,7 +23,7 @@ The specification is `doc/plan.rst` (its section "The 1.2 GHz grade" covers this
 | Last issue to rate | at most 10 cycles; exactly 8 in the specification | 8 |
 | Placed cells | about 48,000, corrected to about 41,000 in the plan | 39,137 cells and 3,058 taps |
 
-Run 31 is the build that `make signoff` makes from commit 673108c (its stages up to global routing were rebuilt from that commit in an empty folder and matched to the checksum of the database). The sign-off figures were recorded on it with `signoff run --record` (`runs/signoff.csv`). Figures on paths that touch the memories rest on their typical-only timing views, and power and IR drop rest on the stated power of the memories added to their Liberty power. These figures are therefore estimates.
+Run 31 is the build of commit 673108c's sources, and run 32, a `make signoff` of that commit in a fresh clone from an empty folder, repeated it to the sha256 of the repaired DEF with the same sign-off figures. The sign-off figures were recorded on it with `signoff run --record` (`runs/signoff.csv`). Figures on paths that touch the memories rest on their typical-only timing views, and power and IR drop rest on the stated power of the memories added to their Liberty power. These figures are therefore estimates.
 
 ## Closed
 
@@ -31,15 +31,16 @@ Run 31 is the build that `make signoff` makes from commit 673108c (its stages up
 - The locked testbench passes unchanged at 833 ps on the RTL and on both netlists (the sign-off's `bench` and `gatesim`), with 231 and 7 cycles and latency 8. It reaches 99.7% coverage of lines and branches, and detects 30 of 30 mutants over all modules and 19 of 20 in control logic, as release 2.0 did.
 - Each RTL module changed since release 2.0 is proven equivalent to release 2.0's by Yosys, with the ID numbers and the reset term of the status crossing undone in the copies (`make check-equiv-release`, whose fault run fails): `cre_reduce` with no edit, and the top flat, which covers the whole block.
 - The flow goes from a clean checkout through synthesis to a routed and repaired block at release 2.0's floorplan, with ABC mapping for 833 ps. Failing setup endpoints are grouped by start unit, end unit and path class at each stage (`make endpoint-classes`, runs 28 to 31).
-- Release 3.0 is signed off on run 31's build: `signoff run --record` gave **SIGNOFF PASS** (29 passed, the lock compared, `record` writing `runs/signoff.csv`), and `signoff run --release` passed on the same build. Setup +3.5 ps at SS, hold +5.4 ps at FF, 48.92 mW on the whole workload run and 55.29 mW in its traffic window (`make window-power`). `frozen` keeps ports, pins, pin order and outline against release 1.0's floorplan database.
+- Release 3.0 is signed off. `make signoff` in a fresh clone of commit 673108c with `build/` empty (run 32) rebuilt every result and gave **SIGNOFF PASS** (29 passed, the lock not applicable outside the workplace), with a repaired DEF equal to run 31's to the sha256 (78d1bdac...33ed11e0b). On run 31's build `signoff run --record` gave **SIGNOFF PASS** (29 passed, the lock compared, `record` writing `runs/signoff.csv`), and `signoff run --release` passed on the same build. Setup +3.5 ps at SS, hold +5.4 ps at FF, 48.92 mW on the whole workload run and 55.29 mW in its traffic window (`make window-power`). `frozen` keeps ports, pins, pin order and outline against release 1.0's floorplan database.
 - The repair stage fixed the one routed setup miss (-0.8 ps) by a threshold-voltage swap in place, so no wire was routed again and all 693 clock nets keep the tree's wires and non-default rule (`make check-clock-ndr`).
 - The hand-off folder holds a manifest and the functional and scan shift models at 833 ps with extracted wires, and `make handoff-check` passes on it and fails on its faults.
 - The project's own checks cover the floorplan, scan shift on 16 chains, reset X, clock insertion and skew, clock-pin slew, SLVT share, clock-net rules, master-row writes, the expected ID and the equivalence with release 2.0. Each check has a planted fault.
+- `.ci/run` (the test command `make ci`) passed in a fresh clone of commit fb1709f with an empty `HOME`, in 12 minutes.
 - `make release-2.0` builds commit 3833db1 and fails unless its repaired DEF has the full sha256 of runs 26 and 27.
 
 ## Open
 
-- Run 32, `make signoff` of the final sources in a fresh clone from an empty folder, is described in its record with how far it got. Run 31's build was made in parts (record 31): its stages up to global routing were rebuilt in three folders with the same database checksum, and its detailed route ran once and was copied.
+- Run 31's build was made in parts (record 31): its stages up to global routing were rebuilt in three folders with the same database checksum, and its detailed route ran once and was copied. Run 32 then built every stage from an empty folder in a fresh clone and matched it; the project's checks of run 32 are given in its record as far as they ran before this commit.
 - Setup closes with 3.5 ps to spare, on one lane path whose capture flop is behind a clock gate clocked 52 ps before the launch flop. Every other setup endpoint has 10 ps or more. Hold at FF is +5.4 ps (scan), 2.5 ps less than release 2.0's, so a top level that times the block flat has less margin at the block's scan inputs.
 - The locked testbench's `reset_core` run, swept over every period from 0.700 to 1.000 ns, fails on release 3.0's RTL at 0.700 ns only ("rate tag taken ... 4 edges after rst_n fell"); release 2.0's RTL fails there too. It lies outside both grades and has not been analysed.
 - The repair stage still routes the whole block with the clock nets' rule off if a miss needs buffers or new sizes. Why the router changes held clock nets that it has no cause to touch (682 of 686 on release 2.0's copy, `make eco-cost`) has not been found; release 3.0 avoided the question by repairing in place.
