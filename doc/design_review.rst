@@ -186,7 +186,7 @@ Release 2.0 gates each memory clock pin with the enable of that pin (see the pla
 Review of release 3.0
 ---------------------
 
-Release 3.0 closes the same design at 833 ps (see the plan, section "The 1.2 GHz grade"). The change was reviewed against the requirements, the plan and release 2.0 (run 27). Rows R3.1 to R3.5 come from the review of the plan. Rows R3.6 and R3.7 were found while the release was built, by the locked testbench at 833 ps and by the failing-endpoint classes of the trial builds (``runs/28_release_3_0_trials.rst``).
+Release 3.0 closes the same design at 833 ps (see the plan, section "The 1.2 GHz grade"). The change was reviewed against the requirements, the plan and release 2.0 (run 27). Rows R3.1 to R3.5 come from the review of the plan. Rows R3.6 and R3.7 were found while the release was built, by the locked testbench at 833 ps and by the failing-endpoint classes of the trial builds (runs 28 to 31).
 
 .. list-table::
    :header-rows: 1
