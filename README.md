@@ -40,7 +40,7 @@ Run 31 is the build of commit 673108c's sources, and run 32, a `make signoff` of
 
 ## Open
 
-- Run 31's build was made in parts (record 31): its stages up to global routing were rebuilt in three folders with the same database checksum, and its detailed route ran once and was copied. Run 32 then built every stage from an empty folder in a fresh clone and matched it; the project's checks of run 32 are given in its record as far as they ran before this commit.
+- Run 31's build was made in parts (record 31): its stages up to global routing were rebuilt in three folders with the same database checksum, and its detailed route ran once and was copied. Run 32 then built every stage from an empty folder in a fresh clone, matched it, and passed the project's checks and the hand-off check with their fault runs.
 - Setup closes with 3.5 ps to spare, on one lane path whose capture flop is behind a clock gate clocked 52 ps before the launch flop. Every other setup endpoint has 10 ps or more. Hold at FF is +5.4 ps (scan), 2.5 ps less than release 2.0's, so a top level that times the block flat has less margin at the block's scan inputs.
 - The locked testbench's `reset_core` run, swept over every period from 0.700 to 1.000 ns, fails on release 3.0's RTL at 0.700 ns only ("rate tag taken ... 4 edges after rst_n fell"); release 2.0's RTL fails there too. It lies outside both grades and has not been analysed.
 - The repair stage still routes the whole block with the clock nets' rule off if a miss needs buffers or new sizes. Why the router changes held clock nets that it has no cause to touch (682 of 686 on release 2.0's copy, `make eco-cost`) has not been found; release 3.0 avoided the question by repairing in place.
