@@ -10,6 +10,7 @@
     "rtl/cre_clock_gate.sv",
     "rtl/cre_gather.sv",
     "rtl/cre_header_decode.sv",
+    "rtl/cre_id_cell.sv",
     "rtl/cre_ingress.sv",
     "rtl/cre_lane.sv",
     "rtl/cre_master_ram.sv",

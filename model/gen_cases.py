@@ -628,8 +628,17 @@ def case_reset_mark():
     return case
 
 
+def case_dense():
+    """Full 32x32 luma candidates back to back after one snapshot, for peak power."""
+    case = Case("dense", 111)
+    case.snapshot_phase()
+    add_full(case, 3, 0, 24)
+    return case
+
+
 CASES = [case_workload, case_sizes, case_backpressure, case_reset_core, case_reset_apb,
-         case_snapshots, case_invalid, case_extremes, case_hold_rule, case_reset_mark]
+         case_snapshots, case_invalid, case_extremes, case_hold_rule, case_reset_mark,
+         case_dense]
 
 
 def main():

@@ -241,6 +241,7 @@ module bewick_cre
   cre_scan_path u_scan_path (
     .clk                  (clk),
     .rst                  (core_reset),
+    .early_reset          (core_early_reset),
     .scan_en              (scan_en),
     .cand_valid           (cand_valid),
     .cand                 (cand),

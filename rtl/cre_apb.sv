@@ -32,10 +32,22 @@ module cre_apb
   localparam logic [11:0] ADDRESS_CONFIG = 12'h014;
   localparam logic [11:0] ADDRESS_ID = 12'h018;
 
-  // Identification: the block code, then the release's major and minor numbers
+  // Identification: the block code, then the release's major and minor numbers. Each bit of
+  // the release number comes from an ID cell, so that a metal-only change can set it.
   localparam logic [15:0] ID_BLOCK_CODE = 16'h0C2E;
   localparam logic [7:0] ID_MAJOR = 8'd3;
-  localparam logic [7:0] ID_MINOR = 8'd0;
+  localparam logic [7:0] ID_MINOR = 8'd1;
+  localparam logic [15:0] ID_RELEASE = {ID_MAJOR, ID_MINOR};
+
+  logic [15:0] id_release;
+
+  for (genvar index = 0; index < 16; index++) begin : gen_id
+    cre_id_cell #(
+      .VALUE (ID_RELEASE[index])
+    ) u_id_cell (
+      .id_bit (id_release[index])
+    );
+  end
 
   logic       pready_q;
   logic       write;
@@ -96,7 +108,7 @@ module cre_apb
         read_data = 32'(LANES);
       end
       ADDRESS_ID: begin
-        read_data = {ID_BLOCK_CODE, ID_MAJOR, ID_MINOR};
+        read_data = {ID_BLOCK_CODE, id_release};
       end
       default: begin
         unmapped = 1'b1;

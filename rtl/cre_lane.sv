@@ -179,19 +179,20 @@ module cre_lane
   end
 
   // Register the contexts
-  logic                         context_valid;
-  logic [BASE_CONTEXTS-1:0]     context_base_select;
-  logic [EOB_BASE_CONTEXTS-1:0] context_eob_select;
-  logic [RANGE_CONTEXTS-1:0]    context_range_select;
-  logic [1:0]                   context_symbol;
-  logic [2:0]                   context_range_groups;
-  logic [1:0]                   context_range_rest;
-  logic                         context_rest_used;
-  logic                         context_golomb_used;
-  logic [3:0]                   context_golomb_log;
-  logic                         context_sign_used;
-  logic                         context_dc;
-  logic                         context_lane_valid;
+  // context_base_select holds one copy of the base select for each entry k of the base row.
+  logic                          context_valid;
+  logic [3:0][BASE_CONTEXTS-1:0] context_base_select;
+  logic [EOB_BASE_CONTEXTS-1:0]  context_eob_select;
+  logic [RANGE_CONTEXTS-1:0]     context_range_select;
+  logic [1:0]                    context_symbol;
+  logic [2:0]                    context_range_groups;
+  logic [1:0]                    context_range_rest;
+  logic                          context_rest_used;
+  logic                          context_golomb_used;
+  logic [3:0]                    context_golomb_log;
+  logic                          context_sign_used;
+  logic                          context_dc;
+  logic                          context_lane_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -210,8 +211,14 @@ module cre_lane
     .gated_clk   (context_clock)
   );
 
+  // Copy k of the base select drives only the AND-OR of entry k of the base row, so that no
+  // select bit fans out to all four entries. The copies are equal registers, and keep stops
+  // synthesis from merging them into one.
+  (* keep *) always_ff @(posedge context_clock) begin
+    context_base_select <= {4{base_select}};
+  end
+
   always_ff @(posedge context_clock) begin
-    context_base_select <= base_select;
     context_eob_select <= eob_select;
     context_range_select <= range_select;
     context_symbol <= symbol;
@@ -233,9 +240,11 @@ module cre_lane
 
   always_comb begin
     base_row = '0;
-    for (int c = 0; c < BASE_CONTEXTS; c++) begin
-      if (context_base_select[c]) begin
-        base_row = base_row | base_costs[4 * c +: 4];
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < BASE_CONTEXTS; c++) begin
+        if (context_base_select[k][c]) begin
+          base_row[k] = base_row[k] | base_costs[4 * c + k];
+        end
       end
     end
     eob_row = '0;

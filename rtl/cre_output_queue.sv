@@ -5,6 +5,7 @@ module cre_output_queue
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  early_reset,
   input  logic                  scan_en,
 
   // entry taken at issue
@@ -33,7 +34,12 @@ module cre_output_queue
   logic [POINTER_BITS-1:0]                complete_pointer;
   logic [POINTER_BITS-1:0]                head_pointer;
   logic [POINTER_BITS:0]                  ready_count;
+  logic                                   rate_valid_q;
 
+  // The port drops rate_valid from the edge at which the synchronized reset first shows, like
+  // the ready outputs, so no rate leaves after the third edge after rst_n falls. A rate that
+  // does not leave then does not depart either.
+  assign rate_valid = rate_valid_q & ~early_reset;
   assign rate_depart = rate_valid && rate_ready;
 
   // Write the entries
@@ -77,14 +83,14 @@ module cre_output_queue
       complete_pointer <= '0;
       head_pointer <= '0;
       ready_count <= '0;
-      rate_valid <= 1'b0;
+      rate_valid_q <= 1'b0;
       rate_departed <= 1'b0;
     end else begin
       allocate_pointer <= allocate_pointer + POINTER_BITS'(allocate);
       complete_pointer <= complete_pointer + POINTER_BITS'(rate_write);
       head_pointer <= head_pointer + POINTER_BITS'(rate_depart);
       ready_count <= ready_count + (POINTER_BITS + 1)'(rate_write) - (POINTER_BITS + 1)'(rate_depart);
-      rate_valid <= (ready_count + (POINTER_BITS + 1)'(rate_write) - (POINTER_BITS + 1)'(rate_depart)) != '0;
+      rate_valid_q <= (ready_count + (POINTER_BITS + 1)'(rate_write) - (POINTER_BITS + 1)'(rate_depart)) != '0;
       rate_departed <= rate_depart;
     end
   end

@@ -5,6 +5,7 @@ module cre_scan_path
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      early_reset,
   input  logic                      scan_en,
 
   // decoded candidate
@@ -305,6 +306,7 @@ module cre_scan_path
   cre_output_queue u_output_queue (
     .clk           (clk),
     .rst           (rst),
+    .early_reset   (early_reset),
     .scan_en       (scan_en),
     .allocate      (cand_issue),
     .allocate_tag  (cand.tag),

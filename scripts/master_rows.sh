@@ -33,7 +33,7 @@ for tool in verilator make python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found on PATH"
 done
 for file in design.json tb/master_rows.sv models/fakeregfile_64x64.v models/fakeram_256x128.v models/fakeram_256x64.v \
-            models/icg_cell.v; do
+            models/icg_cell.v models/tie_cells.v; do
   [ -f "$file" ] || fail "$file missing"
 done
 
@@ -79,7 +79,7 @@ if [ "$fault" -eq 1 ]; then
   echo "master_rows: fault planted in $rtl_root/cre_builder.sv:"
   diff rtl/cre_builder.sv "$rtl_root/cre_builder.sv" | grep '^[<>]'
 fi
-sources=(models/fakeram_256x128.v models/fakeram_256x64.v models/fakeregfile_64x64.v models/icg_cell.v)
+sources=(models/fakeram_256x128.v models/fakeram_256x64.v models/fakeregfile_64x64.v models/icg_cell.v models/tie_cells.v)
 for file in "${rtl_files[@]}"; do
   sources+=("$rtl_root/${file#rtl/}")
 done

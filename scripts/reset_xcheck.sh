@@ -35,7 +35,7 @@ for tool in iverilog vvp timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found on PATH"
 done
 [ -f tests/reset_xcheck_tb.v ] || fail "tests/reset_xcheck_tb.v missing"
-for model in models/fakeregfile_64x64.v models/fakeram_256x128.v models/fakeram_256x64.v models/icg_cell.v; do
+for model in models/fakeregfile_64x64.v models/fakeram_256x128.v models/fakeram_256x64.v models/icg_cell.v models/tie_cells.v; do
   [ -f "$model" ] || fail "$model missing"
 done
 mkdir -p "$work" || fail "cannot create $work"
