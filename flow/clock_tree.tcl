@@ -153,6 +153,25 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
+# Give the clock rule the layers' own spacing on M1 to M3
+# Read back from a routed database, the rule's double spacing is applied to the tapered vias at
+# the clock pins (1,618 router markers on release 1.0's layout, make route-reload), which held
+# clock nets from every routed repair. The tree's wires run on M4 and above, where the rule
+# keeps its double spacing.
+set tech [[ord::get_db] getTech]
+set relaxed 0
+foreach rule [$block getNonDefaultRules] {
+  foreach layer_name {M1 M2 M3} {
+    set layer [$tech findLayer $layer_name]
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      $layer_rule setSpacing [$layer getSpacing]
+      incr relaxed
+    }
+  }
+}
+puts "cts: [llength [$block getNonDefaultRules]] clock rules, $relaxed of their M1 to M3 layer rules given the layer's spacing"
+
 # Keep the registers off the trunk
 # In run 15 the tree builder hung two registers straight on a level-3 buffer whose net also
 # feeds seven leaf buffers; the farther register sat 65 um from it, and its clock pin slewed
@@ -245,6 +264,18 @@ dict for {gate pin} $memory_gates {
 }
 detailed_placement
 
+# Fix the spare flops in place
+# The tree builder needs them free until now. They stay off the dont-touch list, because hold
+# repair then fails on a chain net that ends at one (RSZ-3009, no load left to buffer).
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare flops fixed"
+
 # Time with the built tree
 # Scan enable is released, so the chains' flop-to-flop paths get hold repair too.
 set ::clock_tree_built 1
@@ -256,9 +287,11 @@ report_slack "cts: before repair"
 report_cell_mix "after clock tree"
 
 # Repair setup at SS, then hold at FF
+# The setup margin is 15 ps, because global routing read about 20 ps less than placement wires
+# after the tree (run 33's first trial).
 # The hold margins are 12 ps at the flops and 23 ps at the macro pins, because the placement
 # estimate read up to 8.4 ps and 19.1 ps more hold there than the sign-off extraction in run 13.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 70
 tighten_macro_hold 11
 repair_hold 12 70
 detailed_placement

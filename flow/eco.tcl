@@ -54,7 +54,12 @@ proc finish_without_routing {} {
   file copy -force $flow_out/6_final.spef $flow_out/6_eco.spef
   exit
 }
-if {![report_violations "before repair"]} {
+# Setup room
+# The release keeps 10 ps of setup at every endpoint for a later metal-only change, so a path
+# below that is repaired by threshold voltage below, though only a real miss gets buffers.
+set setup_target 10.0
+set violated [report_violations "before repair"]
+if {!$violated && [sta::worst_slack_cmd max] * 1e12 >= $setup_target} {
   puts "eco: nothing to repair"
   finish_without_routing
 }
@@ -144,7 +149,7 @@ proc swap_vt_for_hold {margin setup_floor} {
         }
         dict set tried $name 1
         set inst [$block findInst $name]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [string match spare_* $name] || [[$inst getMaster] isBlock]} {
           continue
         }
         set old [[$inst getMaster] getName]
@@ -188,7 +193,6 @@ proc swap_vt_for_hold {margin setup_floor} {
 # A swap stays only if it raises the worst setup slack, keeps the worst hold slack at or above
 # the lower of the swap margin and its value before, and adds no slew or capacitance violation;
 # otherwise it is undone.
-set setup_target 3.0
 proc drives_clock {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -215,7 +219,7 @@ proc swap_vt_for_setup {target hold_margin} {
         }
         dict set tried $name 1
         set inst [$block findInst $name]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] ||
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [string match spare_* $name] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] ||
             [drives_clock $inst]} {
           continue
         }
@@ -251,7 +255,7 @@ proc swap_vt_for_setup {target hold_margin} {
 if {$hold_margin == 0} {
   set swaps [swap_vt_for_setup $setup_target $swap_margin]
   incr swaps [swap_vt_for_hold $swap_margin $swap_setup_floor]
-  if {$swaps > 0 && ![report_violations "after the threshold-voltage swaps"]} {
+  if {![report_violations "after the threshold-voltage swaps"]} {
     puts "eco: repaired without routing"
     finish_without_routing
   }

@@ -100,6 +100,7 @@ $(call flow_stamps,$(FLOW_TCL_STAGES)): $(FLOW_STAMPS)/%.md5: $(FLOW_ROOT)/flow/
 $(call flow_stamps,$(FLOW_TIMED_STAGES)): $(FLOW_SDC_FILES)
 $(call flow_stamps,eco): $(FLOW_ROOT)/flow/eco_common.tcl $(FLOW_ROOT)/flow/eco_route.py \
                                 $(FLOW_ROOT)/flow/corner_check.py
+$(call flow_stamps,repair_design): $(FLOW_ROOT)/flow/spares.tcl
 $(FLOW_STAMPS)/write_def.md5: $(FLOW_ROOT)/scripts/write_def.tcl
 $(FLOW_STAMPS)/layout_image.md5: $(FLOW_ROOT)/scripts/layout_image.py
 

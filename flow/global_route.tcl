@@ -26,10 +26,11 @@ estimate_parasitics -global_routing
 report_slack "grt: after global routing"
 
 # Repair what the routed wires broke
-# The incremental router follows every edit from here and routes the changed nets again.
+# The incremental router follows every edit from here and routes the changed nets again. The
+# setup margin of 12 ps keeps the 10 ps of room that a later metal-only change needs.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 12 -repair_tns 100 -max_utilization 70
 
 # Repair hold at FF
 # The hold margins are 10 ps at the flops and 19 ps at the macro pins, because the global-route

@@ -3,6 +3,10 @@
 source $::env(FLOW_ROOT)/flow/common.tcl
 read_db $flow_out/4_global.odb
 load_timing
+
+# Build the spare islands and gather the ID cells
+# Both are kept from every repair below, the tie repair included.
+source $::env(FLOW_ROOT)/flow/spares.tcl
 estimate_parasitics -placement
 
 # Buffer the ports
