@@ -42,16 +42,16 @@ endef
 .PHONY: checks checks-fault check-equiv-release check-equiv-release-fault check-reset-x check-reset-x-fault check-reset-x-scan check-reset-x-rtl check-scan check-scan-fault \
         check-scan-small check-scan-small-fault check-clock check-clock-fault check-clock-small check-clock-slew \
         check-clock-slew-fault check-clock-ndr check-clock-ndr-fault check-slvt check-slvt-fault check-master-rows check-master-rows-fault \
-        corner-check-test
+        check-reset-sweep check-reset-sweep-fault check-spares check-spares-fault check-id check-id-fault corner-check-test
 
-checks: check-equiv-release check-reset-x check-reset-x-scan check-scan check-clock check-clock-slew check-clock-ndr check-slvt check-master-rows
+checks: check-equiv-release check-reset-x check-reset-x-scan check-scan check-clock check-clock-slew check-clock-ndr check-slvt check-master-rows check-reset-sweep \
+        check-spares check-id
 
 checks-fault: check-equiv-release-fault check-reset-x-fault check-scan-fault check-clock-fault check-clock-slew-fault check-clock-ndr-fault check-slvt-fault \
-              check-master-rows-fault
+              check-master-rows-fault check-reset-sweep-fault check-spares-fault check-id-fault
 
-# Modules changed since release 2.0, each proven equivalent to the release's with the ID
-# constants set equal
-CHECK_EQUIV_RELEASE ?= 3833db12cbd05402170d9e018d2af363ffc93da0
+# Modules changed since release 3.0, each proven equivalent to that release's module
+CHECK_EQUIV_RELEASE ?= 673108ccabbab896722f1b9ccdfa5964768dc988
 
 check-equiv-release:
 	$(call check_run,equiv_release,$(CHECK_PIN) $(CHECK_ROOT)/scripts/equiv_release.sh --release $(CHECK_EQUIV_RELEASE) --work $(abspath $(CHECK_OUT))/equiv_release)
@@ -163,6 +163,42 @@ check-master-rows:
 
 check-master-rows-fault:
 	$(call check_fault,master_rows,$(CHECK_PIN) $(CHECK_ROOT)/scripts/master_rows.sh --fault --work $(abspath $(CHECK_OUT))/master_rows_fault,slot 13 holds)
+
+# Core reset over a range of core clock periods, on the bench's reset_core test
+# The fault run builds from release 3.0's rtl/ and models/ and runs on its tests/cases. Its output
+# queue clears rate_valid only at the fourth edge after rst_n falls, which the bench rejects at
+# 0.700 ns.
+CHECK_RESET_SWEEP_RELEASE ?= 673108ccabbab896722f1b9ccdfa5964768dc988
+CHECK_RESET_SWEEP_FAULT := 0.700 ns: FAIL (rate tag
+
+check-reset-sweep:
+	$(call check_run,reset_sweep,$(CHECK_PIN) $(CHECK_ROOT)/scripts/reset_sweep.sh --work $(abspath $(CHECK_OUT))/reset_sweep)
+
+check-reset-sweep-fault:
+	$(call check_fault,reset_sweep,$(CHECK_PIN) $(CHECK_ROOT)/scripts/reset_sweep.sh --fault --release $(CHECK_RESET_SWEEP_RELEASE) --work $(abspath $(CHECK_OUT))/reset_sweep_fault,$(CHECK_RESET_SWEEP_FAULT))
+
+# Spare islands and ID cells, once the clock tree has fixed the spare flops
+# The fault run moves an input of one spare gate onto the tie net of the next island, in
+# memory, so the database file is left as it was.
+CHECK_SPARE_DB ?= $(firstword $(wildcard $(CHECK_FLOW)/6_eco.odb) $(CHECK_FLOW)/5_2_cts.odb)
+CHECK_SPARES := CHECK_DB=$(CHECK_SPARE_DB) CHECK_SCAN_CHAINS=$(CHECK_SCAN_CHAINS)
+
+check-spares:
+	$(call check_run,spares,$(CHECK_SPARES) $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/check_spares.tcl)
+
+check-spares-fault:
+	$(call check_fault,spares,$(CHECK_SPARES) CHECK_FAULT=1 $(CHECK_OPENROAD) $(CHECK_ROOT)/scripts/check_spares.tcl,is not on the island tie net)
+
+# Release number wired by the ID cells, against the model
+# The hand-off netlist is read, or the repaired DEF if the views have not been written. The
+# fault run reads a copy in which the load of bit 0 has moved to the other cell of its pair.
+CHECK_ID_LAYOUT ?= $(firstword $(wildcard $(CHECK_FLOW)/views/bewick_cre.v) $(CHECK_FLOW)/6_eco.def)
+
+check-id:
+	$(call check_run,id_cells,$(CHECK_PIN) python3 $(CHECK_ROOT)/scripts/check_id.py $(CHECK_ID_LAYOUT))
+
+check-id-fault:
+	$(call check_fault,id_cells,$(CHECK_PIN) python3 $(CHECK_ROOT)/scripts/check_id.py $(CHECK_ID_LAYOUT) --fault $(CHECK_OUT)/id_cells_fault,does not match the model)
 
 # The ECO route's corner check on two small DEFs of its own, in CI: one whose corners keep the
 # rule, and one in which a held net's line end lies 4 nm above a routed net's via pad and 18 nm aside

@@ -1,26 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence of the RTL modules changed since a release
-#
-# For every file under rtl/ that differs from the release commit, each module in it is proven
-# equivalent to the release's module with Yosys (equiv_make, equiv_simple, equiv_induct,
-# equiv_status -assert). A file that the release does not have, or a module that it does not
-# define, fails. The log of each proof is kept in the work folder.
-#
-# Release 3.0's intended functional changes are undone in the copies first, and only these:
-#   - the ID register's release numbers: the release's copy gets the current ID_MAJOR and
-#     ID_MINOR (rtl/cre_apb.sv);
-#   - the status crossing sends no word while the synchronized core reset shows: the current
-#     copy loses the early_reset term of send and the early_reset port
-#     (rtl/cre_status_crossing.sv), and the top loses that port's connection (rtl/bewick_cre.sv).
-# Every other difference, such as the restructured segment sum of cre_reduce, must be proven.
-# Each module is proven flat, the top (and so the whole block) included.
-#
-# The clock gate cell model holds a latch, which async2sync turns into logic that SAT can read,
-# on both sides alike.
-#
-# Usage: equiv_release.sh [--fault] --release COMMIT --work DIR
-#   --fault  proves cre_apb alone and leaves the release's ID constants as they are, so the
-#            proof must fail
+# Equivalence to a release
 
 set -euo pipefail
 
@@ -41,6 +20,7 @@ if [ -z "$release" ] || [ -z "$work" ]; then
 fi
 command -v yosys >/dev/null || { echo "equiv: yosys not found" >&2; exit 1; }
 
+# Copy the release and the working tree
 root=$(cd "$(dirname "$0")/.." && pwd)
 git -C "$root" cat-file -e "$release^{commit}" || { echo "equiv: commit $release is not in this clone" >&2; exit 1; }
 rm -rf "$work"
@@ -48,8 +28,12 @@ mkdir -p "$work/release" "$work/current"
 git -C "$root" archive "$release" rtl models | tar -x -C "$work/release"
 cp -r "$root/rtl" "$root/models" "$work/current/"
 
-changed=$(cd "$root" && git diff --name-only "$release" -- rtl/ | grep '\.sv$' || true)
-# The fault run proves cre_apb alone, whose ID constants it leaves unequal.
+# List the changed and new RTL files
+changed=$(cd "$root" && { git diff --name-only "$release" -- rtl/; git ls-files --others --exclude-standard -- rtl/; } \
+  | grep '\.sv$' | sort -u || true)
+
+# Prove cre_apb alone in the fault run
+# Its release copy keeps the release's ID_MINOR, so the proof must fail.
 if [ $fault -eq 1 ]; then
   changed=rtl/cre_apb.sv
 fi
@@ -58,77 +42,144 @@ if [ -z "$changed" ]; then
   exit 0
 fi
 
-# The release's ID takes the current release numbers, unless this is the fault run
+# Edit one copy, checking that the edit took
+undo() {
+  local side=$1 file=$2 expression=$3 what=$4
+  local before
+  [ -f "$work/$side/$file" ] || { echo "equiv: $file is missing from the $side copy" >&2; exit 1; }
+  before=$(md5sum < "$work/$side/$file")
+  sed -i "$expression" "$work/$side/$file"
+  if [ "$(md5sum < "$work/$side/$file")" = "$before" ]; then
+    echo "equiv: $what not found in the $side copy of $file" >&2
+    exit 1
+  fi
+  echo "equiv: undone in the $side copy of $file: $what"
+}
+
+# Give the release the current ID numbers
 id_value() {
   sed -n "s/^ *localparam logic \[7:0\] $1 = \(8'd[0-9]*\);.*/\1/p" "$2"
 }
-if [ $fault -eq 0 ]; then
-  for name in ID_MAJOR ID_MINOR; do
-    value=$(id_value $name "$work/current/rtl/cre_apb.sv")
-    [ -n "$value" ] || { echo "equiv: no $name in rtl/cre_apb.sv" >&2; exit 1; }
-    sed -i "s/^\( *localparam logic \[7:0\] $name = \)8'd[0-9]*;/\1$value;/" "$work/release/rtl/cre_apb.sv"
-    [ "$(id_value $name "$work/release/rtl/cre_apb.sv")" = "$value" ] \
-      || { echo "equiv: could not set $name in the release's cre_apb.sv" >&2; exit 1; }
-  done
-fi
-
-# Undo the status crossing's reset term in the current copy, checking that each edit took
-undo() {
-  local file=$1 expression=$2 what=$3
-  local before
-  before=$(md5sum < "$work/current/$file")
-  sed -i "$expression" "$work/current/$file"
-  if [ "$(md5sum < "$work/current/$file")" = "$before" ]; then
-    echo "equiv: $what not found in $file" >&2
-    exit 1
+for name in ID_MAJOR ID_MINOR; do
+  value=$(id_value $name "$work/current/rtl/cre_apb.sv")
+  old=$(id_value $name "$work/release/rtl/cre_apb.sv")
+  [ -n "$value" ] && [ -n "$old" ] || { echo "equiv: no $name in rtl/cre_apb.sv" >&2; exit 1; }
+  if [ "$value" != "$old" ] && [ $fault -eq 0 ]; then
+    undo release rtl/cre_apb.sv "s/^\( *localparam logic \[7:0\] $name = \)8'd[0-9]*;/\1$value;/" \
+      "$name $old set to $value"
+  elif [ "$value" != "$old" ]; then
+    echo "equiv: fault run, so the release copy keeps $name = $old (current $value)"
   fi
-  echo "equiv: undone in the copy of $file: $what"
+done
+
+# Read the ID cells as their tie values
+# Each cre_id_cell then drives its bit of {ID_MAJOR, ID_MINOR}, as the release's constant did.
+[ -f "$work/current/models/tie_cells.v" ] || { echo "equiv: models/tie_cells.v is missing" >&2; exit 1; }
+echo "equiv: the current copy reads the ID cells' tie cells from models/tie_cells.v, so each ID bit is its constant"
+
+# Take early_reset back out of the rate port
+undo current rtl/cre_output_queue.sv 's/^  assign rate_valid = rate_valid_q & ~early_reset;$/  assign rate_valid = rate_valid_q;/' \
+  "the early_reset term of rate_valid"
+undo current rtl/cre_output_queue.sv '/^  input  logic  *early_reset,$/d' "the early_reset port"
+undo current rtl/cre_scan_path.sv '/^  input  logic  *early_reset,$/d' "the early_reset port"
+undo current rtl/cre_scan_path.sv '/^  cre_output_queue u_output_queue (/,/^  );/{/\.early_reset/d}' \
+  "the early_reset connection of u_output_queue"
+undo current rtl/bewick_cre.sv '/^  cre_scan_path u_scan_path (/,/^  );/{/\.early_reset/d}' \
+  "the early_reset connection of u_scan_path"
+
+sources() {
+  printf '%s ' "$1/rtl/cre_pkg.sv"
+  ls "$1"/rtl/*.sv "$1"/models/*.v | grep -v '/cre_pkg.sv$' | tr '\n' ' '
 }
-undo rtl/cre_status_crossing.sv 's/assign send = settled \&\& !early_reset \&\& /assign send = settled \&\& /' "the early_reset term of send"
-undo rtl/cre_status_crossing.sv '/^  input  logic        early_reset,$/d' "the early_reset port"
-undo rtl/bewick_cre.sv '/^  cre_status_crossing u_status_crossing (/,/^  );/{/\.early_reset/d}' "the early_reset connection of u_status_crossing"
+prepare="proc; flatten; memory; async2sync; opt_clean"
+
+# Merge the base select copies of each lane
+# This is the merge that keep stops in synthesis. It is sound because the four copies have the
+# same D, the same gated clock and no reset, so they are equal from their first load, and
+# opt_merge itself merges only cells with identical inputs. Before any load the copies are
+# never read with scan_en low: they reach the lane terms only through base_term, and the terms
+# clock is enabled by context_valid, which is low out of reset and is set by the same edge that
+# first loads the copies.
+base_select="w:*context_base_select %ci1 t:\$dff %i"
+merge="tee -q -o $work/merge_before.txt select -count $base_select; setattr -unset keep $base_select
+  opt_merge $base_select; opt_clean; tee -q -o $work/merge_after.txt select -count $base_select"
+echo "equiv: merged in the current copy: the four kept context_base_select registers of each lane into one"
+
+lanes=$(sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' "$work/current/rtl/cre_pkg.sv")
+[ -n "$lanes" ] || { echo "equiv: no LANES in rtl/cre_pkg.sv" >&2; exit 1; }
 
 failed=0
 for file in $changed; do
-  if [ ! -f "$work/release/$file" ]; then
-    echo "equiv: $file is not in release $release" >&2
-    failed=1
-    continue
-  fi
   modules=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$root/$file")
   [ -n "$modules" ] || { echo "equiv: no module in $file" >&2; failed=1; continue; }
+
+  # Accept a new module only inside a changed module, whose flat proof covers it
+  if [ ! -f "$work/release/$file" ]; then
+    for module in $modules; do
+      parents=$(cd "$root" && for other in $changed; do
+        [ -f "$work/release/$other" ] && grep -lE "^ *$module( |#|\(|$)" "$other" || true
+      done | tr '\n' ' ')
+      if [ -n "$parents" ]; then
+        echo "equiv: $module ($file) is new and is proven inside ${parents% }"
+      else
+        echo "equiv: $module ($file) is new and no changed module instantiates it: NOT proven"
+        failed=1
+      fi
+    done
+    continue
+  fi
+
   for module in $modules; do
-    log=$work/$module.log
-    # Every module of the RTL and the cell and memory models is read, so that the changed
-    # module's submodules elaborate.
-    sources() {
-      printf '%s ' "$1/rtl/cre_pkg.sv"
-      ls "$1"/rtl/*.sv "$1"/models/*.v | grep -v '/cre_pkg.sv$' | tr '\n' ' '
-    }
-    # read_slang elaborates a module's whole hierarchy into it, so the top's proof covers the
-    # whole block, the memories' models included, and takes about 15 minutes.
-    prepare="proc; flatten; memory; async2sync; opt_clean"
-    # cre_reduce has no default parameters: it gets those of its one instance in cre_scan_path.
-    parameters=""
-    if [ "$module" = cre_reduce ]; then
-      parameters="-G EOB_COST_BITS=15 -G LANE_COST_BITS=16 -G SUM_BITS=19"
-    fi
-    script="
-      read_slang $(sources "$work/release") --top $module $parameters; hierarchy -top $module; $prepare
-      rename $module gold; design -stash gold
-      read_slang $(sources "$work/current") --top $module $parameters; hierarchy -top $module; $prepare
-      rename $module gate; design -stash gate
-      design -copy-from gold -as gold gold; design -copy-from gate -as gate gate
-      equiv_make gold gate equiv; hierarchy -top equiv
-      equiv_simple -seq 5; equiv_induct -seq 5; equiv_status -assert"
-    if yosys -q -l "$log" -p "$script" >/dev/null 2>&1; then
-      echo "equiv: $module ($file) equivalent to release $release"
-      grep -E 'Found [0-9]+ \$equiv cells|Of those cells [0-9]+ are proven' "$log" | sed 's/^ */equiv:   /'
-    else
-      echo "equiv: $module ($file) NOT proven equivalent to release $release (log $log)"
-      grep -E 'unproven|ERROR|Error' "$log" | head -5 | sed 's/^ */equiv:   /'
-      failed=1
-    fi
+    # Prove each parameter set that the block instantiates
+    # cre_reduce and cre_lane have no default parameters.
+    case $module in
+      cre_reduce) parameter_sets=("EOB_COST_BITS=15 LANE_COST_BITS=16 SUM_BITS=19") ;;
+      cre_lane) parameter_sets=(); for ((lane = 0; lane < lanes; lane++)); do
+                  parameter_sets+=("LANE=$lane LANE_COST_BITS=16"); done ;;
+      *) parameter_sets=("") ;;
+    esac
+
+    for parameters in "${parameter_sets[@]}"; do
+      name=$module
+      if [ ${#parameter_sets[@]} -gt 1 ]; then
+        first=${parameters%% *}
+        name=${module}_${first/=/}
+      fi
+      what="$module ($file${parameters:+, $parameters})"
+      log=$work/$name.log
+      options=$(for parameter in $parameters; do printf -- '-G %s ' "$parameter"; done)
+      rm -f "$work/merge_before.txt" "$work/merge_after.txt"
+
+      # The top's proof covers the whole block, the memory models included, and takes the
+      # longest (about 15 minutes).
+      script="
+        read_slang $(sources "$work/release") --top $module $options; hierarchy -top $module; $prepare
+        rename $module gold; design -stash gold
+        read_slang $(sources "$work/current") --top $module $options; hierarchy -top $module; $prepare
+        $merge
+        rename $module gate; design -stash gate
+        design -copy-from gold -as gold gold; design -copy-from gate -as gate gate
+        equiv_make gold gate equiv; hierarchy -top equiv
+        equiv_simple -seq 5; equiv_induct -seq 5; equiv_status -assert"
+      if yosys -q -l "$log" -p "$script" >/dev/null 2>&1; then
+        before=$(grep -o '^[0-9]*' "$work/merge_before.txt")
+        after=$(grep -o '^[0-9]*' "$work/merge_after.txt")
+        if [ "$before" != $((4 * after)) ]; then
+          echo "equiv: $what merged $before base select registers into $after, not a quarter (log $log)"
+          failed=1
+          continue
+        fi
+        echo "equiv: $what equivalent to release $release"
+        if [ "$before" -gt 0 ]; then
+          echo "equiv:   $before context_base_select registers merged into $after"
+        fi
+        grep -E 'Found [0-9]+ \$equiv cells|Of those cells [0-9]+ are proven' "$log" | sed 's/^ */equiv:   /'
+      else
+        echo "equiv: $what NOT proven equivalent to release $release (log $log)"
+        grep -E 'unproven|ERROR|Error' "$log" | head -5 | sed 's/^ */equiv:   /'
+        failed=1
+      fi
+    done
   done
 done
 exit $failed
