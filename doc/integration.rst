@@ -166,7 +166,7 @@ Command                                                    ``bewick_cre_func.sdc
 ``arrival_max_rise`` at ``GCLK``                           66.9 ps                         -INF (fall 5,089.2 ps)
 ========================================================== =============================== ====================================================
 
-``report_clock_properties`` lists ``clk`` and ``pclk`` in both sessions (889 and 5,000 ps, and 10,000 ps each in shift mode), so the clock reaches the gate and only its rising arc is lost. Timed flat with the kit's Liberty and ``bewick_cre_shift.sdc``, 6,340 of the block's 6,935 register clock pins get no rising edge, and a shift model written that way lacks the arcs of 107 ports (``apb_prdata``, ``apb_pslverr``, ``rate_data``, 12 ``scan_in`` and 14 ``scan_out`` bits).
+``report_clock_properties`` lists ``clk`` and ``pclk`` in both sessions, so the clock reaches the gate and only its rising arc is lost. With release 3.0's hand-off SDC files it gives periods of 833 and 5,000 ps in functional mode and 10,000 ps for both clocks in shift mode. Timed flat with the kit's Liberty and ``bewick_cre_shift.sdc``, 6,340 of the block's 6,935 register clock pins get no rising edge, and a shift model written that way lacks the arcs of 107 ports (``apb_prdata``, ``apb_pslverr``, ``rate_data``, 12 ``scan_in`` and 14 ``scan_out`` bits).
 
 The shift views are therefore written with a copy of the kit's SEQ Liberty in which ``scripts/clock_gate_liberty.py`` removes the condition ``(ENA) + (!ENA * SE)`` from each ICG cell's CLK to GCLK arc and changes nothing else. ``flow/views.tcl`` writes the copy for its corner in ``build/flow/views/liberty`` at view time. With the copy, the rising edge reaches every register clock pin in shift mode, and every port but the unread inputs and ``scan_en`` has its arcs. A copy of the Liberty was chosen over constraints that keep the case analysis off the gates, because a top level can make the same copy for its own clock gates, and ``bewick_cre_shift.sdc`` stays the file that the sign-off reads.
 

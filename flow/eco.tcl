@@ -19,19 +19,6 @@ read_spef -corner ff $flow_out/6_final.spef
 # and route them, so that the cost of a routed repair can be measured on a block that needs none.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
 
-# Wires of a net as the database encodes them
-proc wire_signature {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
-  }
-  set items {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    lappend items [$wire getOpcode $index] [$wire getData $index]
-  }
-  return [join $items ,]
-}
-
 # Count what is left
 # The slack commands answer in seconds, so they are scaled to ps.
 proc report_violations {title} {
@@ -280,78 +267,23 @@ eco_legalize $before $restored
 eco_plain_fill
 set dropped [eco_drop_wires $before]
 
-# Route with every net a signal net
-# Unlike the ID register's few nets, a repair's buffers spread over the die, and with the other
-# nets held as special wires the router missed the corner rule against them and reported
-# end-of-line markers against them that the sign-off passes (runs 21 and 22). As signal nets the
-# router keeps every rule against them. Read back from the database, the clock nets' tapered
-# pin vias get their non-default rule's double spacing (1,618 markers on release 1.0, make
-# route-reload), so the rule comes off the nets that keep their wires for the route.
-# The clock nets whose wires the repair dropped keep their rule and are listed as routed with it.
-set rules {}
-set held_wires [dict create]
+# Route the dropped nets with every rule on
+# Every net stays a signal net and every clock net keeps its non-default rule. The rule has the
+# layers' own spacing on M1 to M3 (flow/clock_tree.tcl), so the router no longer reads the
+# tapered vias at the clock pins of the held nets as spacing markers, which made release 2.0's
+# repair turn the rule off. The clock nets whose wires the repair dropped are listed as routed
+# with their rule.
 set ndr_routed {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL"} {
-    continue
+foreach name $dropped {
+  if {[[$block findNet $name] getNonDefaultRule] ne "NULL"} {
+    lappend ndr_routed $name
   }
-  if {[$net getWire] eq "NULL"} {
-    lappend ndr_routed [$net getName]
-    continue
-  }
-  lappend rules [list $net $rule]
-  dict set held_wires [$net getName] [wire_signature $net]
-  $net setNonDefaultRule NULL
 }
-puts "eco: non-default rule taken off [llength $rules] routed nets for the route, kept on [llength $ndr_routed] dropped ones"
 global_route -end_incremental
 global_route -congestion_report_file $flow_out/reports/6_eco_congestion.rpt
 set_debug_level DRT report 1
 detailed_route -output_drc $flow_out/reports/6_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-
-# Route again with its rule each clock net that the router changed
-# With its rule off, a held clock net that the router rips up is routed again at the default
-# spacing. Each such net loses those wires and is routed once more with its rule on, and its
-# rule comes off again for the next round, so that its new tapered pin vias are not read back
-# against it. The rounds end when no net has changed since it was last routed with its rule.
-set ndr_round 0
-while 1 {
-  set changed {}
-  foreach pair $rules {
-    lassign $pair net rule
-    if {[wire_signature $net] ne [dict get $held_wires [$net getName]]} {
-      lappend changed $pair
-    }
-  }
-  puts "eco: [llength $changed] clock nets changed since they were routed with their rule"
-  if {[llength $changed] == 0} {
-    break
-  }
-  incr ndr_round
-  if {$ndr_round > 3} {
-    error "eco: clock nets still change after three routes with their rule"
-  }
-  foreach pair $changed {
-    lassign $pair net rule
-    odb::dbWire_destroy [$net getWire]
-    $net setNonDefaultRule $rule
-    if {[lsearch -exact $ndr_routed [$net getName]] < 0} {
-      lappend ndr_routed [$net getName]
-    }
-  }
-  detailed_route -output_drc $flow_out/reports/6_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-  foreach pair $changed {
-    lassign $pair net rule
-    dict set held_wires [$net getName] [wire_signature $net]
-    $net setNonDefaultRule NULL
-  }
-}
-foreach pair $rules {
-  lassign $pair net rule
-  $net setNonDefaultRule $rule
-}
-puts "eco: [llength $ndr_routed] clock nets routed with their rule, after $ndr_round more rounds"
+puts "eco: [llength $ndr_routed] clock nets routed with their rule"
 set handle [open $flow_out/6_eco_ndr_routed.txt w]
 puts $handle [join $ndr_routed "\n"]
 close $handle

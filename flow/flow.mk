@@ -63,7 +63,7 @@ endef
 flow_side_check = @test -s $@ -a ! $@ -ot $< \
                     || { echo "flow: $@ is missing or older than $<, so remove $(notdir $<) to run its stage again"; exit 1; }
 
-.PHONY: endpoint-classes synth floorplan pdn place flow-check flow-check-fault cts-gate-fault flow-image route-image route-markers route-reload feed-points flow-clean \
+.PHONY: endpoint-classes setup-room synth floorplan pdn place flow-check flow-check-fault cts-gate-fault flow-image route-image route-markers route-reload feed-points flow-clean \
         flow-adopt FORCE
 
 synth: $(FLOW_OUT)/1_synth.odb
@@ -185,12 +185,17 @@ cts-gate-fault: $(FLOW_OUT)/4_place.odb
 $(FLOW_OUT)/4_place.def $(FLOW_OUT)/5_3_grt.def: $(FLOW_OUT)/%.def: $(FLOW_OUT)/%.odb $(FLOW_STAMPS)/write_def.md5
 	DEF_STAGE=$* $(FLOW_ENV) $(FLOW_PIN) openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/write_def.tcl
 
-# The 18 memory clock gates are ringed.
+# The 18 memory clock gates, the spare islands (by their tie cells) and the ID cells are ringed.
 LAYOUT_MARK ?= u_(bank|master)\.u_[a-z]+_gate\.u_icg$$
 LAYOUT_MARK_LABEL ?= memory clock gate
+LAYOUT_MARK_2 ?= ^spare_[0-9]+_tie$$
+LAYOUT_MARK_2_LABEL ?= spare island
+LAYOUT_MARK_3 ?= ^u_apb\.gen_id
+LAYOUT_MARK_3_LABEL ?= ID cell
 
 $(FLOW_OUT)/%.png: $(FLOW_OUT)/%.def $(FLOW_STAMPS)/layout_image.md5
-	LAYOUT_MARK='$(LAYOUT_MARK)' LAYOUT_MARK_LABEL='$(LAYOUT_MARK_LABEL)' $(FLOW_PIN) $(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/scripts/layout_image.py $< $@
+	LAYOUT_MARK='$(LAYOUT_MARK)' LAYOUT_MARK_LABEL='$(LAYOUT_MARK_LABEL)' LAYOUT_MARK_2='$(LAYOUT_MARK_2)' \
+	  LAYOUT_MARK_2_LABEL='$(LAYOUT_MARK_2_LABEL)' LAYOUT_MARK_3='$(LAYOUT_MARK_3)' LAYOUT_MARK_3_LABEL='$(LAYOUT_MARK_3_LABEL)' $(FLOW_PIN) $(or $(PYTHON_EXE),python3) $(FLOW_ROOT)/scripts/layout_image.py $< $@
 
 flow-image: $(FLOW_OUT)/4_place.png
 
@@ -235,3 +240,15 @@ endpoint-classes: $(FLOW_OUT)/$(CLASS_STAGE).odb
 	  > $(FLOW_LOGS)/$(CLASS_STAGE)_classes.log 2>&1 || { tail -20 $(FLOW_LOGS)/$(CLASS_STAGE)_classes.log; exit 1; }
 	@grep '^endpoint classes' $(FLOW_LOGS)/$(CLASS_STAGE)_classes.log
 	@cat $(FLOW_OUT)/reports/$(CLASS_STAGE)_classes.rpt
+
+# Endpoints with room for a spliced spare gate, by capturing unit
+# Every setup endpoint at SS is listed, and those with at least 60 ps are counted.
+ROOM_STAGE ?= 6_eco
+
+setup-room: $(FLOW_OUT)/$(ROOM_STAGE).odb
+	@CLASS_DB=$< CLASS_PARASITICS=$(call class_parasitics,$(ROOM_STAGE)) CLASS_BELOW=1e9 \
+	  CLASS_OUT=$(FLOW_OUT)/reports/$(ROOM_STAGE)_room.rpt $(FLOW_ENV) $(FLOW_PIN) \
+	  openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) $(FLOW_ROOT)/scripts/endpoint_classes.tcl \
+	  > $(FLOW_LOGS)/$(ROOM_STAGE)_room.log 2>&1 || { tail -20 $(FLOW_LOGS)/$(ROOM_STAGE)_room.log; exit 1; }
+	@python3 $(FLOW_ROOT)/scripts/setup_room.py $(FLOW_OUT)/reports/$(ROOM_STAGE)_room.tsv \
+	  | tee $(FLOW_OUT)/reports/$(ROOM_STAGE)_room.txt

@@ -136,3 +136,20 @@ traffic-window:
 
 window-power:
 	$(SIGNOFF) run signoff/bewick_cre_window.toml --only power --out $(BUILD)/signoff/window -j 8
+
+# Peak power and IR drop on the dense case
+# dense-window prints the steady window of the dense run for signoff/bewick_cre_dense.toml.
+# Set DENSE_FLOW to read the layout of another build, such as a release's.
+.PHONY: dense-window dense-power
+DENSE_OUT ?= $(BUILD)/signoff/dense
+DENSE_FLOW ?=
+
+dense-window:
+	$(PYTHON) model/gen_cases.py --out tests/cases dense
+	scripts/traffic_window.sh --work $(abspath $(BUILD))/dense_window --test dense
+	$(PYTHON) scripts/dense_window.py $(abspath $(BUILD))/dense_window/run.vcd
+
+dense-power:
+	$(PYTHON) model/gen_cases.py --out tests/cases dense
+	$(SIGNOFF) run signoff/bewick_cre_dense.toml --only power,ir --out $(DENSE_OUT) -j 3 \
+	  $(if $(DENSE_FLOW),-D flow=$(DENSE_FLOW))

@@ -29,7 +29,15 @@ RELEASE_2_0_DEF_SHA256 := 5585f6f130719dfc8914221fa2acc2616e7db97a70454d6cdada07
 RELEASE_2_0_BUILD := $(abspath $(BUILD))/release_2.0
 RELEASE_2_0_SRC := $(RELEASE_2_0_BUILD)/src
 
-.PHONY: release-1.0 release-1.0-floorplan release-1.1 release-2.0 release-1.0-src release-1.1-src release-2.0-src
+# Release 3.0, the 1.2 GHz grade, signed off in run 31
+# Run 32's make signoff of the same commit in a fresh clone gave a repaired DEF with this sha256.
+RELEASE_3_0_COMMIT := 673108ccabbab896722f1b9ccdfa5964768dc988
+RELEASE_3_0_DEF_SHA256 := 78d1bdacda7b49d00467023c4a5f8a35b73a6700b5a2589b8a9631b33ed11e0b
+RELEASE_3_0_BUILD := $(abspath $(BUILD))/release_3.0
+RELEASE_3_0_SRC := $(RELEASE_3_0_BUILD)/src
+
+.PHONY: release-1.0 release-1.0-floorplan release-1.1 release-2.0 release-3.0 release-1.0-src release-1.1-src release-2.0-src \
+        release-3.0-src
 
 # Unpack a commit into a folder
 define release_unpack
@@ -47,6 +55,9 @@ release-1.1-src:
 
 release-2.0-src:
 	$(call release_unpack,$(RELEASE_2_0_COMMIT),$(RELEASE_2_0_SRC))
+
+release-3.0-src:
+	$(call release_unpack,$(RELEASE_3_0_COMMIT),$(RELEASE_3_0_SRC))
 
 # Run release 1.0's flow to the repaired database
 # Command-line settings of this make are kept from the release's make, so that it runs as it
@@ -91,3 +102,13 @@ release-2.0: release-2.0-src
 	@echo "$(RELEASE_2_0_DEF_SHA256)  6_eco.def" | (cd $(RELEASE_2_0_BUILD)/flow && sha256sum --check --quiet) \
 	  || { echo "release: 6_eco.def differs from release 2.0's ($(RELEASE_2_0_DEF_SHA256))"; exit 1; }
 	@echo "release: 6_eco.def matches release 2.0's"
+
+# Run release 3.0's flow, from synthesis, to its repaired database
+release-3.0: release-3.0-src
+	@echo "release: release 3.0 from $(RELEASE_3_0_COMMIT) in $(RELEASE_3_0_BUILD)"
+	@env -u MAKEFLAGS -u MFLAGS make --no-print-directory -C $(RELEASE_3_0_SRC) eco FLOW_BUILD=$(RELEASE_3_0_BUILD)/flow \
+	  $(RELEASE_SETTINGS)
+	@cd $(RELEASE_3_0_BUILD)/flow && sha256sum 6_eco.def | tee $(RELEASE_3_0_BUILD)/6_eco.def.sha256
+	@echo "$(RELEASE_3_0_DEF_SHA256)  6_eco.def" | (cd $(RELEASE_3_0_BUILD)/flow && sha256sum --check --quiet) \
+	  || { echo "release: 6_eco.def differs from release 3.0's ($(RELEASE_3_0_DEF_SHA256))"; exit 1; }
+	@echo "release: 6_eco.def matches release 3.0's"

@@ -364,16 +364,22 @@ for name, (master, box) in sorted(instances.items()):
     macro_count += 1
 print(f"image: {macro_count} macros")
 
-# Mark the cells that an ECO added
-# LAYOUT_MARK is a pattern of instance names. Each cell is a few pixels wide, so it gets a ring.
-mark_pattern = os.environ.get("LAYOUT_MARK", "")
-mark_label = os.environ.get("LAYOUT_MARK_LABEL", "marked")
-mark_shapes = layer(0xe00000, 0xe00000, 1, 2)
-marked = [box for name, (master, box) in instances.items() if mark_pattern and re.search(mark_pattern, name)]
-for box in marked:
-    centre = box.center()
-    mark_shapes.insert(db.Box(centre.x - 2 * step, centre.y - 2 * step, centre.x + 2 * step, centre.y + 2 * step))
-print(f"image: {len(marked)} cells marked")
+# Mark cells by name
+# LAYOUT_MARK is a pattern of instance names, and LAYOUT_MARK_2 and LAYOUT_MARK_3 give two more
+# sets, each with its own _LABEL. Each cell is a few pixels wide, so it gets a ring.
+mark_sets = []
+for suffix, colour in (("", 0xe00000), ("_2", 0x0050ff), ("_3", 0x00a000)):
+    mark_pattern = os.environ.get(f"LAYOUT_MARK{suffix}", "")
+    if not mark_pattern:
+        continue
+    mark_label = os.environ.get(f"LAYOUT_MARK{suffix}_LABEL", "marked")
+    mark_shapes = layer(colour, colour, 1, 2)
+    marked = [box for name, (master, box) in instances.items() if re.search(mark_pattern, name)]
+    for box in marked:
+        centre = box.center()
+        mark_shapes.insert(db.Box(centre.x - 2 * step, centre.y - 2 * step, centre.x + 2 * step, centre.y + 2 * step))
+    print(f"image: {len(marked)} cells marked as {mark_label}")
+    mark_sets.append((mark_label, len(marked), mark_shapes))
 
 # Draw the pins
 # A pin is narrower than a pixel, so each one gets a tick outside the die and each group a named bar.
@@ -417,8 +423,7 @@ entries += [(f"{label} ({100.0 * unit_counts[index] / total:.0f}%)", unit_shapes
             for index, (label, _, _) in enumerate(UNITS)]
 entries += [(f"no unit ({100.0 * neutral_total / total:.0f}%), fill, taps", neutral_shapes)]
 entries += [("SRAM macro", macro_shapes)]
-if marked:
-    entries += [(f"{mark_label} ({len(marked)} cells)", mark_shapes)]
+entries += [(f"{label} ({count} cells)", shapes) for label, count, shapes in mark_sets if count]
 entries += [("Pins by interface", None)]
 entries += [(label, pin_shapes[index]) for index, (label, _, _) in enumerate(INTERFACES)]
 for label, shapes in entries:

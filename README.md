@@ -83,6 +83,7 @@ You need Verilator, Icarus Verilog, Yosys, OpenROAD and KLayout on `PATH`, OpenR
 | `make release-1.0` | release 1.0 from commit d966e8a, checked against its sha256 |
 | `make release-1.1` | release 1.1 from commit 4d78ad7, checked against run 19's recorded sha256 |
 | `make release-2.0` | release 2.0 from commit 3833db1, checked against its full sha256 |
+| `make release-3.0` | release 3.0 from commit 673108c, checked against its full sha256 |
 | `make endpoint-classes CLASS_STAGE=5_3_grt` | failing setup endpoints by start unit, end unit and class at a stage |
 | `make check-equiv-release` | each RTL module changed since release 2.0 proven equivalent to it (about 15 minutes) |
 | `make traffic-window` / `make window-power` | the workload run's traffic window / the sign-off's power check in it |
