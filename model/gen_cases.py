@@ -636,9 +636,62 @@ def case_dense():
     return case
 
 
+def case_snapshot_count():
+    """Thirty-three snapshots after the core reset, so that both counts carry into bit 5."""
+    case = Case("snapshot_count", 112)
+    rng = case.rng
+
+    # phase 0: complete snapshot ahead of small candidates
+    case.snapshot_phase()
+    add_mixed(case, 4, codes=(0, 1, 5, 6))
+    case.add(1, rng.randint(1, 64), plane=0)
+    case.add(2, rng.randint(1, 64), plane=1)
+
+    # phases 1 to 32: short snapshots ending on beat 94, the last beat of set 3
+    # Every phase starts with an 8x8 luma header and ends on a 16x16 chroma one, so the hold
+    # rule keeps the chroma header back until the final beat and its 32 level beats run past
+    # the complete mark. The next snapshot then starts from IDLE, because the builder does not
+    # clear beat_index for a first beat taken in FINISH.
+    for _ in range(32):
+        values = snapshot_values(rng)
+        case.phase(shorten(snapshot_beats(rng, values), 94), kind="short")
+        case.add(1, rng.randint(1, 64), plane=0)
+        case.add(2, rng.randint(1, 64), plane=1)
+    return case
+
+
+def case_snapshot_burst():
+    """A complete snapshot, then four short snapshots back to back.
+
+    The case is left out of CASES, and scripts/snapshot_burst.sh compares its files with this
+    function instead.
+    """
+    case = Case("snapshot_burst", 113)
+    rng = case.rng
+
+    # phase 0: complete snapshot ahead of small candidates
+    case.snapshot_phase()
+    add_mixed(case, 4, codes=(0, 1, 5, 6))
+    case.add(2, rng.randint(1, 64), plane=1)
+    case.add(1, rng.randint(1, 64), plane=0)
+
+    # phases 1 to 4: short snapshots ending on beat 121, as in case_snapshots
+    # Phases 1 to 3 carry no candidates, so each first beat follows the previous final beat
+    # as soon as cdf_tready rises, which is in FINISH. The current builder keeps counting
+    # beat_index there, so snapshot 4 reaches index 389 on its beat 23 and the bench fails.
+    for _ in range(4):
+        values = snapshot_values(rng)
+        case.phase(shorten(snapshot_beats(rng, values), 121), kind="short")
+
+    # phase 4: two candidates on the tables of the last snapshot
+    case.add(1, rng.randint(1, 64), plane=0)
+    case.add(2, rng.randint(1, 64), plane=1)
+    return case
+
+
 CASES = [case_workload, case_sizes, case_backpressure, case_reset_core, case_reset_apb,
          case_snapshots, case_invalid, case_extremes, case_hold_rule, case_reset_mark,
-         case_dense]
+         case_dense, case_snapshot_count]
 
 
 def main():

@@ -321,6 +321,15 @@ foreach island $island_names {
     fail clock "$island has flops on both clk and pclk"
   }
   dict set island_clocks $island [lindex $clocks 0]
+
+  # List the island for the integration notes
+  set chains [lsort -integer -unique [lmap role {flop_0 flop_1} {
+    expr {[dict exists $cells $role] && [dict exists $chain_of [[dict get $cells $role] getName]] ?
+          [dict get $chain_of [[dict get $cells $role] getName]] : -1}
+  }]]
+  set tie_box [[dict get $cells tie] getBBox]
+  puts [format "check_spares: island %s at (%.1f, %.1f) um, flops on %s, chains %s" $island \
+    [expr {[$tie_box xMin] / double($dbu)}] [expr {[$tie_box yMin] / double($dbu)}] [lindex $clocks 0] [join $chains ,]]
 }
 puts "check_spares: cells, tie nets, scan enable, clocks and chains of each island checked"
 

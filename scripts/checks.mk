@@ -177,6 +177,17 @@ check-reset-sweep:
 check-reset-sweep-fault:
 	$(call check_fault,reset_sweep,$(CHECK_PIN) $(CHECK_ROOT)/scripts/reset_sweep.sh --fault --release $(CHECK_RESET_SWEEP_RELEASE) --work $(abspath $(CHECK_OUT))/reset_sweep_fault,$(CHECK_RESET_SWEEP_FAULT))
 
+# Four short snapshots back to back, on the bench's snapshot_burst test at the design period
+# This run fails on the current rtl/, because the builder does not clear beat_index for a first
+# beat taken in FINISH. It is kept out of checks until the builder is fixed. Set
+# CHECK_SNAPSHOT_BURST_RTL to run it on another copy of rtl/.
+CHECK_SNAPSHOT_BURST_RTL ?= $(CHECK_ROOT)/rtl
+
+.PHONY: bench-snapshot-burst
+
+bench-snapshot-burst:
+	$(call check_run,snapshot_burst,$(CHECK_PIN) $(CHECK_ROOT)/scripts/snapshot_burst.sh --rtl $(CHECK_SNAPSHOT_BURST_RTL) --work $(abspath $(CHECK_OUT))/snapshot_burst)
+
 # Spare islands and ID cells, once the clock tree has fixed the spare flops
 # The fault run moves an input of one spare gate onto the tie net of the next island, in
 # memory, so the database file is left as it was.
