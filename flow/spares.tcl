@@ -244,6 +244,8 @@ set clock_nets [dict create clk [[$block findBTerm clk] getNet] pclk [[$block fi
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set widths [lmap cells $spare_rows {row_width $cells}]
 set island_count 0
+set kept_cells {}
+set kept_nets {}
 set spare_count 0
 foreach island [lsort -index 1 -integer [lsort -index 0 -integer $islands]] {
   lassign $island x y clock
@@ -265,7 +267,7 @@ foreach island [lsort -index 1 -integer [lsort -index 0 -integer $islands]] {
     set master_name [[$inst getMaster] getName]
     if {[string match TIELO* $master_name]} {
       [$inst findITerm L] connect $tie_net
-      set_dont_touch [get_cells [$inst getName]]
+      lappend kept_cells [$inst getName]
       incr spare_count
       continue
     }
@@ -284,15 +286,26 @@ foreach island [lsort -index 1 -integer [lsort -index 0 -integer $islands]] {
         $iterm connect $tie_net
       }
     }
-    set_dont_touch [get_cells [$inst getName]]
+    lappend kept_cells [$inst getName]
     incr spare_count
   }
-  set_dont_touch [get_nets [$tie_net getName]]
+  lappend kept_nets [$tie_net getName]
   puts [format "spares: %s at (%.1f, %.1f) um, %d cells, flops on %s" $prefix \
     [expr {$start / double($dbu)}] [expr {[[[lindex $rows 0] getBBox] yMin] / double($dbu)}] [llength $placed] $clock]
   incr island_count
 }
 puts "spares: $island_count islands, $spare_count spare gates, ties and flops"
+
+# Connect the supplies, then keep the gates and ties
+# The database refuses a connection to a dont-touch cell, so the later stages' global_connect
+# would leave their supply pins on no net.
+global_connect
+foreach name $kept_cells {
+  set_dont_touch [get_cells $name]
+}
+foreach name $kept_nets {
+  set_dont_touch [get_nets $name]
+}
 
 # Gather the ID cells beside the APB block
 # Synthesis leaves each bit's pair wherever its one load pulls it, and the idle half anywhere.

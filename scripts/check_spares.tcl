@@ -215,6 +215,12 @@ foreach island $island_names {
     if {![string match flop_* $role] && ![$inst isDoNotTouch]} {
       fail dont_touch "$name is not dont_touch"
     }
+    foreach supply {VDD VSS} {
+      set iterm [$inst findITerm $supply]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $supply} {
+        fail supply "$name/$supply is not on the $supply net"
+      }
+    }
     set box [box_of $inst]
     foreach macro $macro_boxes {
       if {[overlaps $box $macro]} {
