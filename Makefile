@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/bewick_cre.toml
 
 RTL := rtl/cre_pkg.sv $(filter-out rtl/cre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-MODELS := models/fakeregfile_64x64.v models/fakeram_256x128.v models/fakeram_256x64.v models/icg_cell.v
+MODELS := models/fakeregfile_64x64.v models/fakeram_256x128.v models/fakeram_256x64.v models/icg_cell.v models/tie_cells.v
 
 .PHONY: all ci model-test cases lint bench early signoff
 
@@ -59,3 +59,4 @@ include flow/backend.mk
 include flow/views.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/rehearsal.mk
