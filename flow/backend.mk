@@ -62,10 +62,9 @@ $(FLOW_OUT)/6_eco.def $(FLOW_OUT)/6_eco.spef: $(FLOW_OUT)/6_eco.odb
 
 # Cost of a routed repair
 # The stage above repairs with buffers only where hold or setup is missed. On a copy of its
-# start, a hold margin of ECO_COST_MARGIN ps makes it insert hold buffers and route them. The
-# default lies 2.1 ps above release 1.1's worst hold slack (+7.9 ps at FF). The repair finds 26
-# endpoints below it, in the tables, scanner, reduce tree, lanes, ingress and write side, so
-# the buffers spread over the die as a late hold miss would.
+# start, a hold margin of ECO_COST_MARGIN ps makes it insert hold buffers and route them, so
+# the buffers spread over the die as a late hold miss would. The wires of every net are then
+# compared with the start's, and a net routed again that the repair did not list fails it.
 ECO_COST_MARGIN ?= 10
 ECO_COST_OUT := $(FLOW_OUT)/eco_cost
 
@@ -76,6 +75,10 @@ eco-cost: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef $(FLOW_STAMPS)/eco.md
 	@ECO_HOLD_MARGIN=$(ECO_COST_MARGIN) $(subst FLOW_OUT=$(FLOW_OUT),FLOW_OUT=$(ECO_COST_OUT),$(ROUTE_OPENROAD)) \
 	  $(FLOW_ROOT)/flow/eco.tcl > $(ECO_COST_OUT)/logs/6_eco.log 2>&1 || { tail -30 $(ECO_COST_OUT)/logs/6_eco.log; exit 1; }
 	@grep -E '^eco: |stage time' $(ECO_COST_OUT)/logs/6_eco.log
+	@echo "flow: nets routed again by the repair, by the geometry of their wires"
+	@set -o pipefail; python3 $(FLOW_ROOT)/scripts/net_changes.py --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --expected $(ECO_COST_OUT)/6_eco_routed.txt --check-held $(FLOW_OUT)/6_final.def $(ECO_COST_OUT)/6_eco.def \
+	  | tee $(ECO_COST_OUT)/6_eco_changes.txt
 
 # Stream out
 # The .lyt names its LEFs relative to the DEF's folder, so it is written beside the DEF.

@@ -267,47 +267,26 @@ eco_legalize $before $restored
 eco_plain_fill
 set dropped [eco_drop_wires $before]
 
-# Route the dropped nets with every rule on
-# Every net stays a signal net and every clock net keeps its non-default rule. The rule has the
-# layers' own spacing on M1 to M3 (flow/clock_tree.tcl), so the router no longer reads the
-# tapered vias at the clock pins of the held nets as spacing markers, which made release 2.0's
-# repair turn the rule off. The clock nets whose wires the repair dropped are listed as routed
-# with their rule.
+# Route only the dropped nets
+# Routed with every net a signal net, the router also rips up and reroutes nets that the repair
+# did not touch, clock trunks among them (on release 2.0's layout it changed 682 of 686 held
+# clock nets). Every other net is therefore held as fixed wires while the dropped nets are
+# routed in sessions of their own (eco_route), and a held net that the router leaves a marker
+# against is routed again in the next round. Every clock net keeps its non-default rule, and
+# those routed again are listed.
+global_route -end_incremental
+set handle [open $flow_out/6_eco_dropped.txt w]
+puts $handle [join $dropped "\n"]
+close $handle
+eco_route 6_eco
 set ndr_routed {}
-foreach name $dropped {
-  if {[[$block findNet $name] getNonDefaultRule] ne "NULL"} {
+foreach name [lsort -unique [split [string trim [read_file $flow_out/6_eco_routed.txt]]]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
     lappend ndr_routed $name
   }
 }
-global_route -end_incremental
-global_route -congestion_report_file $flow_out/reports/6_eco_congestion.rpt
-set_debug_level DRT report 1
-detailed_route -output_drc $flow_out/reports/6_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 puts "eco: [llength $ndr_routed] clock nets routed with their rule"
 set handle [open $flow_out/6_eco_ndr_routed.txt w]
 puts $handle [join $ndr_routed "\n"]
 close $handle
-
-# Stop on any marker that the router left
-set left [regexp -all {violation type:} [read_file $flow_out/reports/6_eco_drc.rpt]]
-if {$left > 0} {
-  error "eco: the router left $left markers (see reports/6_eco_drc.rpt)"
-}
-write_db $flow_out/6_eco.odb
-write_def $flow_out/6_eco.def
-
-# Check the corner spacing of the routed nets
-set handle [open $flow_out/6_eco_routed.txt w]
-puts $handle [join $dropped "\n"]
-close $handle
-if {[catch {
-  exec python3 $flow_root/flow/corner_check.py $flow_out/6_eco.def \
-    $platform_dir/lef/asap7_tech_1x_201209.lef $flow_out/6_eco_routed.txt \
-    $flow_out/reports/6_eco_corners.txt >@ stdout 2>@ stderr
-} message]} {
-  error "eco: the corner check failed on 6_eco.def: $message"
-}
-
-# Extract and report
-exec env ECO_ROUTE_OUT=6_eco ECO_ROUTE_STEP=finish \
-  openroad -python -no_splash -exit $flow_root/flow/eco_route.py >@ stdout 2>@ stderr

@@ -193,13 +193,14 @@ proc read_file {path} {
 # The last session writes the SPEF and the reports of stage NAME, beside its database and DEF.
 proc eco_route {name} {
   global flow_out flow_root platform_dir
-  set rounds 4
+  set rounds 6
   pin_access
   write_db $flow_out/${name}_placed.odb
   write_def $flow_out/${name}_placed.def
   set routed $flow_out/${name}_routed.txt
   set rip $flow_out/${name}_rip.txt
   set keepout $flow_out/${name}_keepout.txt
+  set marked $flow_out/${name}_marked.txt
   foreach path [list $routed $rip $keepout] {
     close [open $path w]
   }
@@ -209,27 +210,45 @@ proc eco_route {name} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set target ${name}_round$round
     lappend temporary $target
-    exec env ECO_ROUTE_IN=$source ECO_ROUTE_OUT=$target ECO_ROUTE_RIP=$rip \
-      ECO_ROUTE_KEEPOUT=$keepout ECO_ROUTE_ROUTED=$routed \
-      openroad -python -no_splash -exit $flow_root/flow/eco_route.py >@ stdout 2>@ stderr
+    file delete $marked
+    set route_status [catch {
+      exec env ECO_ROUTE_IN=$source ECO_ROUTE_OUT=$target ECO_ROUTE_RIP=$rip \
+        ECO_ROUTE_KEEPOUT=$keepout ECO_ROUTE_ROUTED=$routed ECO_ROUTE_MARKED=$marked \
+        openroad -python -no_splash -exit $flow_root/flow/eco_route.py >@ stdout 2>@ stderr
+    } message options]
+    if {$route_status != 0 && ([lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" ||
+                               [lindex [dict get $options -errorcode] end] != 3)} {
+      error "eco: the route of $target failed: $message"
+    }
     set report $flow_out/reports/${target}_corners.txt
     set status [catch {
       exec python3 $flow_root/flow/corner_check.py $flow_out/$target.def \
         $platform_dir/lef/asap7_tech_1x_201209.lef $routed $report >@ stdout 2>@ stderr
     } message options]
-    if {$status == 0} {
+    if {$status == 0 && $route_status == 0} {
       break
     }
-    set code [lindex [dict get $options -errorcode] end]
-    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 1} {
-      error "eco: the corner check could not run on $target: $message"
+    if {$status != 0} {
+      set code [lindex [dict get $options -errorcode] end]
+      if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 1} {
+        error "eco: the corner check could not run on $target: $message"
+      }
     }
     if {$round == $rounds} {
-      error "eco: corner-spacing violations are left after $rounds rounds (see $report)"
+      error "eco: router markers or corner-spacing violations are left after $rounds rounds (see reports/${target}_*)"
     }
     set nets [dict create]
+    if {$route_status != 0} {
+      foreach net [split [string trim [read_file $marked]] "\n"] {
+        dict set nets $net 1
+      }
+      puts "eco: round $round left router markers on [dict size $nets] nets, which go round again"
+    }
     set seen_now [dict create]
     set boxes [open $keepout a]
+    if {$status == 0} {
+      close [open $report w]
+    }
     foreach line [split [string trim [read_file $report]] "\n"] {
       lassign $line layer net other x y other_x other_y x1 y1 x2 y2
       dict set nets $net 1

@@ -149,13 +149,29 @@ tcl(f"global_route -congestion_report_file {flow_out}/reports/{target}_congestio
 tcl(f"detailed_route -no_pin_access -output_drc {flow_out}/reports/{target}_drc.rpt "
     f"-droute_end_iter {os.environ['ROUTE_ITERATIONS']} -drc_report_iter_step 5 -verbose 1")
 
-# Stop on any marker that the router left
+# Name the nets at any marker that the router left
 # The corner check sees only corner spacing, and a repair routed this way left 10 end-of-line
-# and spacing markers against held nets after the router's last pass (run 23).
+# and spacing markers against held nets after the router's last pass (run 23). When the caller
+# names a file in ECO_ROUTE_MARKED, the nets at each marker are written there, to be routed
+# again as signal nets in its next round, and the session ends with status 3 once the result
+# is written; otherwise a marker stops the session.
 with open(f"{flow_out}/reports/{target}_drc.rpt") as handle:
-    left = handle.read().count("violation type:")
+    markers = handle.read()
+left = markers.count("violation type:")
+marked = set()
 if left:
-    raise SystemExit(f"eco: the router left {left} markers in {target} (see reports/{target}_drc.rpt)")
+    if not os.environ.get("ECO_ROUTE_MARKED"):
+        raise SystemExit(f"eco: the router left {left} markers in {target} (see reports/{target}_drc.rpt)")
+    for sources in re.findall(r"srcs:(.*)", markers):
+        for source in sources.split():
+            if source.startswith("net:") and source[4:] not in ("VDD", "VSS"):
+                marked.add(source[4:])
+    if not marked:
+        raise SystemExit(f"eco: the router left {left} markers in {target} on no signal net")
+    with open(os.environ["ECO_ROUTE_MARKED"], "w") as handle:
+        handle.writelines(f"{name}\n" for name in sorted(marked))
+    print(f"eco: the router left {left} markers on {len(marked)} nets, which are routed again next round",
+          flush=True)
 
 # Put the held nets' wires back, and check them and every other net
 changed = 0
@@ -177,3 +193,5 @@ if changed or unrouted:
 # Write the database and the DEF
 tcl(f"write_db {flow_out}/{target}.odb")
 tcl(f"write_def {flow_out}/{target}.def")
+if marked:
+    raise SystemExit(3)

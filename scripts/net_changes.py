@@ -596,6 +596,8 @@ def main():
     parser.add_argument("--clock-nets", action="store_true", help="list the rerouted clock nets")
     parser.add_argument("--check-held", action="store_true",
                         help="exit with 1 if a net whose connections are the same has other wiring")
+    parser.add_argument("--expected", help="file of the nets that the change routes, one a line; the others "
+                                           "rerouted are counted, and --check-held fails on them")
     parser.add_argument("--self-test", action="store_true", help="run the script's own test on tiny DEFs")
     arguments = parser.parse_args()
     if arguments.self_test:
@@ -608,6 +610,22 @@ def main():
         print(f"net changes: cannot compare: {error}", file=sys.stderr)
         return 2
     report(result, arguments.list, arguments.clock_nets)
+    if arguments.expected:
+        try:
+            with open(arguments.expected) as handle:
+                expected = {line.strip().replace("\\", "") for line in handle if line.strip()}
+        except OSError as error:
+            print(f"net changes: cannot read {arguments.expected}: {error.strerror}", file=sys.stderr)
+            return 2
+        outside = [name for name in result["rerouted"] if name.replace("\\", "") not in expected]
+        clock = [name for name in outside if name in result["clock"]]
+        print(f"net changes: {len(expected)} nets expected, {len(outside)} other nets rerouted "
+              f"({len(outside) - len(clock)} signal, {len(clock)} clock)")
+        for name in outside:
+            print(f"unexpected {'clock' if name in result['clock'] else 'signal'} {name}")
+        if arguments.check_held and outside:
+            return 1
+        return 0
     if arguments.check_held:
         held = [name for name in result["rerouted"] if name not in result["reconnected"]]
         if held:
