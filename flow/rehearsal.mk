@@ -56,8 +56,9 @@ rehearsal:
 	  $(REHEARSAL_DIR)/7_rehearsal.def | tee $(REHEARSAL_DIR)/7_rehearsal_changes.txt
 
 # Judge the rehearsal in a sign-off folder of its own
+# The locked goals need the figures of bench, placement and power, so those checks run too.
 rehearsal-signoff:
-	$(REHEARSAL_PIN) $(SIGNOFF) run signoff/bewick_cre_rehearsal.toml --only frozen,goals,routing,slack,drc,lvs \
+	$(REHEARSAL_PIN) $(SIGNOFF) run signoff/bewick_cre_rehearsal.toml --only frozen,goals,routing,slack,drc,lvs,bench,placement,power \
 	  --out $(BUILD)/signoff/rehearsal -D flow=$(REHEARSAL_OUT) -j $(REHEARSAL_THREADS)
 
 # Splice two spare buffers into setup paths of another copy, and time them before and after

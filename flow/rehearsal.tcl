@@ -35,6 +35,23 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+proc half_perimeter {net} {
+  set points [concat [lmap iterm [$net getITerms] {centre [$iterm getBBox]}] \
+                [lmap bterm [$net getBTerms] {centre [$bterm getBBox]}]]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # Read the timing at SS as the flow does
 # Both corners are loaded, and each reads the extracted SPEF of the database.
 if {$change ne "id"} {
@@ -57,7 +74,7 @@ if {$change eq "timing"} {
   puts $report "Spliced-gate rehearsal at SS\n"
   puts $report [format "%-8s %-60s %-10s %8s %8s %8s %8s" path endpoint spare "wire um" "before" "after" "cost"]
   foreach plan $plans {
-    lassign $plan kind endpoint driver load net buffer distance before
+    lassign $plan kind endpoint driver load net buffer distance span before
     # Take each slack before the next query, which frees the path ends of the last.
     set spliced [find_timing_paths -path_delay max -scenes ss -through [get_pins $driver] \
                    -through [get_pins $buffer/Y] -to [get_pins $endpoint]]
@@ -73,8 +90,8 @@ if {$change eq "timing"} {
                 $distance $before $after [expr {$before - $after}]]
     puts $report $line
     puts "rehearsal: $line"
-    puts $report [format "%-8s spliced on %s ahead of %s, worst slack at the endpoint now %.1f ps" "" $net $load \
-                    $endpoint_after]
+    puts $report [format "%-8s spliced on %s (%.1f um half-perimeter) ahead of %s, worst slack at the endpoint %.1f ps" \
+                    "" $net $span $load $endpoint_after]
   }
   puts $report "\nSetup slack in ps at SS, before the splice on the release's database and after it on the"
   puts $report "extracted route. The cost is the path's loss, against an estimate of 40 to 60 ps for a"
@@ -147,56 +164,70 @@ if {$change eq "id"} {
   }
   puts "rehearsal: [llength $spares] unused spare buffers"
 
-  # Choose for each path the spare and load pin nearest each other
-  # The path's pins run from the endpoint back to the clock. Each input pin of the data path
-  # is a load that a spare can be put ahead of, on the net that drives it, up to the launching
-  # register, macro or port.
+  # Choose the island nearest each path, then the net to splice
+  # The island is the one whose buffer lies nearest a pin of the path's data part, from the
+  # endpoint back to the launching register, macro or port. Of the path's nets, the one taken
+  # needs the least wire laid again: its own half-perimeter, whose wires are dropped, and the
+  # spare's distance to the load that it will drive. Taken for its nearest load alone, a repair
+  # buffer's net of ten loads was left with a corner-spacing marker after four rounds of routing.
   set plans {}
   dict for {kind path_end} $found {
     set pins [[$path_end path] pins]
-    set best {}
+    set stages {}
+    set points {}
     for {set index 0} {$index + 1 < [llength $pins]} {incr index 2} {
       set load [sta::sta_to_db_pin [lindex $pins $index]]
       set driver [sta::sta_to_db_pin [lindex $pins [expr {$index + 1}]]]
       if {$load eq "NULL"} {
         break
       }
+      lappend points [centre [$load getBBox]]
       set net [$load getNet]
       if {![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
-        set box [$load getBBox]
-        set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach spare $spares {
-          if {[lsearch -exact -index 5 $plans [$spare getName]] >= 0} {
-            continue
-          }
-          set spare_box [$spare getBBox]
-          set distance [expr {abs(([$spare_box xMin] + [$spare_box xMax]) / 2 - $load_x) +
-                              abs(([$spare_box yMin] + [$spare_box yMax]) / 2 - $load_y)}]
-          if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $load $spare [lindex $pins [expr {$index + 1}]]]
-          }
-        }
+        lappend stages [list $load [lindex $pins [expr {$index + 1}]] $net]
       }
       if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential] || [[[$driver getInst] getMaster] isBlock]} {
         break
       }
+      lappend points [centre [$driver getBBox]]
     }
-    if {$best eq ""} {
+    if {[llength $stages] == 0} {
       error "rehearsal: no net of the $kind path can take a spare"
     }
-    lassign $best distance load spare driver_pin
+    set spare ""
+    foreach candidate $spares {
+      if {[lsearch -exact -index 5 $plans [$candidate getName]] >= 0} {
+        continue
+      }
+      set here [centre [$candidate getBBox]]
+      set reach [tcl::mathfunc::min {*}[lmap point $points {distance $here $point}]]
+      if {$spare eq "" || $reach < $spare_reach} {
+        set spare $candidate
+        set spare_reach $reach
+      }
+    }
+    set best {}
+    foreach stage $stages {
+      lassign $stage load driver_pin net
+      set to_load [distance [centre [$spare getBBox]] [centre [$load getBBox]]]
+      set span [half_perimeter $net]
+      if {$best eq "" || $to_load + $span < [lindex $best 0] + [lindex $best 1]} {
+        set best [list $to_load $span $stage]
+      }
+    }
+    lassign $best to_load span stage
+    lassign $stage load driver_pin net
     set slack [expr {[$path_end slack] * 1e12}]
     lappend plans [list $kind [get_full_name [$path_end pin]] [get_full_name $driver_pin] [pin_name $load] \
-                     [[$load getNet] getName] [$spare getName] [format %.1f [expr {double($distance) / $dbu}]] \
-                     [format %.1f $slack]]
+                     [$net getName] [$spare getName] [format %.1f [expr {double($to_load) / $dbu}]] \
+                     [format %.1f [expr {double($span) / $dbu}]] [format %.1f $slack]]
   }
 
   # Splice each spare
   # Its input leaves the island's tie for the driving net, and the chosen load moves to its
   # output. The buffer keeps its place, so the change is in the wires alone.
   foreach plan $plans {
-    lassign $plan kind endpoint driver load_name net_name spare_name distance slack
+    lassign $plan kind endpoint driver load_name net_name spare_name distance span slack
     set spare [$block findInst $spare_name]
     set load [$block findITerm $load_name]
     set net [$load getNet]
@@ -206,8 +237,8 @@ if {$change eq "id"} {
     move_pin [$spare findITerm Y] $output
     move_pin $load $output
     lappend changed $net $tie
-    puts "rehearsal: $kind path to $endpoint, setup $slack ps: $spare_name spliced on $net_name ahead of\
-      $load_name, $distance um away"
+    puts "rehearsal: $kind path to $endpoint, setup $slack ps: $spare_name spliced on $net_name\
+      ($span um half-perimeter) ahead of $load_name, $distance um away"
   }
   set handle [open $flow_out/${name}_paths.txt w]
   puts $handle [join $plans "\n"]
@@ -216,11 +247,14 @@ if {$change eq "id"} {
   error "rehearsal: REHEARSAL_CHANGE is id, splice or timing, not $change"
 }
 
-# Drop the wires of the nets whose connections changed
+# Drop the wires and guides of the nets whose connections changed
+# Guides go too, because the router stops (DRT-0222) on a net that is left with one pin and
+# keeps the guides of its old route.
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  $net clearGuides
 }
 puts "rehearsal: [llength $changed] nets lose their wires"
 
