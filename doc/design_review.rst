@@ -232,3 +232,59 @@ Release 3.0 closes the same design at 833 ps (see the plan, section "The 1.2 GHz
      - medium
      - A carry-save tree of three levels (six operands to four, three and two) and a Kogge-Stone prefix adder, in the same stage. The synthesized path fell to 620 ps, and the class met timing at global route.
      - ``make check-equiv-release`` (``cre_reduce`` proven against release 2.0), the bench, coverage and mutants, and the failing-endpoint classes of runs 28 and 29.
+
+Review of release 3.1
+---------------------
+
+Release 3.1 makes release 3.0 ready for a metal-only change (see the plan, section "The ECO-ready base (release 3.1)"). Its plan was reviewed against the requirements, the locked limits and release 3.0's flow, and spare cells, ID cells, a later metal-only change, its rehearsal, the rate port in a core reset and peak power were each worked through. Six faults were found. Each fix below is given as it was built. Rows R4.7 and R4.8 were found while the release was built, by a new case of the testbench and by the first trial (run 33).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4.1
+     - A later change splices two spare gates and a spare flop into a lane path at 833 ps. The plan had costed a change at about 15 um of wire and a few picoseconds. On a grid of about 20 um a spliced gate adds up to about 40 um of wire (7 fF), and at SS ``NAND2xp5`` then takes 39 to 61 ps and ``AOI22xp5`` 44 to 72 ps, so one gate costs about 40 to 60 ps. The old driver takes the new load and cannot be resized afterwards. A spare flop on the ungated tree also clocks about 52 ps after a gated lane register.
+     - high
+     - The plan costs a gate change at 40 to 60 ps and a rewiring at a few picoseconds, and states that gate changes fit in the register block and the control paths but not on lane paths at 833 ps. The spare gates are x1 or stronger, and each of the six bank channels has an island 3 um outside its open end. The aim of +10 ps on every endpoint stays, for rewiring.
+     - The run record's count of setup endpoints with at least 60 ps of slack in each unit (run 34: 16,254 of 16,382). ``make rehearsal-splice`` (run 33): a spare ``BUFx4`` spliced into the worst lane path cost 94.4 ps and one spliced into a control path 33.0 ps.
+   * - R4.2
+     - A spare flop, an island's tie and an ID pair were followed from synthesis to the clock tree. Scan replacement rebuilds every flop as its scan twin under the same name, with no place or status. The tie repair (``repair_tie_fanout -separation 5``) gives each of an island tie's loads its own tie cell and deletes the original. A dont_touch flop stops the tree builder. Synthesis removes the unused cell of each ID pair unless it carries ``keep``, and the tie repair replaces the used one, so a later change would need a new cell.
+     - medium
+     - The flow builds the islands (``flow/spares.tcl``) at the start of the electrical repair stage, after scan replacement and global placement, with ``SDFHx1`` flops. Gates and ties are FIRM and dont_touch with their tie nets, and the routed repair skips every spare cell. The flops stay PLACED until the clock tree is built and are FIRM after it. They are not dont_touch, because hold repair then fails with RSZ-3009 on a scan chain net that ends at one. Both cells of each ID pair carry ``keep``, and the 32 ID cells and their nets are FIRM and dont_touch before the tie repair.
+     - ``make check-spares`` and its fault run, in which one spare gate's input is moved onto the next island's tie net. ``make check-id`` and its fault run, in which bit 0's load is moved to the other cell of its pair (runs 33 and 34).
+   * - R4.3
+     - The ID minor number goes from 1 to 2, which moves two read connections. The repair stage routed with the clock rule off and moved neighbouring nets and clock trunks. ``frozen`` with ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` compares cells, places, fill and the abstract but not wires, so it passes with hundreds of nets routed again, as on release 2.0's layout. The sign-off also refuses a value set twice through an include, and the settings that both configurations would include set ``frozen.start`` to release 1.0's floorplan, so a rehearsal configuration that includes them stops with an error.
+     - medium
+     - After the tree is built, the clock rule takes each layer's own spacing on M1 to M3 and keeps double spacing on M4 and above, because the router had applied the double spacing to the tapered vias at the clock pins (1,618 markers on release 1.0's layout, ``make route-reload``). ``[frozen]`` moves out of ``signoff/bewick_cre_common.toml`` into ``signoff/bewick_cre.toml``. ``signoff/bewick_cre_rehearsal.toml`` starts ``[frozen]`` from the copy of the release's routed database, and its goals bound ``nets_rerouted`` to 4 (the tie nets of bits 0 and 1) and ``cells_added`` to 0.
+     - ``make rehearsal`` with the changed nets listed by their wires, and ``make rehearsal-signoff`` (``--only frozen,goals,routing,slack,drc,lvs``), in run 34: four nets routed, no cell changed, and every listed check passed but ``goals``, whose locked ``power_mw`` has no figure because the locked testbench rejects the rehearsal's ID on its netlist. ``make eco-cost`` on release 3.1's layout (run 34) did not close: the held-wire rounds left 276, 270 and 251 corner-spacing violations. ``make route-reload`` was not run on release 3.1. The finding stays open.
+   * - R4.4
+     - ``reset_core`` at 0.700 ns with rates queued. The testbench drops ``rst_n`` a quarter period after an edge, so no edge race is involved. ``cre_reset`` registers the domain reset one edge after its two-stage synchronizer, and the output queue cleared ``rate_valid`` only at the fourth edge. A rate on the port with ``rate_ready`` high left at that edge while the logic behind the port was in reset ("rate tag taken 4 edges after rst_n fell"). At 833 and 889 ps the queue happens to be empty by then.
+     - medium
+     - ``rtl/cre_output_queue.sv`` drives ``rate_valid = rate_valid_q & ~early_reset``, so ``rate_valid`` is low from the edge at which the ready outputs go low and no rate leaves after the third edge. A rate that has not left then is discarded with the other candidates. The interface states the rule, and the module is proven equivalent to release 3.0's with the term undone.
+     - ``make check-reset-sweep``, which runs ``reset_core`` at 833 ps and at 301 periods from 0.700 to 1.000 ns in 1 ps steps, and its fault run on release 3.0's RTL, which fails at 0.700 ns. ``make check-equiv-release`` (run 34).
+   * - R4.5
+     - Full 32x32 candidates back to back run 4.4 read and 4.4 write memory clock pins a cycle, against 6.1 pins in the traffic window, for about 64 mW from the memories alone. The scanner and the lanes then run on every cycle, for about 64 to 69 mW, above the plan's first estimate of 62 to 66 mW. The locked limits fix the power check's workload, so a configuration that includes them cannot name a dense run.
+     - low
+     - The dense case (``case_dense`` in ``model/gen_cases.py``) and ``signoff/bewick_cre_dense.toml``, which runs ``power`` and ``ir`` only and restates the corner, the macros' power and the 3% IR drop limit without including the locked file. The plan gives the measured figures.
+     - ``make dense-power``. On release 3.0's layout 67.20 mW, with IR drop of 1.24% on VDD and 1.04% on VSS. On release 3.1's layout 68.96 mW (run 34).
+   * - R4.6
+     - The plan's fix for release 3.0's worst class is a copy of ``context_base_select`` for each group of its loads. The copies have the same input and clock, and the ``opt`` passes of the flat synthesis merge equal registers, so the netlist would again have one register driving seven loads, and the class would return to run 31's -0.8 ps before repair.
+     - medium
+     - Four copies in each lane, one for each entry of the base row, marked ``keep`` (``rtl/cre_lane.sv``). The synthesized netlist has 504 ``context_base_select`` flops, against 126 in release 3.0. The equivalence proof merges the copies first.
+     - The synthesized netlist's register count and the endpoint classes at placement (run 33), and ``make check-equiv-release`` (run 34).
+   * - R4.7
+     - Four short snapshots sent back to back (case ``snapshot_burst``). The builder clears its beat index only for a first beat taken in IDLE. A first beat taken in FINISH, where its ready is already high, carries the old snapshot's index on, so the fourth snapshot reaches index 389 at its beat 23 and is taken as ended. The testbench fails ("snapshot 4: beats 24 and 25 accepted 1 cycles apart"). Every existing case starts a short snapshot from IDLE, and a full one after a full one never reaches 389 early.
+     - medium
+     - Not fixed in release 3.1, whose function is release 3.0's apart from R4.4. A copy of the RTL with the index also cleared in FINISH when no drop is pending passes the case. No rule for the sender that avoids it has been verified, and a full snapshot that follows a short one back to back has not been run.
+     - ``make bench-snapshot-burst``, a listed miss that fails on the release's RTL and passes on the fixed copy (run 33).
+   * - R4.8
+     - The new prefix-AND counter opened a mutant that the bench did not catch: the carry into bit 5 of the snapshot count stuck at 0, which shows only when the count passes 32. No case ended more than a few snapshots after a core reset.
+     - low
+     - Case ``snapshot_count``, 33 snapshots with small candidates, runs as an extra bench of the locked testbench. It catches the mutant (30 of 30 over all modules). At a release the sign-off counts the design's own bench alone, which catches 29 of 30.
+     - The sign-off's ``mutants`` check (runs 33 and 34).
+

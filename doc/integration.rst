@@ -3,6 +3,72 @@ Integration notes
 
 Bewick-CRE is delivered as a hard macro, placed twenty times in the transcoder and twice in each encoder core. ``make handoff`` gathers its views from the repaired database (``6_eco``) into ``build/handoff``, and ``make handoff-check`` reads them back as a top level does. This page tells you what the neighbours of the macro must do, what they can expect from it, and how to use each view.
 
+Release 3.1, the ECO-ready base
+-------------------------------
+
+Release 3.1 (commit 8312f50, run 34) is release 3.0 made ready for a metal-only change. Its ports, pins, pin order, outline, floorplan, macro placement, power grid and memory clock gates are release 3.0's, and ``frozen`` finds no change of the first four, so it goes into release 3.0's site with the same pin table, straps and abutment. Take new views from a build of this repository, because the netlist, SPEF, GDS and timing models all change. The function is release 3.0's apart from two points. The ID register reads 0x0C2E0301. ``rate_valid`` now goes low at the same edge as the ready outputs when ``rst_n`` falls, so no rate leaves after the third edge (see the interface, section "Resets").
+
+Note the snapshot fault of design review R4.7: a short snapshot whose first beat is taken in the cycle in which ``cdf_tready`` rises after the previous snapshot's complete mark can end early. It is in releases 3.0 and 3.1 alike.
+
+================================ ========================== ==========================
+Figure                           Release 3.0 (run 31)       Release 3.1 (run 34)
+================================ ========================== ==========================
+Setup at SS                      +3.5 ps                    +22.8 ps
+Hold at FF                       +5.4 ps                    +5.5 ps
+Clock insertion / skew at SS     274.8 / 59.3 ps            275.7 / 59.0 ps
+Memory clock pins at SS          215.5 to 252.3 ps          216.7 to 248.0 ps
+IR drop VDD / VSS                0.85% / 0.74%              0.86% / 0.73%
+Power, whole workload run        48.92 mW                   50.01 mW
+Power, traffic window            55.29 mW                   56.61 mW
+Power, dense stream              67.20 mW                   68.96 mW
+================================ ========================== ==========================
+
+Budget 69.0 mW an instance at SS for release 3.1, 1.38 W for twenty instances. That is the dense stream of ``make dense-power``: one snapshot, then full 32x32 luma candidates back to back with ``eob`` 1024 and ``rate_ready`` high, which keeps the scanner and the memory clock pins running on more cycles than the workload's traffic window does. A transcoder that keeps an estimator busy with large transforms draws that much, and the traffic window's figure is the average of the workload run's mix. All these figures are estimates, because the memories have typical-only views and stated power.
+
+Spare cells and ID cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare island holds 14 LVT cells in two rows: two ``SDFHx1`` flops, one ``TIELOx1``, two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, one each of ``BUFx4``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and ``AO22x1``. Every input is tied to the island's ``TIELOx1`` (net ``spare_NN_tie_low``), every gate output is open, and each cell is named ``spare_NN_`` and its role (``flop_0``, ``nand_1``, ``buf``). The flops are on scan chains and clocked like the block's registers, so a change that uses one keeps scan. The gates and ties are fixed and dont_touch. Release 3.1 has these islands (``make check-spares`` lists them):
+
+============ ============== ========== ======= =============================
+Island       Tie cell (um)  Flop clock Chains  Place
+============ ============== ========== ======= =============================
+``spare_00`` (90.2, 3.0)    ``pclk``   15      beside the APB block
+``spare_01`` (99.3, 3.0)    ``pclk``   15      beside the APB block
+``spare_02`` (116.1, 11.9)  ``clk``    0       grid
+``spare_03`` (137.1, 11.9)  ``clk``    1       grid
+``spare_04`` (158.1, 11.9)  ``clk``    1       grid
+``spare_05`` (9.1, 31.9)    ``clk``    3       mouth of a south bank channel
+``spare_06`` (43.8, 31.9)   ``clk``    3       mouth of a south bank channel
+``spare_07`` (78.6, 31.9)   ``clk``    3       mouth of a south bank channel
+``spare_08`` (95.1, 32.9)   ``clk``    4       grid
+``spare_09`` (116.1, 32.9)  ``clk``    4       grid
+``spare_10`` (137.1, 32.9)  ``clk``    4       grid
+``spare_11`` (11.1, 54.0)   ``clk``    7       grid
+``spare_12`` (32.1, 54.0)   ``clk``    7       grid
+``spare_13`` (53.1, 54.0)   ``clk``    7       grid
+``spare_14`` (73.4, 54.0)   ``clk``    8       grid
+``spare_15`` (95.1, 54.0)   ``clk``    7, 8    grid
+``spare_16`` (116.1, 54.0)  ``clk``    7, 8    grid
+``spare_17`` (137.1, 54.0)  ``clk``    7, 8    grid
+``spare_18`` (152.5, 73.7)  ``clk``    10      end of the master RAMs' gap
+``spare_19`` (11.1, 75.1)   ``clk``    11      grid
+``spare_20`` (32.1, 75.1)   ``clk``    11      grid
+``spare_21`` (53.1, 75.1)   ``clk``    11      grid
+``spare_22`` (73.4, 75.1)   ``clk``    11      grid
+``spare_23`` (95.1, 75.1)   ``clk``    10      grid
+``spare_24`` (116.1, 75.1)  ``clk``    10      grid
+``spare_25`` (9.1, 87.8)    ``clk``    13      mouth of a north bank channel
+``spare_26`` (43.8, 87.8)   ``clk``    13      mouth of a north bank channel
+``spare_27`` (78.6, 87.8)   ``clk``    13      mouth of a north bank channel
+``spare_28`` (95.1, 96.1)   ``clk``    13      grid
+``spare_29`` (116.1, 95.8)  ``clk``    13      grid
+============ ============== ========== ======= =============================
+
+The release number (ID bits 15:0) comes from 16 pairs of ID cells, ``u_apb.gen_id[i].u_id_cell.u_tie_high`` and ``u_tie_low``, in a block just north of the APB cells. To change it in metal, move the read connection of a bit from one cell of its pair to the other; ``make rehearsal`` does this for the minor number. In a metal-only change a spliced gate costs about 40 to 60 ps of setup (94.4 ps on a lane path in run 33), so gate changes fit in the register block and the control paths. The record of run 34 gives each unit's endpoints with at least 60 ps.
+
+Scan chains 0 to 14 now hold 483 or 484 flops and chain 15 holds 117, the spare flops included.
+
 Release 3.0, the 1.2 GHz grade
 ------------------------------
 

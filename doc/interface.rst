@@ -11,7 +11,7 @@ Every input is registered at the boundary and every output comes from a flop. Cl
 =============== ===== ====== ====== =================================================================
 Port            Dir   Width  Clock  Meaning
 =============== ===== ====== ====== =================================================================
-``clk``         in    1      .      core clock, 0.833 ns (release 3.0), 0.889 ns (release 2.0)
+``clk``         in    1      .      core clock, 0.833 ns (releases 3.0, 3.1), 0.889 ns (release 2.0)
 ``rst_n``       in    1      async  core reset, active low
 ``pclk``        in    1      .      APB clock, 5.0 ns, asynchronous to ``clk``
 ``presetn``     in    1      async  APB reset, active low
@@ -111,6 +111,8 @@ Contexts within a table come in ascending order. The costs go to the master stor
 
 Before a snapshot's first beat, ``cdf_tready`` stays low while any candidate of the previous epoch has not issued, so that the epoch never moves ahead of a waiting candidate by more than one. ``cdf_tready`` is high for one cycle in four while the builder converts a snapshot. It is also low while the builder waits to write its first row, which it does only after every candidate accepted before the snapshot's first beat has issued, and after a snapshot's final beat until its last row and the complete mark are written. A snapshot that ends early (``cdf_tlast`` before beat 389) keeps the rows written so far. A snapshot with no ``cdf_tlast`` on beat 389 ends there, and once its complete mark is written the beats that follow are accepted every cycle and dropped, up to and including the next one with ``cdf_tlast``. Both set an error bit and start a new epoch.
 
+In release 3.1, a short snapshot whose first beat is taken in the cycle in which ``cdf_tready`` rises after the previous snapshot's complete mark can end early, because the builder then carries the previous snapshot's beat index on (design review R4.7). With four short snapshots sent back to back, the fourth ends at its beat 23 (``make bench-snapshot-burst``). No rule for the sender that avoids it has been verified.
+
 A snapshot is delivered once ``cdf_tready`` has risen again after its final beat, because ``cdf_tready`` stays low until the cycle in which the complete mark is written, and a core reset that holds the ready low in that cycle also stops the write. A core reset before that point discards the snapshot, and the entropy coder must send it again after the reset.
 
 Registers
@@ -127,16 +129,16 @@ Address Name             Access Reset      Fields
 0x00C   RATE_COUNT       RO     0x00000000 rates that have left the rate port since the core reset, wrapping
 0x010   SNAPSHOT_COUNT   RO     0x00000000 snapshots ended since the core reset, wrapping
 0x014   CONFIG           RO     LANES      bits 3:0 lane count
-0x018   ID               RO     0x0C2E0300 bits 31:16 block code 0x0C2E, bits 15:8 release major, bits 7:0 release minor
+0x018   ID               RO     0x0C2E0301 bits 31:16 block code 0x0C2E, bits 15:8 release major, bits 7:0 release minor
 ======= ================ ====== ========== ======================================================================
 
 BUSY is set while a header has been accepted and its rate has not left. TABLES_READY is set once a complete snapshot has been seen since the core reset. SNAPSHOT_OPEN is set from a snapshot's first beat until its last row is written.
 
-ID identifies the block and its release. The upper half holds the block code and the lower half the major and minor numbers of the release. On a chip with many instances, you can read it to tell which release each instance carries. Release 3.0 reads 0x0C2E0300, release 2.0 reads 0x0C2E0200, and release 1.1 reads 0x0C2E0101. The value is taken from the release number of the reference model, which also sets the ID that the testbench expects.
+ID identifies the block and its release. The upper half holds the block code and the lower half the major and minor numbers of the release. On a chip with many instances, you can read it to tell which release each instance carries. Release 3.1 reads 0x0C2E0301, release 3.0 reads 0x0C2E0300, release 2.0 reads 0x0C2E0200, and release 1.1 reads 0x0C2E0101. The value is taken from the release number of the reference model, which also sets the ID that the testbench expects. Since release 3.1, each bit of the major and minor numbers is wired to a tie cell in the layout, so a metal-only change can set a new release number.
 
 ERROR bits are set by events in the core: HEADER for an invalid header, LAST_ZERO for a zero last coded level, LEVEL_LAST for a misplaced or missing ``lvl_tlast`` on a valid size, CDF_SHORT for a ``cdf_tlast`` before beat 389 and CDF_LONG for a missing one. Writing 1 to a bit clears it. A bit that an event sets in the same cycle as a write clears it stays set.
 
-STATUS, ERROR events and the counts reach ``pclk`` through a toggle handshake, so a read returns a value that the core held at most 8 ``pclk`` cycles earlier, and every bit of it from the same core cycle. For 24 ``clk`` cycles after a core reset no transfer starts, so that a transfer cut off by the reset settles first. From the edge at which the synchronized reset first shows (the first edge at which the ready outputs are low) until then, no word is sent, and an ERROR event raised in that time, such as one from a level beat accepted after ``rst_n`` fell, is discarded with the candidates that the reset discards (release 3.0; in release 2.0 such an event could reach ERROR when a transfer started at the reset edge). While the core is in reset, and until that first transfer, STATUS and the counts keep the last values transferred before the reset. Successive reads of a count never decrease, except across a core reset or a wrap. ``CTRL.ENABLE`` reaches the core through a two-stage synchronizer and takes effect within 4 ``clk`` cycles of the edge that completes the write.
+STATUS, ERROR events and the counts reach ``pclk`` through a toggle handshake, so a read returns a value that the core held at most 8 ``pclk`` cycles earlier, and every bit of it from the same core cycle. For 24 ``clk`` cycles after a core reset no transfer starts, so that a transfer cut off by the reset settles first. From the edge at which the synchronized reset first shows (the first edge at which the ready outputs are low) until then, no word is sent, and an ERROR event raised in that time, such as one from a level beat accepted after ``rst_n`` fell, is discarded with the candidates that the reset discards (since release 3.0; in release 2.0 such an event could reach ERROR when a transfer started at the reset edge). While the core is in reset, and until that first transfer, STATUS and the counts keep the last values transferred before the reset. Successive reads of a count never decrease, except across a core reset or a wrap. ``CTRL.ENABLE`` reaches the core through a two-stage synchronizer and takes effect within 4 ``clk`` cycles of the edge that completes the write.
 
 Resets
 ------
@@ -150,7 +152,7 @@ Reset           Effect
 ``presetn``     Returns the registers to their reset values (``CTRL.ENABLE`` is 1, ``ERROR`` is 0, counts read 0 until the next transfer from the core). The core is not disturbed.
 =============== ======================================================================================================
 
-``lvl_tready``, ``hdr_ready`` and ``cdf_tready`` are low from the second ``clk`` edge after ``rst_n`` falls (two to three edges, depending on where it falls), and ``rate_valid`` is low from the fourth. They stay low until the fourth edge after ``rst_n`` rises at the earliest. ``cdf_tready`` is high again by the eighth edge when the block is otherwise idle, and ``lvl_tready`` once a header has reached the write side. ``hdr_ready`` is high by the twelfth edge when the master holds a complete snapshot. In the same way ``apb_pready`` is low from the second ``pclk`` edge after ``presetn`` falls and high again from the fourth edge after it rises, so an access that is on the bus through a reset is completed only after it.
+``lvl_tready``, ``hdr_ready``, ``cdf_tready`` and ``rate_valid`` are low from the edge at which the synchronized reset first shows, the second or third ``clk`` edge after ``rst_n`` falls, depending on where it falls. No transfer takes place on any of the four interfaces after the third edge, and a rate that has not left by then is discarded with every other candidate whose rate has not left. Release 3.0 and earlier cleared ``rate_valid`` only at the fourth edge, so a rate could still leave at that edge while the logic behind the port was in reset. The readies and ``rate_valid`` stay low until the fourth edge after ``rst_n`` rises at the earliest. ``cdf_tready`` is high again by the eighth edge when the block is otherwise idle, and ``lvl_tready`` once a header has reached the write side. ``hdr_ready`` is high by the twelfth edge when the master holds a complete snapshot. In the same way ``apb_pready`` is low from the second ``pclk`` edge after ``presetn`` falls and high again from the fourth edge after it rises, so an access that is on the bus through a reset is completed only after it.
 
 Where requests meet
 -------------------
@@ -166,7 +168,7 @@ Header on the port while ``CTRL.ENABLE`` is cleared       Order free within the 
 APB read of a count or status while it changes            Returns the old or the new value, never a mix. Order free.
 ERROR write-1-to-clear and a new event of the same bit    The bit stays set.
 Mark read after a core reset and a new snapshot           The mark is read before the builder writes anything, so a snapshot that starts at once finds the old mark.
-``rst_n`` while a rate is on the port                     A rate taken up to the third edge after ``rst_n`` falls has been returned. Any other is discarded and never returned.
+``rst_n`` while a rate is on the port                     ``rate_valid`` goes low at the same edge as the readies, so no rate is taken after the third edge after ``rst_n`` falls. A rate taken up to that edge has been returned. Any other is discarded and never returned.
 ``presetn`` while the core runs                           The core runs on. Enable, errors and counts return to reset values on the APB side.
 ========================================================= ===================================================================================
 

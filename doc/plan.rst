@@ -3,7 +3,7 @@ Bewick-CRE plan
 
 Bewick-CRE estimates the AV1 coefficient rate of one candidate transform block at a time. For every candidate you send, it returns the number of bits that the entropy coder would spend on the block's coefficients, in units of 1/512 bit, computed from the coder's current probability tables. The result is bit-exact to the reference model in ``model/``.
 
-The block is one flat ASAP7 hard macro that is placed twenty times in the transcoder (two estimators in each of ten encoder cores). It runs its core logic on ``clk`` at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, and its control registers on the APB clock ``pclk`` (200 MHz, asynchronous to ``clk``). Release 2.0 is the 1.125 GHz grade (0.889 ns). Release 3.0 is the 1.2 GHz grade (0.833 ns) with the same abstract (see `The 1.2 GHz grade`_), and the timing figures below are those of the 1.125 GHz grade unless that section gives others.
+The block is one flat ASAP7 hard macro that is placed twenty times in the transcoder (two estimators in each of ten encoder cores). It runs its core logic on ``clk`` at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, and its control registers on the APB clock ``pclk`` (200 MHz, asynchronous to ``clk``). Release 2.0 is the 1.125 GHz grade (0.889 ns). Release 3.0 is the 1.2 GHz grade (0.833 ns) with the same abstract (see `The 1.2 GHz grade`_). Release 3.1 is release 3.0 made ready for a metal-only change, with spare cells and the same abstract and clock (see `The ECO-ready base (release 3.1)`_). The timing figures below are those of the 1.125 GHz grade unless those sections give others.
 
 This page is the specification. Port-level behaviour, the register map and the snapshot format are in the interface document (``doc/interface.rst``).
 
@@ -408,3 +408,106 @@ Power estimate
 
 Utilization
    The outline is fixed, and the floorplan check accepts a starting utilization of 46 +/- 1%. Release 2.0 synthesized to 8,897 um2 and started at 46.00%, which leaves about 200 um2 of cell growth (one point of the core area, 3.7% of the about 5,500 um2 of standard cells after scan replacement) before the bound. The run records give the synthesized area and the starting utilization of each release 3.0 build against that bound.
+
+The ECO-ready base (release 3.1)
+--------------------------------
+
+Release 3.1 is release 3.0 prepared for a metal-only change. Release 3.0 has no spare cell and closes with +3.5 ps of setup on its worst lane path, so a fault found after its base layers are made can only be fixed with a new layout. Release 3.1 adds islands of spare cells over the die, release-number bits that a metal change can set, and setup room at every endpoint. It also changes the clock nets' rule so that a routed repair can leave alone the nets that it does not change, and it fixes the rate port in a core reset (see the interface document, section "Resets"). Its ID register reads 0x0C2E0301.
+
+Everything else is release 3.0's: the ports, pins, pin order, outline, floorplan, macro placement, power grid, the 18 memory clock gates, the 833 ps clock and every limit, five lanes, the rate window of exactly 8 cycles and the cycle figures. Each RTL module changed since release 3.0 is proven equivalent to release 3.0's with Yosys (``make check-equiv-release``). The intended changes are undone in the copies first, namely the ID numbers and ID cells and the rate port's ``early_reset`` term. The lane's select copies (see `Setup room for a change`_) are merged before the proof, as synthesis would merge them without ``keep``. The status crossing's counters are proven as they stand.
+
+Spare islands
+~~~~~~~~~~~~~
+
+The flow builds the spare cells (``flow/spares.tcl``), because they serve no function until a change uses them and the RTL has no reason to hold them. The electrical repair stage builds them before any repair, after scan replacement and global placement. Scan replacement, which rebuilds every flop under its own name, never sees them, and the tie repair that follows leaves them alone (see below). Each island holds the same 14 LVT cells in two rows:
+
+================================ ======= =====================================================
+Cell                             Count   Use in a change
+================================ ======= =====================================================
+``SDFHx1``                       2       a new register bit, as the design's own scan flop
+``INVx2``                        2       an inversion
+``NAND2x1``, ``NOR2x1``          2 each  a new gate term
+``AOI22x1``, ``OAI22x1``         1 each  a select or a two-way multiplexer
+``AO22x1``                       1       a select without inversion
+``XOR2x1``                       1       a comparison or an inverted bit
+``BUFx4``                        1       a repeater on a long new connection
+``TIELOx1``                      1       the tie of every input of the island
+================================ ======= =====================================================
+
+Every gate is x1 or stronger, because a spare gate drives new wire of up to about 40 um, and at that load a gate of the smallest drive costs up to 72 ps (see `Setup room for a change`_). Every input is tied low by the island's own ``TIELOx1`` on a net of its own (``spare_NN_tie_low``), and every output is left open. The gates and ties are fixed (FIRM) and set dont_touch with their tie net, so no later resizing, buffering, threshold-voltage swap or tie repair touches them. The routed repair also skips every ``spare_`` cell. The flops stay PLACED so that the tree builder can take them as sinks, and the clock tree stage fixes them after the tree is built. They are not set dont_touch, because hold repair then fails with RSZ-3009 on a scan chain net that ends at a spare flop.
+
+The islands are placed at these points:
+
+- one 3 um outside the open end of each of the six bank channels, toward the middle of the core, because the flops at the bank inputs inside an 18 um channel are otherwise up to about 30 um from a spare,
+- one at the open end of the 12 um gap between the two master RAMs,
+- two beside the APB block, 6 um either side of the centroid of its cells,
+- the rest on a 21 um grid offset 11 um from the core's lower-left corner, leaving out every point within 6 um of a macro, inside a channel or within 10 um of the islands above.
+
+The core is about 175 by 118 um, so the grid has 40 points (eight columns and five rows). The eight banks (8.4 by 28 um, in two rows of four along the north and south edges of the western half), their channels and the two master RAMs at the north-east remove 19 of them. Release 3.1 therefore has 30 islands with 420 spare cells, and no standard cell is farther than 46.8 um from an island.
+
+The flops of the two APB islands are clocked by ``pclk`` and stitched into chain 15, because a register bit is the likeliest change there. Every other spare flop is clocked by ``clk``, is a sink of the ``clk`` tree like any register, and is stitched by location into chains 0 to 14. A spare flop used by a change therefore keeps full scan and a balanced clock without a new tree. ``make check-spares`` checks the master, place, tie, clock and chain of every spare cell on the repaired database.
+
+ID cells
+~~~~~~~~
+
+Bits 15:0 of the ID register (the release's major and minor numbers) are driven by 16 pairs of ID cells in the APB block, ``u_apb.gen_id[i].u_id_cell`` (``rtl/cre_id_cell.sv``). Each pair is a ``TIEHIx1`` (``u_tie_high``) and a ``TIELOx1`` (``u_tie_low``), and the read data takes the bit from the cell that gives the release's value. Both cells of every pair carry ``keep``, because synthesis removes a cell whose output is unused. The flow places the pairs side by side in a block of four by four just north of the APB cells, fixes them, and sets the 32 cells and their nets dont_touch before the tie repair, which would otherwise give the load a new tie cell and delete the pair.
+
+To change the release number, a metal-only change moves a bit's read connection to the other cell of its pair. Such a change costs a few picoseconds of wire on a ``pclk`` path. The block code 0x0C2E (bits 31:16) stays a constant of the RTL. ``make check-id`` compares the release number wired by the ID cells in the layout with the reference model's.
+
+Setup room for a change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change either moves connections, as for the ID bits, or splices a spare gate into a path. A move costs its new wire, a few picoseconds. A spliced gate costs its own delay and the wire from the old driver to the island and on to the load, up to about 40 um (about 7 fF). At SS with 40 ps of input slew, the PDK's Liberty gives these delays for the smallest drive:
+
+============= ============ ============
+Cell          2.9 fF (ps)  5.8 fF (ps)
+============= ============ ============
+``NAND2xp5``  39           61
+``AOI22xp5``  44           72
+============= ============ ============
+
+The spares are x1 and somewhat faster, so one spliced gate with its wire costs about 40 to 60 ps. The old driver also takes the new wire's load, and a metal-only change can neither resize it nor swap its threshold voltage. A spare flop on the ungated ``clk`` tree also clocks about 52 ps after a lane register behind a clock gate. A gate change therefore fits only where its endpoint has about 60 ps of setup slack. The register block on ``pclk`` (5 ns) and the core's control paths have it, but a lane path at 833 ps has not, and a gate change there needs new base layers. The run record gives, for each unit, the number of setup endpoints with at least 60 ps of slack.
+
+Release 3.1 aims at +10 ps of setup at SS on every endpoint, against +3.5 ps in release 3.0. That is room for rewiring, not for a gate. The sign-off's floor stays at 0. The room comes from four changes:
+
+1. Release 3.0's worst class was a lane's ``context_base_select`` register driving seven loads through three LVT buffers to ``terms_base``, with the capture clock 52 ps early behind its gate. Each lane now holds four copies of the register, one for each entry of the base row (``rtl/cre_lane.sv``). The copies carry ``keep``, because synthesis merges equal registers. The synthesized netlist has 504 ``context_base_select`` flops (104 in lane 0 and 100 in each other lane, where one select bit is constant), against 126 in release 3.0.
+2. The first trial of release 3.1 showed a second cause. The two 32-bit counters of the status crossing were mapped as an OR chain of 17 levels, and their paths were the worst of the block, at +3.8 ps at placement and -0.2 ps after global routing. They now add through an explicit prefix AND of five levels (``count_up`` in ``rtl/cre_status_crossing.sv``).
+3. The flow repairs setup with a margin of 15 ps after the clock tree and 12 ps after global routing, against 10 ps and 5 ps in release 3.0.
+4. The routed repair stage swaps threshold voltages in place, with no wire changed, up to a setup target of 10 ps, against 3 ps in release 3.0.
+
+Release 3.1 closes with +22.8 ps of setup at SS in the sign-off (run 34), every endpoint at +21.6 ps or more on the flow's extraction, and 9.62% SLVT cells.
+
+Clock rule of a routed repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A routed repair must route only the nets that it changes. On release 2.0's layout the repair stage routed 682 of 686 clock nets again and lost 21.6 ps of setup (``make eco-cost``). The stage routed with the clock nets' non-default rule turned off, because when the router read a routed database back, it applied the rule's double spacing to the tapered vias at the clock pins and reported 1,618 spacing markers on release 1.0's layout (``make route-reload``). With the rule off, it then changed held clock nets that the repair had no cause to touch.
+
+Release 3.1 keeps the rule on every clock net and changes two things. Once the tree is built, the clock rule keeps its double spacing on M4 and above, where the tree's wires run, and takes each layer's own spacing on M1 to M3, where the tapered vias at the clock pins lie. The repair stage no longer lets the router near a net that the repair did not change. Every other net is held as fixed wires while the new cells' nets and their neighbours' are routed in sessions of their own, and a held net at a marker that the router leaves is routed again in the next round. The metal-only rehearsal routes exactly its four nets this way. A repair with buffers spread over the die does not yet close: on run 34's copy with a 10 ps hold margin (``make eco-cost``), 51 new or resized cells dropped 978 nets, and the router, which does not see the corner-spacing rule against held wires, left 276, 270 and 251 corner-spacing violations after its first three rounds, which the project's corner check finds. Routed with every net a signal net and the rule on, the router's first pass left 5,206 markers over M2 to M6, 786 of them at clock nets, which it answers by ripping up held nets (run 33). Release 3.1 itself needs no routed repair (setup +21.6 ps and hold +5.5 ps before the repair stage), so the question stays open for the next release.
+
+Rehearsal of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change is rehearsed on a copy of release 3.1's routed database (``make rehearsal``). The ID minor number goes from 1 to 2, which moves the read connections of bits 0 and 1, and only the changed nets are routed, with every other net held. The rehearsal has its own sign-off configuration (``signoff/bewick_cre_rehearsal.toml``), run with ``--only frozen,goals,routing,slack,drc,lvs`` (``make rehearsal-signoff``). Its ``[frozen]`` starts from the copy of the release's routed database and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``. These compare cells, places, fill and the abstract but not wires, so goals also bound ``nets_rerouted`` to the four tie nets of bits 0 and 1 and ``cells_added`` to zero. The release's own ``[frozen]`` is set in ``signoff/bewick_cre.toml``, not in the settings that both configurations include (``signoff/bewick_cre_common.toml``), because the sign-off refuses a value set twice through an include.
+
+A second copy (``make rehearsal-splice``) has a spare ``BUFx4`` spliced into the worst lane path and another into a control path, which changes no function, and records the setup that each costs against the estimate above. Neither copy is a release.
+
+Area and power
+~~~~~~~~~~~~~~
+
+The spare cells take 58.2 um2, 0.28% of the core. They are added after global placement, so the floorplan check's starting utilization (46 +/- 1%, counted from the synthesized netlist) does not include them. The ID cells and the select copies are in the netlist. Release 3.1 synthesizes to 9,034.7 um2 and starts at 46.80%.
+
+The spare cells leak, and the spare flops on ``clk`` add clock pins to the tree. The spare cells themselves draw 0.07 mW on the workload run (their leakage and the flops' clock pins, without the tree's buffers for them), and release 3.1 draws 50.01 mW on it against the 62 mW goal.
+
+The workload run does not give the peak. The dense case (``tests/cases/dense.*``) sends one snapshot and then 24 full 32x32 luma candidates back to back with ``eob`` 1024 and ``rate_ready`` high, which keeps the scanner and the memory clock pins busier than the workload run does. ``make dense-power`` runs it through the sign-off's power and IR drop checks only (``signoff/bewick_cre_dense.toml``). The locked limits fix the power check's workload, so that configuration does not include them and restates the corner, the macros' power and the 3% IR drop limit instead.
+
+=================== ============= =======================
+Figure              Release 3.0   Release 3.1 (run 34)
+=================== ============= =======================
+Memories            52.05 mW      52.04 mW
+Standard cells      15.15 mW      16.92 mW
+Block               67.20 mW      68.96 mW
+IR drop, VDD        1.24%         1.25%
+IR drop, VSS        1.04%         1.05%
+=================== ============= =======================
+
+These figures are estimates, because the memories have typical-only models.

@@ -337,6 +337,26 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - 0
      - 0
      - 6,207 (39,137 cells)
+   * - 33
+     - `33_release_3_1`_
+     - 97701c3 to 8312f50
+     - release 3.1 trials and first routed build: select copies and prefix-AND counters, every endpoint above +12 ps at global route; supplies of the spares found unconnected by the sign-off; SIGNOFF PASS with --record on a connected copy
+     - +22.8
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 6,488 (40,710 cells)
+   * - 34
+     - `34_release_3_1`_
+     - 8312f50
+     - release 3.1 from an empty build: SIGNOFF PASS and --release PASS, 50.01 mW; rehearsal routes four nets; the routed repair's held-wire rounds do not close
+     - +22.8
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 6,488 (40,710 cells)
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
 .. _03_five_lanes: 03_five_lanes.rst
@@ -369,6 +389,8 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _30_reduce_sum: 30_reduce_sum.rst
 .. _31_release_3_0: 31_release_3_0.rst
 .. _32_release_3_0: 32_release_3_0.rst
+.. _33_release_3_1: 33_release_3_1.rst
+.. _34_release_3_1: 34_release_3_1.rst
 
 Releases 1.0 and 1.1
 --------------------
