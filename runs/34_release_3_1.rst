@@ -75,7 +75,7 @@ Sign-off
    mutants | all | 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
    frozen | ports, pins, pin_order, outline | 0 changes
 
-``signoff run --release`` on the same build, in the clone, gave **SIGNOFF PASS** (29 passed; ``record`` within 2% of ``runs/signoff.csv``; ``lock`` not applicable there, since the clone has no locked files beside it). @@RELEASEMAIN@@
+``signoff run --release`` on the same build, in the clone, gave **SIGNOFF PASS** (29 passed; ``record`` within 2% of ``runs/signoff.csv``; ``lock`` not applicable there, since the clone has no locked files beside it). Run again from the project's checkout on the clone's build folder (``-D flow=``), where the locked files are compared, ``signoff run --release`` gave **SIGNOFF PASS** with 30 checks passed, ``lock`` among them, and four not applicable (antenna, rebuilt, levels, faults).
 
 The project's checks and the hand-off check
 -------------------------------------------

@@ -33,7 +33,7 @@ Run 34 built every result from an empty `build/` in a fresh clone of commit 8312
 - `reset_core` passes at 833 ps and at every period from 0.700 to 1.000 ns in 1 ps steps (`make check-reset-sweep`), and fails at 0.700 ns on release 3.0's RTL (its fault run).
 - The flow builds 30 spare islands of 14 LVT cells (420 cells, 58.2 um2) after global placement, one at the mouth of each bank channel and of the master RAMs' gap, two on `pclk` beside the APB block on chain 15 and the rest on a 21 um grid, and places the 32 ID cells beside the APB block. `make check-spares` (masters, places, supplies, ties, clocks, chains, reach of 46.8 um at most) and `make check-id` (0x0C2E0301 read from the routed netlist) pass on run 34, and their fault runs fail.
 - Setup has at least +21.6 ps on every endpoint at SS after the detailed route (flow extraction) and +22.8 ps in the sign-off, against the aim of +10 ps. 16,254 of 16,382 setup endpoints have 60 ps or more, the room for one spliced gate (`make setup-room`, table in record 34).
-- Release 3.1 is signed off: run 34 above. `signoff run --release` passed on run 34's build (record 34). On run 33's layout (the same but for the spares' supply pins, connected in a copy), `signoff run --record` gave SIGNOFF PASS and wrote `runs/signoff.csv`.
+- Release 3.1 is signed off: run 34 above. `signoff run --release` passed on run 34's build, with the lock compared (30 passed; record 34). On run 33's layout (the same but for the spares' supply pins, connected in a copy), `signoff run --record` gave SIGNOFF PASS and wrote `runs/signoff.csv`.
 - The metal-only rehearsal on a copy of run 34's routed database moves ID bits 0 and 1 (minor number 2) and routes exactly the four tie nets of those bits, with no cell changed (`make rehearsal`; `frozen` with `base_layers`, `routing`, `slack`, `drc`, `lvs` and the rehearsal's goals `nets_rerouted` 4 and `cells_added` 0 pass). A spare `BUFx4` spliced into a lane path cost 94.4 ps and one in a control path 33.0 ps (run 33's layout), against the plan's 40 to 60 ps for a gate.
 - The dense stream (`make dense-power`) draws 68.96 mW with IR drop of 1.25% on VDD and 1.05% on VSS, and the workload's traffic window 56.61 mW (estimates). The integration notes budget the dense figure.
 - The hand-off folder holds a manifest and the functional and scan shift models at 833 ps with extracted wires, and `make handoff-check` passes on it and fails on its faults (run 34).
