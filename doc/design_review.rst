@@ -261,7 +261,7 @@ Release 3.1 makes release 3.0 ready for a metal-only change (see the plan, secti
      - The ID minor number goes from 1 to 2, which moves two read connections. The repair stage routed with the clock rule off and moved neighbouring nets and clock trunks. ``frozen`` with ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` compares cells, places, fill and the abstract but not wires, so it passes with hundreds of nets routed again, as on release 2.0's layout. The sign-off also refuses a value set twice through an include, and the settings that both configurations would include set ``frozen.start`` to release 1.0's floorplan, so a rehearsal configuration that includes them stops with an error.
      - medium
      - After the tree is built, the clock rule takes each layer's own spacing on M1 to M3 and keeps double spacing on M4 and above, because the router had applied the double spacing to the tapered vias at the clock pins (1,618 markers on release 1.0's layout, ``make route-reload``). ``[frozen]`` moves out of ``signoff/bewick_cre_common.toml`` into ``signoff/bewick_cre.toml``. ``signoff/bewick_cre_rehearsal.toml`` starts ``[frozen]`` from the copy of the release's routed database, and its goals bound ``nets_rerouted`` to 4 (the tie nets of bits 0 and 1) and ``cells_added`` to 0.
-     - ``make rehearsal`` with the changed nets listed by their wires, and ``make rehearsal-signoff`` (``--only frozen,goals,routing,slack,drc,lvs``), in run 34: four nets routed, no cell changed, and every listed check passed but ``goals``, whose locked ``power_mw`` has no figure because the locked testbench rejects the rehearsal's ID on its netlist. ``make eco-cost`` on release 3.1's layout (run 34) did not close: the held-wire rounds left 276, 270 and 251 corner-spacing violations. ``make route-reload`` was not run on release 3.1. The finding stays open.
+     - ``make rehearsal`` with the changed nets listed by their wires, and ``make rehearsal-signoff`` (``--only frozen,goals,routing,slack,drc,lvs``), in run 34: four nets routed, no cell changed, and every listed check passed but ``goals``, whose locked ``power_mw`` has no figure because the locked testbench rejects the rehearsal's ID on its netlist. ``make eco-cost`` on release 3.1's layout (run 34) did not close: the held-wire rounds left 276, 270 and 251 corner-spacing violations. ``make route-reload`` on run 34's layout, every clock rule on, left 0 markers (1,618 on release 1.0's). The routed repair stays open.
    * - R4.4
      - ``reset_core`` at 0.700 ns with rates queued. The testbench drops ``rst_n`` a quarter period after an edge, so no edge race is involved. ``cre_reset`` registers the domain reset one edge after its two-stage synchronizer, and the output queue cleared ``rate_valid`` only at the fourth edge. A rate on the port with ``rate_ready`` high left at that edge while the logic behind the port was in reset ("rate tag taken 4 edges after rst_n fell"). At 833 and 889 ps the queue happens to be empty by then.
      - medium

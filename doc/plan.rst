@@ -482,7 +482,7 @@ Clock rule of a routed repair
 
 A routed repair must route only the nets that it changes. On release 2.0's layout the repair stage routed 682 of 686 clock nets again and lost 21.6 ps of setup (``make eco-cost``). The stage routed with the clock nets' non-default rule turned off, because when the router read a routed database back, it applied the rule's double spacing to the tapered vias at the clock pins and reported 1,618 spacing markers on release 1.0's layout (``make route-reload``). With the rule off, it then changed held clock nets that the repair had no cause to touch.
 
-Release 3.1 keeps the rule on every clock net and changes two things. Once the tree is built, the clock rule keeps its double spacing on M4 and above, where the tree's wires run, and takes each layer's own spacing on M1 to M3, where the tapered vias at the clock pins lie. The repair stage no longer lets the router near a net that the repair did not change. Every other net is held as fixed wires while the new cells' nets and their neighbours' are routed in sessions of their own, and a held net at a marker that the router leaves is routed again in the next round. The metal-only rehearsal routes exactly its four nets this way. A repair with buffers spread over the die does not yet close: on run 34's copy with a 10 ps hold margin (``make eco-cost``), 51 new or resized cells dropped 978 nets, and the router, which does not see the corner-spacing rule against held wires, left 276, 270 and 251 corner-spacing violations after its first three rounds, which the project's corner check finds. Routed with every net a signal net and the rule on, the router's first pass left 5,206 markers over M2 to M6, 786 of them at clock nets, which it answers by ripping up held nets (run 33). Release 3.1 itself needs no routed repair (setup +21.6 ps and hold +5.5 ps before the repair stage), so the question stays open for the next release.
+Release 3.1 keeps the rule on every clock net and changes two things. Once the tree is built, the clock rule keeps its double spacing on M4 and above, where the tree's wires run, and takes each layer's own spacing on M1 to M3, where the tapered vias at the clock pins lie. The repair stage no longer lets the router near a net that the repair did not change. Every other net is held as fixed wires while the new cells' nets and their neighbours' are routed in sessions of their own, and a held net at a marker that the router leaves is routed again in the next round. The metal-only rehearsal routes exactly its four nets this way. A repair with buffers spread over the die does not yet close: on run 34's copy with a 10 ps hold margin (``make eco-cost``), 51 new or resized cells dropped 978 nets, and the router, which does not see the corner-spacing rule against held wires, left 276, 270 and 251 corner-spacing violations after its first three rounds, which the project's corner check finds. Routed with every net a signal net and the rule on, the router's first pass left 5,206 markers over M2 to M6, 786 of them at clock nets, which it answers by ripping up held nets (run 33). A router pass on run 34's unchanged layout with every clock rule on (``make route-reload``) leaves 0 markers, against 1,618 on release 1.0's, so the rule's cause is fixed. Release 3.1 itself needs no routed repair (setup +21.6 ps and hold +5.5 ps before the repair stage), so the held-wire corner rule stays open for the next release.
 
 Rehearsal of a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -96,5 +96,7 @@ Rehearsal and routed repair on copies
 
 ``make eco-cost`` on the same build (hold margin 10 ps, eight threads) added or resized 50 cells and dropped 978 nets, those of the new cells and of 1,759 cells within 1 um of them. Every other net was held as fixed wires. The first round routed them with two nets left at router markers. The project's corner check then found corner-spacing violations between routed and held wires, which the held-wire router does not see: 276, 270, 251, 243, 196 and 195 after rounds 1 to 6, with 975 keep-outs on 763 held nets by the last round. The stage stopped after six rounds (71 min, 18.0 GB) with the violations left, so there is no repaired copy to compare wires with or to time. The repair that routes only what it changes is therefore not shown, and it stays open (README). Release 3.1 needs no routed repair.
 
+``make route-reload`` (one router pass on the unchanged repaired database, every clock net with its rule, eight threads, 28 min, 20.5 GB) left 0 markers, against 1,618 on release 1.0's layout, where the rule's double spacing met the tapered vias at the clock pins on M1 and M2.
+
 .. image:: 34_release_3_1.png
    :alt: Routed layout of run 34, cells coloured by unit, with the memory clock gates, the 30 spare islands and the ID cells ringed

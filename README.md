@@ -37,12 +37,13 @@ Run 34 built every result from an empty `build/` in a fresh clone of commit 8312
 - The metal-only rehearsal on a copy of run 34's routed database moves ID bits 0 and 1 (minor number 2) and routes exactly the four tie nets of those bits, with no cell changed (`make rehearsal`; `frozen` with `base_layers`, `routing`, `slack`, `drc`, `lvs` and the rehearsal's goals `nets_rerouted` 4 and `cells_added` 0 pass). A spare `BUFx4` spliced into a lane path cost 94.4 ps and one in a control path 33.0 ps (run 33's layout), against the plan's 40 to 60 ps for a gate.
 - The dense stream (`make dense-power`) draws 68.96 mW with IR drop of 1.25% on VDD and 1.05% on VSS, and the workload's traffic window 56.61 mW (estimates). The integration notes budget the dense figure.
 - The hand-off folder holds a manifest and the functional and scan shift models at 833 ps with extracted wires, and `make handoff-check` passes on it and fails on its faults (run 34).
+- `.ci/run` (the test command `make ci`) passed in a fresh clone of commit d7a17bf with an empty `HOME`, in 22 minutes.
 - `make release-3.0` builds commit 673108c and fails unless its repaired DEF has the full sha256 of runs 31 and 32.
 
 ## Open
 
 - Release 3.1 is signed off, with nothing pending in `tb/pending` beyond the locked catch-all row.
-- The routed repair does not yet route only what it changes. The repair stage holds every other net as fixed wires and routes the nets of the new cells and their neighbours (978 on run 34's copy, `make eco-cost`), but the held-wire router leaves corner-spacing violations against the held wires, which the stage repairs in rounds. On run 34's copy the rounds left 276, 270, 251, 243, 196 and 195 violations and the stage stopped after six, so no repaired copy exists to compare or time. With every net a signal net and the clock rule on, the router's first pass left 5,206 markers, 786 at clock nets, and rips up held nets there (run 33). The clock rule now has the layers' own spacing on M1 to M3, where release 1.0's reload markers lay, but a reload of the unchanged layout (`make route-reload`) has not been run on release 3.1. Release 3.1 needs no routed repair.
+- The routed repair does not yet route only what it changes. The repair stage holds every other net as fixed wires and routes the nets of the new cells and their neighbours (978 on run 34's copy, `make eco-cost`), but the held-wire router leaves corner-spacing violations against the held wires, which the stage repairs in rounds. On run 34's copy the rounds left 276, 270, 251, 243, 196 and 195 violations and the stage stopped after six, so no repaired copy exists to compare or time. With every net a signal net and the clock rule on, the router's first pass left 5,206 markers, 786 at clock nets, and rips up held nets there (run 33). The clock rule now has the layers' own spacing on M1 to M3, and a router pass on run 34's unchanged layout with every clock rule on (`make route-reload`) leaves 0 markers, against 1,618 on release 1.0's, so the tapered-via markers are gone; what remains is the held-wire router's corner rule. Release 3.1 needs no routed repair.
 - The rehearsal's sign-off ends in SIGNOFF FAIL on `goals` alone: the locked `power_mw` goal has no figure, because the power check runs the workload on the rehearsal's netlist and the locked testbench rejects its ID (0x0C2E0302 against 0x0C2E0301). Its own goals pass. The splice copy has no GDS and no sign-off run.
 - The builder carries a snapshot's beat index on when the next first beat is taken in the cycle in which `cdf_tready` rises after the complete mark, so back-to-back short snapshots can end early (design review R4.7). `make bench-snapshot-burst` is a listed miss: it fails on the release's RTL and passes on a fixed copy. The function of release 3.1 is release 3.0's, so the fix waits for the next release.
 - At a release the sign-off counts the design's own bench alone, which catches 29 of 30 mutants over all modules: the carry into bit 5 of the snapshot count survives it (R4.8).
