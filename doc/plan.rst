@@ -139,7 +139,7 @@ Candidates flow in order through three parts: the write side, which takes header
 Write side
 ~~~~~~~~~~
 
-Headers enter a two-entry header queue behind the port's input register. The write side takes the next header when it starts a candidate, decodes it (the last diagonal, the number of coded levels on it, the end-of-block position class and context) and writes the candidate's beats into the next level buffer in turn. Candidate ``n`` uses buffer ``n mod 2``. A beat accepted at clock edge ``E`` is written into the banks at edge ``E + 2``. Every valid size has the beat count in the size table, whatever its ``eob``. A candidate with an unused size code consumes beats up to and including the one with ``lvl_tlast``, and writes nothing.
+Headers enter a two-entry header queue behind the port's input register. The write side holds a header for each level buffer, the candidate being written and the next one, which it takes once its buffer is released. It decodes each header (the last diagonal, the number of coded levels on it, the end-of-block position class and context) and writes the candidate's beats into its buffer. Candidate ``n`` uses buffer ``n mod 2``. A beat accepted at clock edge ``E`` is written into the banks at edge ``E + 2``. Every valid size has the beat count in the size table, whatever its ``eob``. A candidate with an unused size code consumes beats up to and including the one with ``lvl_tlast``, and writes nothing.
 
 Scanner
 ~~~~~~~
@@ -175,7 +175,7 @@ Let ``I_first(n)`` and ``I_last(n)`` be the edges at which candidate ``n``'s fir
 1. ``I_first(n) >= E_last(n) + 2``, so that its levels are written;
 2. ``I_first(n) >= I_last(n - 1) + 1``;
 3. its active tables are loaded (see `Reload`_);
-4. fewer than 8 candidates have issued and not yet left the rate port.
+4. fewer than 8 candidates have issued and not yet left the rate port (a rate frees its place for an issue at the edge after it leaves).
 
 ``I_last(n) = I_first(n) + scan(n) - 1``, and the rate of candidate ``n`` is loaded into the output queue at edge ``I_last(n) + 8``. ``rate_valid`` is then high from that edge unless older rates are still waiting. The latency from the last segment's issue to the rate is therefore 8 cycles, within the cap of 10 that the comparator's scheduling window sets. The two spare stages are kept for timing closure.
 
@@ -213,7 +213,7 @@ Each accepted header is tagged with the snapshot epoch, the number of snapshots 
 
 A ``cdf_tlast`` before the expected final beat ends the snapshot at that beat. All four values of that beat are converted. A row is whole once its last cost exists, and the last row of a table set is whole when the set ends. The whole rows stay, a partly filled row is dropped, and the rest of the master keeps the previous snapshot. Unused slots of a flushed row are written as 0. A snapshot whose expected final beat has no ``cdf_tlast`` ends at that beat, and later beats are dropped up to and including the next ``cdf_tlast``. Both set a sticky error bit, and both start a new epoch at the beat where the snapshot ends (beat 389 for a missing ``cdf_tlast``).
 
-Row 255 of the master holds a state mark, a 64-bit signature (bits 63 to 0) and a state byte (bits 71 to 64), with the other bits 0. The builder writes it as "open" before the first row and as "complete" after the last. After a core reset the block reads the mark. If it says complete, headers are accepted at once and the first candidate reloads. Otherwise no header is accepted until a complete snapshot has been written.
+Row 255 of the master holds a state mark, a 64-bit signature (bits 63 to 0) and a state byte (bits 71 to 64), with the other bits 0. The builder writes it as "open" before the first row and as "complete" after the last. After a core reset the block reads the mark. If it says complete, headers are accepted at once and the first candidate reloads. Otherwise no header is accepted until the complete mark of a snapshot has been written.
 
 Invalid candidates
 ~~~~~~~~~~~~~~~~~~

@@ -252,8 +252,12 @@ def _set_rows(table_set, values, value_limit):
     for count, symbols in table_set.contexts:
         for _ in range(count):
             cumulative = values[position:position + symbols - 1]
-            costs.extend(context_costs(cumulative) if len(cumulative) == symbols - 1
-                         else [0] * symbols)
+            converted = context_costs(cumulative)
+            # A short snapshot can stop inside this context. Keep the costs
+            # whose values arrived, because a whole row can end on them.
+            if len(cumulative) < symbols - 1:
+                converted = converted[:len(cumulative)] + [0] * (symbols - len(cumulative))
+            costs.extend(converted)
             # cost i needs value i, and the last cost needs the last value
             needs.extend(position + min(i, symbols - 2) for i in range(symbols))
             position += symbols - 1
