@@ -24,6 +24,7 @@
     "rtl/cre_status_crossing.sv",
     "rtl/cre_sync.sv",
     "rtl/cre_tables.sv",
+    "rtl/cre_write_guard.sv",
     "rtl/cre_write_side.sv"
   ],
   "inc": [],

@@ -145,7 +145,7 @@ The hold rule and the core reset were reviewed once more against the plan, this 
    * - R21
      - A core reset between a snapshot's final beat and its complete mark leaves the mark open, and the entropy coder has nothing more to send. The delivery rule of R16 covers this, but a reset that fell 3 to 5 edges after the final beat still let the builder write the complete mark while ``cdf_tready`` stayed low, so the block accepted headers before the resent snapshot ended.
      - high
-     - The delivery rule stays, and the mark stays, so a reset with a complete master needs no new snapshot. The early reset now blocks every master write, and ``cdf_tready`` rises in the cycle that writes the complete mark, so the mark is written exactly when the ready was seen high.
+     - The delivery rule stays, and the mark stays, so a reset with a complete master needs no new snapshot. The early reset now blocks every master write, and ``cdf_tready`` rises in the cycle that writes the complete mark, so the mark is written only when the ready was seen high. Since release 3.2 a reset whose ``rst_n`` falls in that cycle may also stop the write (R4.9).
      - ``reset_mark +reset_delay=3``: a reset 4 edges after the final beat, which failed before the fix. The same run without the delay (1 edge after) passes too, and is not in the bench list, which holds at most 12 runs.
 
 Review of release 2.0
@@ -236,7 +236,7 @@ Release 3.0 closes the same design at 833 ps (see the plan, section "The 1.2 GHz
 Review of release 3.1
 ---------------------
 
-Release 3.1 makes release 3.0 ready for a metal-only change (see the plan, section "The ECO-ready base (release 3.1)"). Its plan was reviewed against the requirements, the locked limits and release 3.0's flow, and spare cells, ID cells, a later metal-only change, its rehearsal, the rate port in a core reset and peak power were each worked through. Six faults were found. Each fix below is given as it was built. Rows R4.7 and R4.8 were found while the release was built, by a new case of the testbench and by the first trial (run 33).
+Release 3.1 makes release 3.0 ready for a metal-only change (see the plan, section "The ECO-ready base (release 3.1)"). Its plan was reviewed against the requirements, the locked limits and release 3.0's flow, and spare cells, ID cells, a later metal-only change, its rehearsal, the rate port in a core reset and peak power were each worked through. Six faults were found. Each fix below is given as it was built. Rows R4.7 and R4.8 were found while the release was built, by a new case of the testbench and by the first trial (run 33). Row R4.9 was found after the release, by power-ups from random flop states. Release 3.2 fixes R4.7 and R4.9 and changes nothing else but the ID.
 
 .. list-table::
    :header-rows: 1
@@ -278,13 +278,19 @@ Release 3.1 makes release 3.0 ready for a metal-only change (see the plan, secti
      - Four copies in each lane, one for each entry of the base row, marked ``keep`` (``rtl/cre_lane.sv``). The synthesized netlist has 504 ``context_base_select`` flops, against 126 in release 3.0. The equivalence proof merges the copies first.
      - The synthesized netlist's register count and the endpoint classes at placement (run 33), and ``make check-equiv-release`` (run 34).
    * - R4.7
-     - Four short snapshots sent back to back (case ``snapshot_burst``). The builder clears its beat index only for a first beat taken in IDLE. A first beat taken in FINISH, where its ready is already high, carries the old snapshot's index on, so the fourth snapshot reaches index 389 at its beat 23 and is taken as ended. The testbench fails ("snapshot 4: beats 24 and 25 accepted 1 cycles apart"). Every existing case starts a short snapshot from IDLE, and a full one after a full one never reaches 389 early.
-     - medium
-     - Not fixed in release 3.1, whose function is release 3.0's apart from R4.4. A copy of the RTL with the index also cleared in FINISH when no drop is pending passes the case. No rule for the sender that avoids it has been verified, and a full snapshot that follows a short one back to back has not been run.
-     - ``make bench-snapshot-burst``, a listed miss that fails on the release's RTL and passes on the fixed copy (run 33).
+     - Snapshots sent back to back with ``cdf_tvalid`` held high (case ``snapshot_burst``), short or full. The builder cleared its beat index only for a first beat taken in IDLE. A first beat taken in FINISH, where the ready is already high, carried the old snapshot's index on, wrapping at 512. Four short snapshots: the fourth reached index 389 at its beat 23 and was taken as ended. Four full snapshots: the second was flagged short, the third ended at its beat 121 and was flagged long, its remaining beats were dropped, and ERROR read 0x18. The rows of the lost beats kept the previous snapshot's costs, so later rates were wrong (a 4x4 candidate with ``eob`` 8 rated 18133 instead of 16189).
+     - high
+     - Release 3.2 clears the index for a first beat taken in IDLE, or in FINISH with no drop pending (``opening`` in ``rtl/cre_builder.sv``), the same condition that opens a snapshot for the hold rule.
+     - ``make check-snapshot-burst`` (both bursts, then candidates rated from the last snapshot) and its fault run on release 3.1's RTL. ``make check-equiv-release`` against release 3.1 with the term undone.
    * - R4.8
      - The new prefix-AND counter opened a mutant that the bench did not catch: the carry into bit 5 of the snapshot count stuck at 0, which shows only when the count passes 32. No case ended more than a few snapshots after a core reset.
      - low
      - Case ``snapshot_count``, 33 snapshots with small candidates, runs as an extra bench of the locked testbench. It catches the mutant (30 of 30 over all modules). At a release the sign-off counts the design's own bench alone, which catches 29 of 30.
      - The sign-off's ``mutants`` check (runs 33 and 34).
+   * - R4.9
+     - A power-up with the flops at random. The master's write enable was blocked only by the synchronized core reset, which shows at the second or third edge after ``rst_n`` falls. With the builder in MARK_WRITE, ``master_busy`` at 1, the domain reset flop at 0 and the first synchronizer stage at 1, the builder loaded the complete mark at edge 1 and wrote it to row 255 at edge 2. After the reset the mark read complete, ``hdr_ready`` rose and headers were rated from rows that no snapshot wrote. The start state needs one state code of 16 and three single bits, about 1 power-up in 128 for each instance, so about 1 in 7 for a chip with twenty instances. The power-up testbench of ``make check-powerup-mark`` saw it on 3 of 400 and 40 of 4,000 random power-ups of release 3.1's RTL, each a write of row 255 at edge 2.
+     - high
+     - Release 3.2 gates the master's write enable with ``u_write_guard``, two flops cleared by ``rst_n`` itself and released through them as a synchronizer, so no master write takes place from power-up or from the moment ``rst_n`` falls until two edges after it rises. The early reset term stays, so a reset that holds ``cdf_tready`` low in the cycle of the mark write still stops the write (R21). The two flops have no scan twin and stay out of the chains.
+     - ``make check-powerup-mark`` (random power-ups and the start state above) and its fault run on release 3.1's RTL. The sign-off's ``crossings`` check for the synchronizer.
+
 

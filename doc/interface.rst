@@ -62,7 +62,7 @@ Coded width     Beat ``j`` holds
 
 Every valid size has exactly ``Wc x Hc / 8`` beats, whatever ``hdr_eob``, and the count decides where the candidate ends. A ``lvl_tlast`` on any other beat, or missing from the last one, is ignored apart from setting ``ERROR.LEVEL_LAST``. A candidate with an unused size code takes beats up to and including the first with ``lvl_tlast``.
 
-Levels are taken only for the candidate whose header is at the write side, so the beats of a candidate are never accepted before its header. Every candidate, including one with ``eob = 0`` or an invalid one, takes the next buffer in turn. ``lvl_tready`` is low while the write side has no header or while the candidate's buffer still holds a candidate that has not finished its scan. Buffer ``n mod 2`` is released at edge ``I_last(n) + 1`` (see the plan's issue rule), and the first beat of candidate ``n + 2`` can be accepted from edge ``I_last(n) + 2`` and no later than ``I_last(n) + 4`` when the sender is ready.
+Every candidate, including one with ``eob = 0`` or an invalid one, takes the next buffer in turn. ``lvl_tready`` is high from the edge at which the candidate's header has reached the write side, or the previous candidate's last beat is accepted if that is later, until its own last beat. Buffer ``n mod 2`` is released at edge ``I_last(n) + 1`` (see the plan's issue rule), and the first beat of candidate ``n + 2`` can be accepted from edge ``I_last(n) + 2`` and no later than ``I_last(n) + 4`` when the sender is ready.
 
 Headers
 -------
@@ -70,12 +70,14 @@ Headers
 ``hdr_ready`` is low while any of these holds:
 
 - the core domain is in reset, or less than 4 edges have passed since it left reset,
-- no complete snapshot has been seen since the core reset (a complete state mark read after the reset, or a snapshot that has ended),
+- no complete snapshot has been seen since the core reset (a complete state mark read after the reset, or the complete mark written at the end of a snapshot),
 - ``CTRL.ENABLE`` is 0, as seen through its synchronizer,
 - the header queue is full (two headers waiting for the write side),
 - a snapshot is open and the header would need another table set (below).
 
-A snapshot is open from the edge after its first beat is accepted up to and including the edge at which its final beat is accepted. The ready flops see both beats on the port in the cycle before, so the window is exact. While one is open, a header with ``eob >= 1`` and a valid size code, dc context and ``eob`` is accepted only if its table set (size context, plane and EOB class) is that of the last accepted header that needed tables since the core reset and since the last snapshot ended. A header accepted at the edge after the final beat belongs to the new epoch. ``hdr_ready`` is then high only for a header that was already on the port, not accepted, two cycles earlier, so every header, including those with ``eob = 0`` and invalid ones, takes at least three cycles while a snapshot is open. Headers with ``eob = 0`` and invalid headers need no tables and are never held for their set. A held header is accepted no earlier than the second edge after the final beat. At most two headers are held between the port and the write side, and a header reaches the write side three edges after it is accepted.
+When none of these holds and no snapshot is open, ``hdr_ready`` is high from the next edge at the latest.
+
+A snapshot is open from the edge after its first beat is accepted up to and including the edge at which its final beat is accepted. The ready flops see both beats on the port in the cycle before, so the window is exact. While one is open, a header with ``eob >= 1`` and a valid size code, dc context and ``eob`` is accepted only if its table set (size context, plane and EOB class) is that of the last accepted header that needed tables since the core reset and since the last snapshot ended. ``hdr_ready`` is then high only for a header that was already on the port, not accepted, two cycles earlier, and a header that passes is accepted in its third cycle on the port when nothing else holds it. This applies to every header, including those with ``eob = 0`` and invalid ones, although these need no tables and are never held for their set. A header accepted at the edge after the final beat belongs to the new epoch, and a held header is accepted no earlier than the second edge after the final beat. At most two headers are held between the port and the write side, and the write side holds two more, one for each buffer, so up to four headers are accepted while no beat is sent. A header reaches the write side three edges after it is accepted, or once its buffer is released, if that is later.
 
 A header is invalid when ``hdr_size`` is 19 or more, ``hdr_eob`` exceeds ``Wc x Hc`` of its size, or ``hdr_dc_ctx`` is 3. It still consumes its beats and returns rate 0xFFFFFFFF.
 
@@ -87,7 +89,7 @@ Rates leave in header order, each with its header's tag, on ``rate_data``. The r
 Timing that the testbench measures
 ----------------------------------
 
-With ``rate_ready`` high and nothing else holding it, a candidate's rate is loaded into the output queue at edge ``I_last + 8`` and ``rate_valid`` is high from that edge, so ``rate_valid`` of consecutive candidates rises ``scan`` cycles apart on a scan-limited stream. When the scanner is idle, a candidate's first segment issues at ``I_first = E_last + 2``, two edges after its last beat is accepted, unless a reload holds it. A candidate that reloads issues at ``max(E_last + 2, I_last(previous) + 24)`` when its header was accepted at least 4 edges before ``I_last(previous)`` and no snapshot is being written, and within 40 cycles of ``I_last(previous)`` otherwise, apart from the wait for a snapshot. The testbench reports ``FIGURE latency`` as the edge of ``rate_valid`` minus ``I_last`` derived from these rules.
+With ``rate_ready`` high and nothing else holding it, a candidate's rate is loaded into the output queue at edge ``I_last + 8`` and ``rate_valid`` is high from that edge, so ``rate_valid`` of consecutive candidates rises ``scan`` cycles apart on a scan-limited stream. When the scanner is idle, a candidate's first segment issues at ``I_first = E_last + 2``, two edges after its last beat is accepted, unless a reload holds it. A candidate that reloads issues at ``max(E_last + 2, I_last(previous) + 24)`` when its header was accepted at least 4 edges before ``I_last(previous)`` and no snapshot is being written, and otherwise within 40 cycles of the latest of ``I_last(previous)``, the edge at which its header reaches the write side and the complete mark of its epoch's snapshot, unless its levels or a place in the output queue come later. The testbench reports ``FIGURE latency`` as the edge of ``rate_valid`` minus ``I_last`` derived from these rules.
 
 Snapshots
 ---------
@@ -109,11 +111,11 @@ First value                      Contexts                              For
 
 Contexts within a table come in ascending order. The costs go to the master store rows given in the plan, in the same order.
 
-Before a snapshot's first beat, ``cdf_tready`` stays low while any candidate of the previous epoch has not issued, so that the epoch never moves ahead of a waiting candidate by more than one. ``cdf_tready`` is high for one cycle in four while the builder converts a snapshot. It is also low while the builder waits to write its first row, which it does only after every candidate accepted before the snapshot's first beat has issued, and after a snapshot's final beat until its last row and the complete mark are written. A snapshot that ends early (``cdf_tlast`` before beat 389) keeps the rows written so far. A snapshot with no ``cdf_tlast`` on beat 389 ends there, and once its complete mark is written the beats that follow are accepted every cycle and dropped, up to and including the next one with ``cdf_tlast``. Both set an error bit and start a new epoch.
+Before a snapshot's first beat, ``cdf_tready`` stays low while any candidate of the previous epoch has not issued, so that the epoch never moves ahead of a waiting candidate by more than one. Between snapshots it is high whenever no candidate of the previous epoch is waiting. ``cdf_tready`` is high for one cycle in four while the builder converts a snapshot. It is also low while the builder waits to write its first row, which it does only after every candidate accepted before the snapshot's first beat has issued, and after a snapshot's final beat until its last row and the complete mark are written. When no candidate of the previous epoch is waiting, it rises again within 10 edges of the final beat. A snapshot that ends early (``cdf_tlast`` before beat 389) keeps the rows written so far. A snapshot with no ``cdf_tlast`` on beat 389 ends there, and once its complete mark is written the beats that follow are accepted every cycle and dropped, up to and including the next one with ``cdf_tlast``. Both set an error bit and start a new epoch.
 
-In release 3.1, a short snapshot whose first beat is taken in the cycle in which ``cdf_tready`` rises after the previous snapshot's complete mark can end early, because the builder then carries the previous snapshot's beat index on (design review R4.7). With four short snapshots sent back to back, the fourth ends at its beat 23 (``make bench-snapshot-burst``). No rule for the sender that avoids it has been verified.
+The first beat of the next snapshot can be taken in the cycle in which ``cdf_tready`` rises after the complete mark, so snapshots can be sent back to back with ``cdf_tvalid`` held high.
 
-A snapshot is delivered once ``cdf_tready`` has risen again after its final beat, because ``cdf_tready`` stays low until the cycle in which the complete mark is written, and a core reset that holds the ready low in that cycle also stops the write. A core reset before that point discards the snapshot, and the entropy coder must send it again after the reset.
+A snapshot is delivered once ``cdf_tready`` has been high at an edge after its final beat with ``rst_n`` high throughout the cycle before that edge. ``cdf_tready`` stays low until the cycle in which the complete mark is written, and the mark is written at the end of that cycle unless a core reset holds the ready low or ``rst_n`` falls within the cycle. A core reset before that point may discard the snapshot, and the entropy coder must send it again after the reset. Master writes are blocked from power-up, and from the moment ``rst_n`` falls until the second ``clk`` edge after it rises, so no power-up state can write the state mark.
 
 Registers
 ---------
@@ -129,16 +131,16 @@ Address Name             Access Reset      Fields
 0x00C   RATE_COUNT       RO     0x00000000 rates that have left the rate port since the core reset, wrapping
 0x010   SNAPSHOT_COUNT   RO     0x00000000 snapshots ended since the core reset, wrapping
 0x014   CONFIG           RO     LANES      bits 3:0 lane count
-0x018   ID               RO     0x0C2E0301 bits 31:16 block code 0x0C2E, bits 15:8 release major, bits 7:0 release minor
+0x018   ID               RO     0x0C2E0302 bits 31:16 block code 0x0C2E, bits 15:8 release major, bits 7:0 release minor
 ======= ================ ====== ========== ======================================================================
 
-BUSY is set while a header has been accepted and its rate has not left. TABLES_READY is set once a complete snapshot has been seen since the core reset. SNAPSHOT_OPEN is set from a snapshot's first beat until its last row is written.
+Bits that the table does not name read 0, and writes to them are ignored. BUSY is set while a header has been accepted and its rate has not left. TABLES_READY is set once a complete state mark has been read after the core reset or the complete mark has been written at the end of a snapshot. SNAPSHOT_OPEN is set from a snapshot's first beat until its last row is written.
 
-ID identifies the block and its release. The upper half holds the block code and the lower half the major and minor numbers of the release. On a chip with many instances, you can read it to tell which release each instance carries. Release 3.1 reads 0x0C2E0301, release 3.0 reads 0x0C2E0300, release 2.0 reads 0x0C2E0200, and release 1.1 reads 0x0C2E0101. The value is taken from the release number of the reference model, which also sets the ID that the testbench expects. Since release 3.1, each bit of the major and minor numbers is wired to a tie cell in the layout, so a metal-only change can set a new release number.
+ID identifies the block and its release. The upper half holds the block code and the lower half the major and minor numbers of the release. On a chip with many instances, you can read it to tell which release each instance carries. Release 3.2 reads 0x0C2E0302, release 3.1 reads 0x0C2E0301, release 3.0 reads 0x0C2E0300, release 2.0 reads 0x0C2E0200, and release 1.1 reads 0x0C2E0101. The value is taken from the release number of the reference model, which also sets the ID that the testbench expects. Since release 3.1, each bit of the major and minor numbers is wired to a tie cell in the layout, so a metal-only change can set a new release number.
 
 ERROR bits are set by events in the core: HEADER for an invalid header, LAST_ZERO for a zero last coded level, LEVEL_LAST for a misplaced or missing ``lvl_tlast`` on a valid size, CDF_SHORT for a ``cdf_tlast`` before beat 389 and CDF_LONG for a missing one. Writing 1 to a bit clears it. A bit that an event sets in the same cycle as a write clears it stays set.
 
-STATUS, ERROR events and the counts reach ``pclk`` through a toggle handshake, so a read returns a value that the core held at most 8 ``pclk`` cycles earlier, and every bit of it from the same core cycle. For 24 ``clk`` cycles after a core reset no transfer starts, so that a transfer cut off by the reset settles first. From the edge at which the synchronized reset first shows (the first edge at which the ready outputs are low) until then, no word is sent, and an ERROR event raised in that time, such as one from a level beat accepted after ``rst_n`` fell, is discarded with the candidates that the reset discards (since release 3.0; in release 2.0 such an event could reach ERROR when a transfer started at the reset edge). While the core is in reset, and until that first transfer, STATUS and the counts keep the last values transferred before the reset. Successive reads of a count never decrease, except across a core reset or a wrap. ``CTRL.ENABLE`` reaches the core through a two-stage synchronizer and takes effect within 4 ``clk`` cycles of the edge that completes the write.
+STATUS, ERROR events and the counts reach ``pclk`` through a toggle handshake, so a read returns a value that the core held at most 8 ``pclk`` cycles earlier, and every bit of it from the same core cycle. No transfer starts before the 27th ``clk`` edge after ``rst_n`` rises, so that a transfer cut off by the reset settles first. From the edge at which the synchronized reset first shows (the first edge at which the ready outputs are low) until then, no word is sent, and an ERROR event raised in that time, such as one from a level beat accepted after ``rst_n`` fell, is discarded with the candidates that the reset discards (since release 3.0; in release 2.0 such an event could reach ERROR when a transfer started at the reset edge). While the core is in reset, and until that first transfer, STATUS and the counts keep the last values transferred before the reset. Successive reads of a count never decrease, except across a core reset or a wrap. ``CTRL.ENABLE`` reaches the core through a two-stage synchronizer and takes effect within 4 ``clk`` cycles of the edge that completes the write.
 
 Resets
 ------
@@ -149,7 +151,7 @@ Each domain has its own reset. ``rst_n`` and ``presetn`` can be asserted at any 
 Reset           Effect
 =============== ======================================================================================================
 ``rst_n``       Discards every candidate whose rate has not left, the header and output queues and any partial snapshot. The epoch and the counts restart from 0, and the loaded tables are marked invalid. The master store and the APB registers keep their contents. After the reset the block reads the state mark and accepts headers only if it says complete.
-``presetn``     Returns the registers to their reset values (``CTRL.ENABLE`` is 1, ``ERROR`` is 0, counts read 0 until the next transfer from the core). The core is not disturbed.
+``presetn``     Returns the registers to their reset values. ``CTRL.ENABLE`` returns to 1 at the fourth ``pclk`` edge after ``presetn`` falls and takes effect within 4 ``clk`` cycles of that edge. Until the 11th ``pclk`` edge after ``presetn`` rises, a read can return the reset value or a word that the core held at most 8 ``pclk`` cycles before ``presetn`` fell. The core is not disturbed.
 =============== ======================================================================================================
 
 ``lvl_tready``, ``hdr_ready``, ``cdf_tready`` and ``rate_valid`` are low from the edge at which the synchronized reset first shows, the second or third ``clk`` edge after ``rst_n`` falls, depending on where it falls. No transfer takes place on any of the four interfaces after the third edge, and a rate that has not left by then is discarded with every other candidate whose rate has not left. Release 3.0 and earlier cleared ``rate_valid`` only at the fourth edge, so a rate could still leave at that edge while the logic behind the port was in reset. The readies and ``rate_valid`` stay low until the fourth edge after ``rst_n`` rises at the earliest. ``cdf_tready`` is high again by the eighth edge when the block is otherwise idle, and ``lvl_tready`` once a header has reached the write side. ``hdr_ready`` is high by the twelfth edge when the master holds a complete snapshot. In the same way ``apb_pready`` is low from the second ``pclk`` edge after ``presetn`` falls and high again from the fourth edge after it rises, so an access that is on the bus through a reset is completed only after it.

@@ -30,7 +30,7 @@ EOB_GROUP_START = (None, 1, 2, 3, 5, 9, 17, 33, 65, 129, 257, 513)
 # ID register
 
 BLOCK_CODE = 0x0C2E
-RELEASE = (3, 1)
+RELEASE = (3, 2)
 
 
 def id_value():

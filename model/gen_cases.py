@@ -660,8 +660,37 @@ def case_snapshot_count():
     return case
 
 
+def add_full_burst(case):
+    """Four full snapshots back to back after a phase of candidates, then candidates of several
+    sizes on the tables of the last one."""
+    rng = case.rng
+
+    # Give the builder time to go idle after the last snapshot
+    # The level beats of these candidates keep the next phase back, so the first full snapshot
+    # opens from IDLE.
+    case.phase()
+    case.add(2, rng.randint(1, 256), plane=0)
+    case.add(1, rng.randint(1, 64), plane=1)
+
+    # Send the full snapshots with no candidates between them
+    # Each first beat after the first is then taken in FINISH. On release 3.1 the second
+    # snapshot counted on from index 390 and was flagged short, and the third ended at its own
+    # beat 121, was flagged long and had its remaining beats dropped.
+    for _ in range(4):
+        case.snapshot_phase()
+
+    # Rate candidates on the last snapshot
+    # With no snapshot in this phase, every header goes on the port only after the last final
+    # beat, so every rate comes from the last full snapshot.
+    case.phase()
+    case.add(0, 8, plane=0)
+    for code, plane in ((0, 1), (1, 0), (5, 1), (14, 0), (2, 1), (7, 0), (3, 0), (4, 1)):
+        case.add(code, rng.randint(1, model.coded_area(code)), plane=plane)
+    case.add(0, 0)
+
+
 def case_snapshot_burst():
-    """A complete snapshot, then four short snapshots back to back.
+    """A complete snapshot, four short snapshots back to back, then four full ones back to back.
 
     The case is left out of CASES, and scripts/snapshot_burst.sh compares its files with this
     function instead.
@@ -677,15 +706,37 @@ def case_snapshot_burst():
 
     # phases 1 to 4: short snapshots ending on beat 121, as in case_snapshots
     # Phases 1 to 3 carry no candidates, so each first beat follows the previous final beat
-    # as soon as cdf_tready rises, which is in FINISH. The current builder keeps counting
-    # beat_index there, so snapshot 4 reaches index 389 on its beat 23 and the bench fails.
+    # as soon as cdf_tready rises, which is in FINISH. Release 3.1's builder kept counting
+    # beat_index there, so snapshot 4 reached index 389 on its beat 23.
     for _ in range(4):
         values = snapshot_values(rng)
         case.phase(shorten(snapshot_beats(rng, values), 121), kind="short")
 
-    # phase 4: two candidates on the tables of the last snapshot
+    # phase 4: two candidates on the tables of the last short snapshot
     case.add(1, rng.randint(1, 64), plane=0)
     case.add(2, rng.randint(1, 64), plane=1)
+
+    # phases 5 to 10: full snapshots back to back
+    add_full_burst(case)
+    return case
+
+
+def case_snapshot_full_burst():
+    """A complete snapshot, then four full snapshots back to back.
+
+    With no short or long snapshot in the case, ERROR must read 0 at its end. The case is left
+    out of CASES, and scripts/snapshot_burst.sh compares its files with this function instead.
+    """
+    case = Case("snapshot_full_burst", 114)
+    rng = case.rng
+
+    # phase 0: complete snapshot ahead of small candidates
+    case.snapshot_phase()
+    add_mixed(case, 4, codes=(0, 1, 5, 6))
+    case.add(2, rng.randint(1, 64), plane=1)
+
+    # phases 1 to 6: full snapshots back to back, then candidates on the last one
+    add_full_burst(case)
     return case
 
 

@@ -409,7 +409,7 @@ def test_held_header_rate_shows_its_epoch():
 # ID register
 
 def test_id_value():
-    assert model.id_value() == 0x0C2E0301
+    assert model.id_value() == 0x0C2E0302
     assert model.id_value() >> 16 == model.BLOCK_CODE
     assert (model.id_value() >> 8 & 0xFF, model.id_value() & 0xFF) == model.RELEASE
 

@@ -67,6 +67,15 @@ module bewick_cre
     .reset       (apb_reset)
   );
 
+  // Master writes wait for rst_n itself from power-up
+  logic master_write_allow;
+
+  cre_write_guard u_write_guard (
+    .clk         (clk),
+    .reset_n_in  (rst_n),
+    .write_allow (master_write_allow)
+  );
+
   // Signals between the units
   logic         enable_core;
   logic         tables_ready;
@@ -218,13 +227,14 @@ module bewick_cre
   // Give the master to the builder while it is busy, else to the reload.
   // Both sides drive the port from flops and the select is a flop. The early
   // reset blocks writes in the cycle in which cdf_tready is forced low, so the
-  // complete mark is written only if the ready was seen high.
+  // complete mark is written only if the ready was seen high. The write guard
+  // also blocks them from the moment rst_n falls, and from power-up.
   logic       master_ce;
   logic       master_we;
   logic [7:0] master_address;
 
   assign master_ce = master_busy ? builder_ce : scan_master_read;
-  assign master_we = master_busy & builder_we & ~core_early_reset;
+  assign master_we = master_busy & builder_we & ~core_early_reset & master_write_allow;
   assign master_address = master_busy ? builder_address : scan_master_address;
 
   cre_master_ram u_master (

@@ -36,7 +36,7 @@ module cre_apb
   // the release number comes from an ID cell, so that a metal-only change can set it.
   localparam logic [15:0] ID_BLOCK_CODE = 16'h0C2E;
   localparam logic [7:0] ID_MAJOR = 8'd3;
-  localparam logic [7:0] ID_MINOR = 8'd1;
+  localparam logic [7:0] ID_MINOR = 8'd2;
   localparam logic [15:0] ID_RELEASE = {ID_MAJOR, ID_MINOR};
 
   logic [15:0] id_release;

@@ -79,14 +79,21 @@ module cre_builder
   logic        consume;
   logic        final_value;
 
+  logic        drop_pending;
+  logic        opening;
+
   assign cdf_tready = cdf_tready_q & ~early_reset;
   assign cdf_accept = cdf_tvalid & cdf_tready;
+
+  // A beat taken while idle, or in the cycle that writes the complete mark with
+  // nothing to drop, is the first beat of a snapshot
+  assign opening = state == IDLE || (state == FINISH && !drop_pending);
 
   always_ff @(posedge clk) begin
     if (cdf_accept) begin
       beat_data <= cdf_tdata;
       beat_tlast <= cdf_tlast;
-      beat_index <= (state == IDLE) ? 9'd0 : beat_index + 9'd1;
+      beat_index <= opening ? 9'd0 : beat_index + 9'd1;
     end
   end
 
@@ -119,16 +126,15 @@ module cre_builder
   logic snapshot_final;
   logic snapshot_active;
   logic open_known;
-  logic drop_pending;
 
   assign first_beat = beat_new && state == IDLE;
   assign snapshot_final = beat_new && state != DROP && beat_final;
   assign open_known = (snapshot_active || first_beat) && !snapshot_final;
 
-  // A beat accepted at this edge while idle opens a snapshot for the header
+  // A first beat accepted at this edge opens a snapshot for the header
   // accepted at the next edge, so the port handshake goes straight to the
-  // hold rule. The ready is already up in the cycle that writes the mark.
-  assign snapshot_open_next = open_known || (cdf_accept && (state == IDLE || (state == FINISH && !drop_pending)));
+  // hold rule
+  assign snapshot_open_next = open_known || (cdf_accept && opening);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -42,22 +42,24 @@ endef
 .PHONY: checks checks-fault check-equiv-release check-equiv-release-fault check-reset-x check-reset-x-fault check-reset-x-scan check-reset-x-rtl check-scan check-scan-fault \
         check-scan-small check-scan-small-fault check-clock check-clock-fault check-clock-small check-clock-slew \
         check-clock-slew-fault check-clock-ndr check-clock-ndr-fault check-slvt check-slvt-fault check-master-rows check-master-rows-fault \
-        check-reset-sweep check-reset-sweep-fault check-spares check-spares-fault check-id check-id-fault corner-check-test
+        check-reset-sweep check-reset-sweep-fault check-snapshot-burst check-snapshot-burst-fault check-powerup-mark \
+        check-powerup-mark-fault check-spares check-spares-fault check-id check-id-fault corner-check-test
 
 checks: check-equiv-release check-reset-x check-reset-x-scan check-scan check-clock check-clock-slew check-clock-ndr check-slvt check-master-rows check-reset-sweep \
-        check-spares check-id
+        check-snapshot-burst check-powerup-mark check-spares check-id
 
 checks-fault: check-equiv-release-fault check-reset-x-fault check-scan-fault check-clock-fault check-clock-slew-fault check-clock-ndr-fault check-slvt-fault \
-              check-master-rows-fault check-reset-sweep-fault check-spares-fault check-id-fault
+              check-master-rows-fault check-reset-sweep-fault check-snapshot-burst-fault check-powerup-mark-fault check-spares-fault check-id-fault
 
-# Modules changed since release 3.0, each proven equivalent to that release's module
-CHECK_EQUIV_RELEASE ?= 673108ccabbab896722f1b9ccdfa5964768dc988
+# Modules changed since release 3.1, each proven equivalent to that release's module
+# The fault run proves cre_builder alone with its opening term kept, which must fail.
+CHECK_EQUIV_RELEASE ?= 8312f50140d9821e27d20088b597301ef9a01ba1
 
 check-equiv-release:
 	$(call check_run,equiv_release,$(CHECK_PIN) $(CHECK_ROOT)/scripts/equiv_release.sh --release $(CHECK_EQUIV_RELEASE) --work $(abspath $(CHECK_OUT))/equiv_release)
 
 check-equiv-release-fault:
-	$(call check_fault,equiv_release,$(CHECK_PIN) $(CHECK_ROOT)/scripts/equiv_release.sh --fault --release $(CHECK_EQUIV_RELEASE) --work $(abspath $(CHECK_OUT))/equiv_release_fault,cre_apb (rtl/cre_apb.sv) NOT proven equivalent)
+	$(call check_fault,equiv_release,$(CHECK_PIN) $(CHECK_ROOT)/scripts/equiv_release.sh --fault --release $(CHECK_EQUIV_RELEASE) --work $(abspath $(CHECK_OUT))/equiv_release_fault,cre_builder (rtl/cre_builder.sv) NOT proven equivalent)
 
 # Four-state reset
 check-reset-x:
@@ -177,16 +179,39 @@ check-reset-sweep:
 check-reset-sweep-fault:
 	$(call check_fault,reset_sweep,$(CHECK_PIN) $(CHECK_ROOT)/scripts/reset_sweep.sh --fault --release $(CHECK_RESET_SWEEP_RELEASE) --work $(abspath $(CHECK_OUT))/reset_sweep_fault,$(CHECK_RESET_SWEEP_FAULT))
 
-# Four short snapshots back to back, on the bench's snapshot_burst test at the design period
-# This run fails on the current rtl/, because the builder does not clear beat_index for a first
-# beat taken in FINISH. It is kept out of checks until the builder is fixed. Set
-# CHECK_SNAPSHOT_BURST_RTL to run it on another copy of rtl/.
-CHECK_SNAPSHOT_BURST_RTL ?= $(CHECK_ROOT)/rtl
+# Snapshots back to back, on the bench's snapshot_burst and snapshot_full_burst tests at the
+# design period
+# The second case has full snapshots only, so the bench also requires ERROR 0 at its end. Each
+# run also fails unless the first beats of the back-to-back snapshots meet the builder in
+# FINISH. The fault run builds from release 3.1's rtl/ and models/ with that release's ID. Its
+# builder counts beat_index on for a first beat taken in FINISH, so the fourth short snapshot
+# reaches index 389 on its beat 23 and the bench sees its next beat a cycle later. The third full
+# snapshot ends at its beat 121 and its later beats are taken every cycle.
+CHECK_SNAPSHOT_BURST_RELEASE ?= 8312f50140d9821e27d20088b597301ef9a01ba1
+CHECK_SNAPSHOT_BURST_FAULT := BENCH FAIL: snapshot 4: beats 24 and 25 accepted 1 cycles apart
 
-.PHONY: bench-snapshot-burst
+CHECK_SNAPSHOT_FULL_BURST_FAULT := BENCH FAIL: snapshot 3: beats 122 and 123 accepted 1 cycles apart
 
-bench-snapshot-burst:
-	$(call check_run,snapshot_burst,$(CHECK_PIN) $(CHECK_ROOT)/scripts/snapshot_burst.sh --rtl $(CHECK_SNAPSHOT_BURST_RTL) --work $(abspath $(CHECK_OUT))/snapshot_burst)
+check-snapshot-burst:
+	$(call check_run,snapshot_burst,$(CHECK_PIN) $(CHECK_ROOT)/scripts/snapshot_burst.sh --work $(abspath $(CHECK_OUT))/snapshot_burst)
+	$(call check_run,snapshot_full_burst,$(CHECK_PIN) $(CHECK_ROOT)/scripts/snapshot_burst.sh --case snapshot_full_burst --work $(abspath $(CHECK_OUT))/snapshot_full_burst)
+
+check-snapshot-burst-fault:
+	$(call check_fault,snapshot_burst,$(CHECK_PIN) $(CHECK_ROOT)/scripts/snapshot_burst.sh --release $(CHECK_SNAPSHOT_BURST_RELEASE) --work $(abspath $(CHECK_OUT))/snapshot_burst_fault,$(CHECK_SNAPSHOT_BURST_FAULT))
+	$(call check_fault,snapshot_full_burst,$(CHECK_PIN) $(CHECK_ROOT)/scripts/snapshot_burst.sh --case snapshot_full_burst --release $(CHECK_SNAPSHOT_BURST_RELEASE) --work $(abspath $(CHECK_OUT))/snapshot_full_burst_fault,$(CHECK_SNAPSHOT_FULL_BURST_FAULT))
+
+# State mark at power-up, on tests/powerup_tb.sv from random flops and memories and from a
+# directed start in MARK_WRITE
+# The fault run builds from release 3.1's rtl/ and models/, whose master write enable waits only
+# for the early core reset, so the directed start writes the complete mark at the second edge.
+CHECK_POWERUP_MARK_RELEASE ?= 8312f50140d9821e27d20088b597301ef9a01ba1
+CHECK_POWERUP_MARK_FAULT := the directed start failed (hdr_ready high
+
+check-powerup-mark:
+	$(call check_run,powerup_mark,$(CHECK_PIN) $(CHECK_ROOT)/scripts/powerup_mark.sh --work $(abspath $(CHECK_OUT))/powerup_mark)
+
+check-powerup-mark-fault:
+	$(call check_fault,powerup_mark,$(CHECK_PIN) $(CHECK_ROOT)/scripts/powerup_mark.sh --release $(CHECK_POWERUP_MARK_RELEASE) --work $(abspath $(CHECK_OUT))/powerup_mark_fault,$(CHECK_POWERUP_MARK_FAULT))
 
 # Spare islands and ID cells, once the clock tree has fixed the spare flops
 # The fault run moves an input of one spare gate onto the tie net of the next island, in

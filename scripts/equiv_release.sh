@@ -32,10 +32,11 @@ cp -r "$root/rtl" "$root/models" "$work/current/"
 changed=$(cd "$root" && { git diff --name-only "$release" -- rtl/; git ls-files --others --exclude-standard -- rtl/; } \
   | grep '\.sv$' | sort -u || true)
 
-# Prove cre_apb alone in the fault run
-# Its release copy keeps the release's ID_MINOR, so the proof must fail.
+# Prove cre_builder alone in the fault run
+# Its current copy keeps the opening term of beat_index, which changes the index of a first beat
+# taken in FINISH, so the proof must fail.
 if [ $fault -eq 1 ]; then
-  changed=rtl/cre_apb.sv
+  changed=rtl/cre_builder.sv
 fi
 if [ -z "$changed" ]; then
   echo "equiv: no RTL file differs from $release"
@@ -64,28 +65,38 @@ for name in ID_MAJOR ID_MINOR; do
   value=$(id_value $name "$work/current/rtl/cre_apb.sv")
   old=$(id_value $name "$work/release/rtl/cre_apb.sv")
   [ -n "$value" ] && [ -n "$old" ] || { echo "equiv: no $name in rtl/cre_apb.sv" >&2; exit 1; }
-  if [ "$value" != "$old" ] && [ $fault -eq 0 ]; then
+  if [ "$value" != "$old" ]; then
     undo release rtl/cre_apb.sv "s/^\( *localparam logic \[7:0\] $name = \)8'd[0-9]*;/\1$value;/" \
       "$name $old set to $value"
-  elif [ "$value" != "$old" ]; then
-    echo "equiv: fault run, so the release copy keeps $name = $old (current $value)"
+  else
+    echo "equiv: $name is $value in both copies"
   fi
 done
 
 # Read the ID cells as their tie values
-# Each cre_id_cell then drives its bit of {ID_MAJOR, ID_MINOR}, as the release's constant did.
-[ -f "$work/current/models/tie_cells.v" ] || { echo "equiv: models/tie_cells.v is missing" >&2; exit 1; }
-echo "equiv: the current copy reads the ID cells' tie cells from models/tie_cells.v, so each ID bit is its constant"
+# Each cre_id_cell then drives its bit of {ID_MAJOR, ID_MINOR} in both copies.
+for side in release current; do
+  [ -f "$work/$side/models/tie_cells.v" ] || { echo "equiv: models/tie_cells.v is missing from the $side copy" >&2; exit 1; }
+done
+echo "equiv: both copies read the ID cells' tie cells from models/tie_cells.v, so each ID bit is its constant"
 
-# Take early_reset back out of the rate port
-undo current rtl/cre_output_queue.sv 's/^  assign rate_valid = rate_valid_q & ~early_reset;$/  assign rate_valid = rate_valid_q;/' \
-  "the early_reset term of rate_valid"
-undo current rtl/cre_output_queue.sv '/^  input  logic  *early_reset,$/d' "the early_reset port"
-undo current rtl/cre_scan_path.sv '/^  input  logic  *early_reset,$/d' "the early_reset port"
-undo current rtl/cre_scan_path.sv '/^  cre_output_queue u_output_queue (/,/^  );/{/\.early_reset/d}' \
-  "the early_reset connection of u_output_queue"
-undo current rtl/bewick_cre.sv '/^  cre_scan_path u_scan_path (/,/^  );/{/\.early_reset/d}' \
-  "the early_reset connection of u_scan_path"
+# Take the opening term back out of beat_index
+# The term is left in snapshot_open_next, where release 3.1 had the same expression written out.
+if [ $fault -eq 0 ]; then
+  undo current rtl/cre_builder.sv "s/^\( *beat_index <= \)opening ? 9'd0 : beat_index + 9'd1;/\1(state == IDLE) ? 9'd0 : beat_index + 9'd1;/" \
+    "the opening term of beat_index"
+elif grep -q "beat_index <= opening ? 9'd0" "$work/current/rtl/cre_builder.sv"; then
+  echo "equiv: fault run, so the current copy keeps the opening term of beat_index"
+else
+  echo "equiv: no opening term of beat_index in rtl/cre_builder.sv for the fault run" >&2
+  exit 1
+fi
+
+# Take the write guard back out of the master write enable
+undo current rtl/bewick_cre.sv 's/^\(  assign master_we = master_busy & builder_we & ~core_early_reset\) & master_write_allow;$/\1;/' \
+  "the master_write_allow term of master_we"
+undo current rtl/bewick_cre.sv '/^  cre_write_guard u_write_guard (/,/^  );/d' "the u_write_guard instance"
+undo current rtl/bewick_cre.sv '/^  logic master_write_allow;$/d' "the master_write_allow declaration"
 
 sources() {
   printf '%s ' "$1/rtl/cre_pkg.sv"
@@ -113,14 +124,20 @@ for file in $changed; do
   modules=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$root/$file")
   [ -n "$modules" ] || { echo "equiv: no module in $file" >&2; failed=1; continue; }
 
-  # Accept a new module only inside a changed module, whose flat proof covers it
+  # Accept a new module only inside a changed module, whose flat proof covers it, or when every
+  # instance of it is undone as a listed change
   if [ ! -f "$work/release/$file" ]; then
     for module in $modules; do
-      parents=$(cd "$root" && for other in $changed; do
+      parents=$(cd "$work/current" && for other in $changed; do
+        [ -f "$work/release/$other" ] && grep -lE "^ *$module( |#|\(|$)" "$other" || true
+      done | tr '\n' ' ')
+      undone=$(cd "$root" && for other in $changed; do
         [ -f "$work/release/$other" ] && grep -lE "^ *$module( |#|\(|$)" "$other" || true
       done | tr '\n' ' ')
       if [ -n "$parents" ]; then
         echo "equiv: $module ($file) is new and is proven inside ${parents% }"
+      elif [ -n "$undone" ]; then
+        echo "equiv: $module ($file) is new and every instance of it is undone in ${undone% }"
       else
         echo "equiv: $module ($file) is new and no changed module instantiates it: NOT proven"
         failed=1

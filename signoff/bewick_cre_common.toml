@@ -22,6 +22,12 @@ top = "bewick_cre_tb"
 files = ["tb/bewick_cre_tb_pkg.sv", "tb/bewick_cre_tb.sv"]
 plusargs = ["+test=snapshot_count"]
 
+# four full snapshots back to back with cdf_tvalid held high, then rates from the last one
+[[extra_bench]]
+top = "bewick_cre_tb"
+files = ["tb/bewick_cre_tb_pkg.sv", "tb/bewick_cre_tb.sv"]
+plusargs = ["+test=snapshot_full_burst"]
+
 # modes
 [[mode]]
 name = "func"
