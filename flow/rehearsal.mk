@@ -3,11 +3,12 @@
 .PHONY: rehearsal rehearsal-signoff rehearsal-splice net-changes-test
 
 # Rehearsal settings
-# REHEARSAL_FROM is the folder of the release's routed database (6_eco.odb, .def and .spef).
-# Every OpenROAD session, the router's included, gets REHEARSAL_THREADS threads on the cores
-# of REHEARSAL_CPUS.
+# REHEARSAL_FROM is the folder of release 3.1's routed database (6_eco.odb, .def and .spef),
+# which make release-3.1 builds. The scripts move that release's minor number from 1 to 2 and
+# do not fit a later layout. Every OpenROAD session, the router's included, gets
+# REHEARSAL_THREADS threads on the cores of REHEARSAL_CPUS.
 REHEARSAL_OUT ?= $(BUILD)/rehearsal
-REHEARSAL_FROM ?= $(FLOW_OUT)
+REHEARSAL_FROM ?= $(RELEASE_3_1_BUILD)/flow
 REHEARSAL_THREADS ?= 4
 REHEARSAL_CPUS ?= $(FLOW_CPUS)
 
@@ -25,7 +26,7 @@ rehearsal_openroad = $(subst FLOW_OUT=$(FLOW_OUT),FLOW_OUT=$(1),$(subst FLOW_THR
 # Copy the release's routed database into a folder's start/
 define rehearsal_start
 	@for file in $(REHEARSAL_START); do \
-	  test -s $$file || { echo "rehearsal: $$file is missing, so build the release first (make eco)"; exit 1; }; \
+	  test -s $$file || { echo "rehearsal: $$file is missing, so build release 3.1 first (make release-3.1)"; exit 1; }; \
 	done
 	@mkdir -p $(1)/start $(1)/logs
 	@cp $(REHEARSAL_START) $(1)/start/

@@ -36,8 +36,15 @@ RELEASE_3_0_DEF_SHA256 := 78d1bdacda7b49d00467023c4a5f8a35b73a6700b5a2589b8a9631
 RELEASE_3_0_BUILD := $(abspath $(BUILD))/release_3.0
 RELEASE_3_0_SRC := $(RELEASE_3_0_BUILD)/src
 
-.PHONY: release-1.0 release-1.0-floorplan release-1.1 release-2.0 release-3.0 release-1.0-src release-1.1-src release-2.0-src \
-        release-3.0-src
+# Release 3.1, the ECO-ready base, signed off in run 34
+# Run 34's make signoff of this commit in a fresh clone gave a repaired DEF with this sha256.
+RELEASE_3_1_COMMIT := 8312f50140d9821e27d20088b597301ef9a01ba1
+RELEASE_3_1_DEF_SHA256 := 9561a93ccfa9ca5ed3e695d5b4b295cd5045786ad2b1b3d441e64c9f8cc868f2
+RELEASE_3_1_BUILD := $(abspath $(BUILD))/release_3.1
+RELEASE_3_1_SRC := $(RELEASE_3_1_BUILD)/src
+
+.PHONY: release-1.0 release-1.0-floorplan release-1.1 release-2.0 release-3.0 release-3.1 release-1.0-src release-1.1-src \
+        release-2.0-src release-3.0-src release-3.1-src
 
 # Unpack a commit into a folder
 define release_unpack
@@ -58,6 +65,9 @@ release-2.0-src:
 
 release-3.0-src:
 	$(call release_unpack,$(RELEASE_3_0_COMMIT),$(RELEASE_3_0_SRC))
+
+release-3.1-src:
+	$(call release_unpack,$(RELEASE_3_1_COMMIT),$(RELEASE_3_1_SRC))
 
 # Run release 1.0's flow to the repaired database
 # Command-line settings of this make are kept from the release's make, so that it runs as it
@@ -112,3 +122,14 @@ release-3.0: release-3.0-src
 	@echo "$(RELEASE_3_0_DEF_SHA256)  6_eco.def" | (cd $(RELEASE_3_0_BUILD)/flow && sha256sum --check --quiet) \
 	  || { echo "release: 6_eco.def differs from release 3.0's ($(RELEASE_3_0_DEF_SHA256))"; exit 1; }
 	@echo "release: 6_eco.def matches release 3.0's"
+
+# Run release 3.1's flow, from synthesis, to its repaired database
+# The metal-only rehearsal starts from this build.
+release-3.1: release-3.1-src
+	@echo "release: release 3.1 from $(RELEASE_3_1_COMMIT) in $(RELEASE_3_1_BUILD)"
+	@env -u MAKEFLAGS -u MFLAGS make --no-print-directory -C $(RELEASE_3_1_SRC) eco FLOW_BUILD=$(RELEASE_3_1_BUILD)/flow \
+	  $(RELEASE_SETTINGS)
+	@cd $(RELEASE_3_1_BUILD)/flow && sha256sum 6_eco.def | tee $(RELEASE_3_1_BUILD)/6_eco.def.sha256
+	@echo "$(RELEASE_3_1_DEF_SHA256)  6_eco.def" | (cd $(RELEASE_3_1_BUILD)/flow && sha256sum --check --quiet) \
+	  || { echo "release: 6_eco.def differs from release 3.1's ($(RELEASE_3_1_DEF_SHA256))"; exit 1; }
+	@echo "release: 6_eco.def matches release 3.1's"
