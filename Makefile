@@ -34,6 +34,7 @@ CI_FLOW := $(BUILD)/ci_flow
 ci: model-test
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 8
 	$(MAKE) check-master-rows check-master-rows-fault check-bench-id-fault CHECK_CPUS=$(FLOW_CPUS)
+	$(MAKE) check-snapshot-burst check-powerup-mark CHECK_CPUS=$(FLOW_CPUS)
 	$(MAKE) corner-check-test CHECK_CPUS=$(FLOW_CPUS)
 	$(MAKE) place flow-check flow-check-fault cts-gate-fault FLOW_BUILD=$(CI_FLOW)
 	$(MAKE) early FLOW_BUILD=$(CI_FLOW)
