@@ -718,6 +718,14 @@ def case_snapshot_burst():
 
     # phases 5 to 10: full snapshots back to back
     add_full_burst(case)
+
+    # phase 11: a short snapshot ending on beat 7, then full 4x4 luma candidates
+    # Value 31 is the second of a BASE context, so row 2 of set 0 is whole with the first two
+    # costs of that context converted.
+    values = snapshot_values(rng)
+    case.phase(shorten(snapshot_beats(rng, values), 7), kind="short")
+    for _ in range(8):
+        case.add(0, 16, plane=0)
     return case
 
 
