@@ -338,13 +338,40 @@ if {$wired == 0} {
 }
 
 # Scan flops
+# The two write-guard flops are cleared by rst_n and have no scan twin, so they are counted
+# apart and must be exactly those two.
 puts "check: scan"
 set scan_en_net [[$block findBTerm scan_en] getNet]
+set rst_net [[$block findBTerm rst_n] getNet]
 set scan_flops 0
 set plain_flops 0
+set guard_flops 0
 set loose_enables 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[regexp {^DFFASRHQNx1_} $name] && [string match "u_write_guard.*" [$inst getName]]} {
+    # Trace RESETN back through buffers to the rst_n port
+    set net [[$inst findITerm RESETN] getNet]
+    set hops 0
+    while {$net ne "NULL" && $net ne $rst_net && $hops < 20} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set net NULL
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      incr hops
+    }
+    if {$net eq $rst_net} {
+      incr guard_flops
+      continue
+    }
+  }
   if {[regexp {^(DFF|DHL|DLL)} $name]} {
     incr plain_flops
     if {$plain_flops <= 5} {
@@ -388,6 +415,8 @@ if {$loose_enables > 5} {
 }
 set message "$scan_flops scan flops, $plain_flops without scan, $loose_enables with SE off scan_en"
 if {$scan_flops > 0 && $plain_flops == 0 && $loose_enables == 0} { pass $message } else { fail $message }
+set message "$guard_flops write-guard flops cleared by rst_n, kept out of scan"
+if {$guard_flops == 2} { pass $message } else { fail "$message, 2 expected" }
 
 # Scan chains
 # Each chain runs from scan_in[i] through SI pins to scan_out[i], through buffers and inverters
