@@ -294,3 +294,23 @@ Release 3.1 makes release 3.0 ready for a metal-only change (see the plan, secti
      - ``make check-powerup-mark`` (random power-ups and the start state above) and its fault run on release 3.1's RTL. The sign-off's ``crossings`` check for the synchronizer.
 
 
+
+Review of release 3.2
+---------------------
+
+Release 3.2 is release 3.1 with the fixes of R4.7 and R4.9 and the ID 0x0C2E0302. The change was reviewed for its effect on scan, the crossings, the reset timing at the ports and the clock tree. The first layout of the release failed the project's clock report, which the row below records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5.1
+     - The first layout of release 3.2 (run 35) had a clock skew of 98.4 ps at SS over the flops and memory pins, against the limit of 80 ps. The tree builder had put a delay buffer (``delaybuf_0_clk``) ahead of one table row gate whose 63 flops were already among the latest, so they were clocked at up to 296.9 ps while every other flop arrived by 271.2 ps. The memory pins of banks 5 and 7 were the earliest sinks, at 198.5 to 206.8 ps. The sign-off's own clock checks (port skew, slew) passed.
+     - high
+     - The clock tree stage removes each delay buffer whose sinks all arrive within 20 ps of the latest clock pin, up to three passes, before timing repair (``flow/clock_tree.tcl``). On run 36's tree it removed five, and the estimate of skew before repair fell from 89.8 to 65.9 ps.
+     - ``make check-clock`` on the routed layout (run 36).

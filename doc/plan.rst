@@ -285,7 +285,7 @@ Static IR drop must stay within 3% on each rail at SS, counting each bank at 2 m
 Clocking
 --------
 
-The core clock enters at the south edge and feeds one balanced tree for the flops and all ten macros, with at most 350 ps of insertion delay and 80 ps of skew at SS. The path to the north-west banks is about 185 um, so clock wires are estimated on M5, clock buffers and gates may be SLVT (counted in the 28%), each clock gate is cloned for each leaf cluster so that it stands in for a leaf buffer, and each macro has its own leaf driver. The macros' clock pins are joined to the register tree after it is built, so that they are balanced with their flops. Since release 2.0, the gate on each memory clock pin takes the place of the leaf driver (see `Memory clock gates`_).
+The core clock enters at the south edge and feeds one balanced tree for the flops and all ten macros, with at most 350 ps of insertion delay and 80 ps of skew at SS. The path to the north-west banks is about 185 um, so clock wires are estimated on M5, clock buffers and gates may be SLVT (counted in the 28%), each clock gate is cloned for each leaf cluster so that it stands in for a leaf buffer, and each macro has its own leaf driver. The macros' clock pins are joined to the register tree after it is built, so that they are balanced with their flops. The tree builder's level balancing can put a delay buffer ahead of a branch that is already among the latest, so the clock tree stage removes each delay buffer whose sinks all arrive within 20 ps of the latest clock pin before timing repair. Since release 2.0, the gate on each memory clock pin takes the place of the leaf driver (see `Memory clock gates`_).
 
 Every register clock pin must slew at most 60 ps at TT. The tree builder can hang a register on a net that also feeds buffers or clock gates, where the wire to it runs tens of microns from a trunk buffer (65 um in run 15, which slewed 69.3 ps at TT). The clock-tree stage therefore gives each such register a leaf buffer of its own, halfway between the trunk buffer and the register. Leaf nets are short enough without it: their worst pin stayed under 28 ps at TT in run 15. ``make check-clock-slew`` times every register clock pin at TT on the extracted database.
 

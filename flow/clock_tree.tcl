@@ -283,6 +283,88 @@ read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 tighten_scan_hold
 estimate_parasitics -placement
+
+# Clock pins of the flops and macros below a net, through buffers and clock gates
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(SDF|DFF|fake)} $master]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Late arrival at a clock pin
+proc late_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+# Remove the delay buffers that sit ahead of the latest branches only
+# The level balancing of the tree builder can put a delay buffer ahead of a branch that is
+# already among the latest. In run 35 delaybuf_0 fed one table row gate's 63 flops, clocked at
+# up to 296.9 ps at SS against 271.2 ps for every other flop, which took the skew over flops and
+# memory pins to 98.4 ps against the limit of 80. A delay buffer whose sinks all arrive within
+# 20 ps of the latest clk pin is taken out, and its loads join its input net.
+set clk_sinks [clock_sinks [[$block findBTerm clk] getNet]]
+set trim_window 20.0
+set trimmed 0
+foreach pass {1 2 3} {
+  set arrivals {}
+  foreach iterm $clk_sinks {
+    lappend arrivals [late_arrival $iterm]
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  puts [format "cts: clk pins %.1f to %.1f ps before trim pass %d, skew %.1f ps" $earliest $latest $pass \
+    [expr {$latest - $earliest}]]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set sinks [clock_sinks $output]
+    set first 1e9
+    foreach iterm $sinks {
+      set first [expr {min($first, [late_arrival $iterm])}]
+    }
+    if {[llength $sinks] == 0 || $first < $latest - $trim_window} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    puts [format "cts: %s removed, %d sinks from %.1f ps" [$inst getName] [llength $sinks] $first]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  incr trimmed $removed
+  if {$removed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $trimmed delay buffers removed from the latest branches"
 report_slack "cts: before repair"
 report_cell_mix "after clock tree"
 
