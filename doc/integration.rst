@@ -3,12 +3,34 @@ Integration notes
 
 Bewick-CRE is delivered as a hard macro, placed twenty times in the transcoder and twice in each encoder core. ``make handoff`` gathers its views from the repaired database (``6_eco``) into ``build/handoff``, and ``make handoff-check`` reads them back as a top level does. This page tells you what the neighbours of the macro must do, what they can expect from it, and how to use each view.
 
+Release 3.2
+-----------
+
+Release 3.2 (commit d69d738, run 36) is release 3.1 with two faults of the builder fixed. Snapshots can now be sent back to back with ``cdf_tvalid`` held high, and no power-up state can write the complete state mark before the core reset acts. The ID register reads 0x0C2E0302. Ports, pins, pin order, outline, floorplan, macro placement, power grid, memory clock gates, spare islands and ID cells are release 3.1's, and ``frozen`` finds no change of the first four, so it goes into the same site. Take new views from a build of this repository, because the netlist, SPEF, GDS and timing models all change.
+
+Two flops (``u_write_guard``) are cleared by ``rst_n`` itself and gate every write of the master store, from power-up and from the moment ``rst_n`` falls until the second ``clk`` edge after it rises. They have no scan twin and are not on a scan chain. The rest of the reset timing at the ports is release 3.1's. A snapshot is delivered once ``cdf_tready`` has been high at an edge after its final beat with ``rst_n`` high throughout the cycle before that edge (see the interface, section "Snapshots").
+
+================================ ========================== ==========================
+Figure                           Release 3.1 (run 34)       Release 3.2 (run 36)
+================================ ========================== ==========================
+Setup at SS                      +22.8 ps                   +19.4 ps
+Hold at FF                       +5.5 ps                    +4.57 ps
+Clock insertion / skew at SS     275.7 / 59.0 ps            277.9 / 71.4 ps
+Memory clock pins at SS          216.7 to 248.0 ps          206.5 to 255.1 ps
+IR drop VDD / VSS                0.86% / 0.73%              0.95% / 0.94%
+Power, whole workload run        50.01 mW                   49.99 mW
+Power, traffic window            56.61 mW                   56.58 mW
+Power, dense stream              68.96 mW                   68.91 mW
+================================ ========================== ==========================
+
+Budget 69.0 mW an instance at SS for release 3.2 as for release 3.1, 1.38 W for twenty instances (the dense stream of ``make dense-power``). All these figures are estimates, because the memories have typical-only views and stated power. Hold at FF is 1 ps less than in release 3.1, so a top level that times the block flat has slightly less margin at the block's inputs.
+
 Release 3.1, the ECO-ready base
 -------------------------------
 
 Release 3.1 (commit 8312f50, run 34) is release 3.0 made ready for a metal-only change. Its ports, pins, pin order, outline, floorplan, macro placement, power grid and memory clock gates are release 3.0's, and ``frozen`` finds no change of the first four, so it goes into release 3.0's site with the same pin table, straps and abutment. Take new views from a build of this repository, because the netlist, SPEF, GDS and timing models all change. The function is release 3.0's apart from two points. The ID register reads 0x0C2E0301. ``rate_valid`` now goes low at the same edge as the ready outputs when ``rst_n`` falls, so no rate leaves after the third edge (see the interface, section "Resets").
 
-Note the snapshot fault of design review R4.7: a short snapshot whose first beat is taken in the cycle in which ``cdf_tready`` rises after the previous snapshot's complete mark can end early. It is in releases 3.0 and 3.1 alike.
+Releases 3.0 and 3.1 have the two builder faults that release 3.2 fixes (design review R4.7 and R4.9).
 
 ================================ ========================== ==========================
 Figure                           Release 3.0 (run 31)       Release 3.1 (run 34)
@@ -28,7 +50,7 @@ Budget 69.0 mW an instance at SS for release 3.1, 1.38 W for twenty instances. T
 Spare cells and ID cells
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each spare island holds 14 LVT cells in two rows: two ``SDFHx1`` flops, one ``TIELOx1``, two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, one each of ``BUFx4``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and ``AO22x1``. Every input is tied to the island's ``TIELOx1`` (net ``spare_NN_tie_low``), every gate output is open, and each cell is named ``spare_NN_`` and its role (``flop_0``, ``nand_1``, ``buf``). The flops are on scan chains and clocked like the block's registers, so a change that uses one keeps scan. The gates and ties are fixed and dont_touch. Release 3.1 has these islands (``make check-spares`` lists them):
+Each spare island holds 14 LVT cells in two rows: two ``SDFHx1`` flops, one ``TIELOx1``, two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, one each of ``BUFx4``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and ``AO22x1``. Every input is tied to the island's ``TIELOx1`` (net ``spare_NN_tie_low``), every gate output is open, and each cell is named ``spare_NN_`` and its role (``flop_0``, ``nand_1``, ``buf``). The flops are on scan chains and clocked like the block's registers, so a change that uses one keeps scan. The gates and ties are fixed and dont_touch. Releases 3.1 and 3.2 have these islands in the same places, and the chains below are release 3.2's (``make check-spares`` lists them):
 
 ============ ============== ========== ======= =============================
 Island       Tie cell (um)  Flop clock Chains  Place
@@ -47,10 +69,10 @@ Island       Tie cell (um)  Flop clock Chains  Place
 ``spare_11`` (11.1, 54.0)   ``clk``    7       grid
 ``spare_12`` (32.1, 54.0)   ``clk``    7       grid
 ``spare_13`` (53.1, 54.0)   ``clk``    7       grid
-``spare_14`` (73.4, 54.0)   ``clk``    8       grid
-``spare_15`` (95.1, 54.0)   ``clk``    7, 8    grid
-``spare_16`` (116.1, 54.0)  ``clk``    7, 8    grid
-``spare_17`` (137.1, 54.0)  ``clk``    7, 8    grid
+``spare_14`` (73.4, 54.0)   ``clk``    7       grid
+``spare_15`` (95.1, 54.0)   ``clk``    7       grid
+``spare_16`` (116.1, 54.0)  ``clk``    8       grid
+``spare_17`` (137.1, 54.0)  ``clk``    6, 8    grid
 ``spare_18`` (152.5, 73.7)  ``clk``    10      end of the master RAMs' gap
 ``spare_19`` (11.1, 75.1)   ``clk``    11      grid
 ``spare_20`` (32.1, 75.1)   ``clk``    11      grid
@@ -58,7 +80,7 @@ Island       Tie cell (um)  Flop clock Chains  Place
 ``spare_22`` (73.4, 75.1)   ``clk``    11      grid
 ``spare_23`` (95.1, 75.1)   ``clk``    10      grid
 ``spare_24`` (116.1, 75.1)  ``clk``    10      grid
-``spare_25`` (9.1, 87.8)    ``clk``    13      mouth of a north bank channel
+``spare_25`` (9.1, 87.8)    ``clk``    12      mouth of a north bank channel
 ``spare_26`` (43.8, 87.8)   ``clk``    13      mouth of a north bank channel
 ``spare_27`` (78.6, 87.8)   ``clk``    13      mouth of a north bank channel
 ``spare_28`` (95.1, 96.1)   ``clk``    13      grid

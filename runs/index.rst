@@ -357,6 +357,26 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - 0
      - 0
      - 6,488 (40,710 cells)
+   * - 35
+     - `35_release_3_2`_
+     - c3a4b1e
+     - release 3.2's first build: the builder's beat index and the master write guard; sign-off passes but for ``record`` (written with --record), ``flow-check`` counts the guard flops as unscanned, and the project's clock report finds 98.4 ps of skew
+     - +18.6
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 6,473 (40,610 cells)
+   * - 36
+     - `36_release_3_2`_
+     - d69d738
+     - release 3.2 from the clock tree with the delay-buffer trim: skew 71.4 ps, SIGNOFF PASS with the lock and the record compared
+     - +19.4
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 6,473 (40,606 cells)
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
 .. _03_five_lanes: 03_five_lanes.rst
@@ -391,6 +411,8 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _32_release_3_0: 32_release_3_0.rst
 .. _33_release_3_1: 33_release_3_1.rst
 .. _34_release_3_1: 34_release_3_1.rst
+.. _35_release_3_2: 35_release_3_2.rst
+.. _36_release_3_2: 36_release_3_2.rst
 
 Releases 1.0 and 1.1
 --------------------
