@@ -38,7 +38,7 @@ Run 36 continued run 35's build in the project's checkout from the clock tree st
 - Release 3.2 is signed off: run 36 above. `signoff run --release` on the same build passed with the lock compared (30 passed; record 36).
 - The dense stream (`make dense-power`) draws 68.91 mW with IR drop of 1.25% on VDD and 1.16% on VSS, and the workload's traffic window 56.58 mW (estimates). The integration notes budget 69.0 mW an instance.
 - The hand-off folder holds a manifest and the functional and scan shift models at 833 ps with extracted wires, and `make handoff-check` passes on it and fails on its faults (run 36).
-- `.ci/run` (the test command `make ci`) passed in a fresh clone of commit d7a17bf with an empty `HOME`, in 22 minutes. It has not been run on release 3.2's commits here; `make ci` now also runs `check-snapshot-burst` and `check-powerup-mark`.
+- `.ci/run` (the test command `make ci`, which now also runs `check-snapshot-burst` and `check-powerup-mark`) passed in a fresh clone of commit afe2891 with an empty `HOME`, in 16 minutes.
 - `make release-3.0` builds commit 673108c and fails unless its repaired DEF has the full sha256 of runs 31 and 32. `make release-3.1` does the same for commit 8312f50 and run 34's DEF.
 
 ## Open
