@@ -108,6 +108,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Asynchronous resets
 # rst_n and presetn have no clock and enter a two-stage synchronizer in their own domain,
 # so their delay is bounded to one period of that domain and they have no hold check.
+# rst_n also clears the master write guard's two flops directly, and its paths through their
+# clear pins reach the guard's second stage and the master's write enable. A falling rst_n
+# stops a master write within one core period through them, under the same bound. The clear
+# acts without the clock, so these paths have no hold check either.
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]

@@ -76,7 +76,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous resets
 # rst_n and presetn keep their functional bounds, one functional period of their own domain,
-# with no hold check.
+# with no hold check. rst_n's bound also covers its paths through the clear pins of the master
+# write guard's flops to the guard's second stage and the master's write enable, as in
+# function. The tester holds rst_n high while shifting, so the guard's flops shift.
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]

@@ -298,7 +298,7 @@ Release 3.1 makes release 3.0 ready for a metal-only change (see the plan, secti
 Review of release 3.2
 ---------------------
 
-Release 3.2 is release 3.1 with the fixes of R4.7 and R4.9 and the ID 0x0C2E0302. The change was reviewed for its effect on scan, the crossings, the reset timing at the ports and the clock tree. The first layout of the release failed the project's clock report, which the row below records.
+Release 3.2 is release 3.1 with the fixes of R4.7 and R4.9 and the ID 0x0C2E0302. The change was reviewed for its effect on scan, the crossings, the reset timing at the ports and the clock tree. The first layout of the release failed the project's clock report (R5.1), and its write guard was left outside the scan chains (R5.2).
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +314,8 @@ Release 3.2 is release 3.1 with the fixes of R4.7 and R4.9 and the ID 0x0C2E0302
      - high
      - The clock tree stage removes each delay buffer whose sinks all arrive within 20 ps of the latest clock pin, up to three passes, before timing repair (``flow/clock_tree.tcl``). On run 36's tree it removed five, and the estimate of skew before repair fell from 89.8 to 65.9 ps.
      - ``make check-clock`` on the routed layout (run 36).
+   * - R5.2
+     - The two flops of the write guard (R4.9) are cleared by ``rst_n`` itself, and no ASAP7 scan flop has an asynchronous clear. Scan replacement kept them out of the chains, and the floorplan and scan check was changed to count them apart, so release 3.2's first layout (run 36) had 7,363 scan flops and these two without scan, against full scan.
+     - medium
+     - Scan replacement puts an ``AO22x1`` ahead of D of each guard flop, with ``scan_en`` on one AND pair and its complement from one ``INVx1`` on the other, and keeps the clear on ``rst_n``, which is held high in shift. Stitching places the first stage directly ahead of the second on a ``clk`` chain. The check again requires every flop to be a scan flop on a chain, and accepts a flop with an asynchronous clear only behind such a multiplexer, with its clear on ``rst_n`` and its preset tied high.
+     - ``make flow-check`` (fails on run 36's database, passes on run 37's) and ``flow-check-fault``, and the scan shift simulation through every chain (``make check-scan``, run 37).

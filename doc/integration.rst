@@ -8,7 +8,7 @@ Release 3.2
 
 Release 3.2 (commit d69d738, run 36) is release 3.1 with two faults of the builder fixed. Snapshots can now be sent back to back with ``cdf_tvalid`` held high, and no power-up state can write the complete state mark before the core reset acts. The ID register reads 0x0C2E0302. Ports, pins, pin order, outline, floorplan, macro placement, power grid, memory clock gates, spare islands and ID cells are release 3.1's, and ``frozen`` finds no change of the first four, so it goes into the same site. Take new views from a build of this repository, because the netlist, SPEF, GDS and timing models all change.
 
-Two flops (``u_write_guard``) are cleared by ``rst_n`` itself and gate every write of the master store, from power-up and from the moment ``rst_n`` falls until the second ``clk`` edge after it rises. They have no scan twin and are not on a scan chain. The rest of the reset timing at the ports is release 3.1's. A snapshot is delivered once ``cdf_tready`` has been high at an edge after its final beat with ``rst_n`` high throughout the cycle before that edge (see the interface, section "Snapshots").
+Two flops (``u_write_guard``) are cleared by ``rst_n`` itself and gate every write of the master store, from power-up and from the moment ``rst_n`` falls until the second ``clk`` edge after it rises. They are on a ``clk`` scan chain behind scan multiplexers and keep the clear, so hold ``rst_n`` high during shift. The rest of the reset timing at the ports is release 3.1's. A snapshot is delivered once ``cdf_tready`` has been high at an edge after its final beat with ``rst_n`` high throughout the cycle before that edge (see the interface, section "Snapshots").
 
 ================================ ========================== ==========================
 Figure                           Release 3.1 (run 34)       Release 3.2 (run 36)

@@ -177,4 +177,4 @@ Mark read after a core reset and a new snapshot           The mark is read befor
 Scan
 ----
 
-``scan_en`` high selects scan shift on both clocks (10 ns each in shift mode). Chains 0 to 14 hold only ``clk`` flops and chain 15 only ``pclk`` flops. ``scan_out`` is tied low in the RTL and driven by the chains after stitching. Clock gates pass the clock while ``scan_en`` is high. This includes the gates on the memory clock pins (release 2.0), and shift mode therefore clocks the memories as before.
+``scan_en`` high selects scan shift on both clocks (10 ns each in shift mode). Chains 0 to 14 hold only ``clk`` flops and chain 15 only ``pclk`` flops. ``scan_out`` is tied low in the RTL and driven by the chains after stitching. ``rst_n`` must be held high while shifting, because it clears two flops of a ``clk`` chain directly. Clock gates pass the clock while ``scan_en`` is high. This includes the gates on the memory clock pins (release 2.0), and shift mode therefore clocks the memories as before.

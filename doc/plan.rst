@@ -257,9 +257,9 @@ The clock pin ``clk`` of each master macro is gated by the chip enable ``ce_in``
 Control, clocks and resets
 --------------------------
 
-The APB registers live in the ``pclk`` domain. The enable bit crosses to ``clk`` through a two-stage synchronizer. Status, sticky errors and counts cross to ``pclk`` by a toggle request and acknowledge handshake, so every multi-bit crossing is qualified by a synchronized control bit. ``rst_n`` and ``presetn`` are asynchronous inputs, each synchronized in its own domain. Every flop uses its domain's synchronized reset synchronously, because ASAP7 scan flops have no asynchronous reset. The ready outputs are driven low from the reset synchronizer one cycle ahead of the rest of the domain, so no port accepts a transfer into logic that is in reset. SRAMs, clock gates and synchronizers sit behind wrappers (``cre_bank``, ``cre_master_ram``, ``cre_clock_gate`` and ``cre_sync``).
+The APB registers live in the ``pclk`` domain. The enable bit crosses to ``clk`` through a two-stage synchronizer. Status, sticky errors and counts cross to ``pclk`` by a toggle request and acknowledge handshake, so every multi-bit crossing is qualified by a synchronized control bit. ``rst_n`` and ``presetn`` are asynchronous inputs, each synchronized in its own domain. Every flop uses its domain's synchronized reset synchronously, because ASAP7 scan flops have no asynchronous reset. The exception is the master write guard (``cre_write_guard``), whose two flops are cleared by ``rst_n`` itself, so that no power-up state can write the master store before the core reset acts. The ready outputs are driven low from the reset synchronizer one cycle ahead of the rest of the domain, so no port accepts a transfer into logic that is in reset. SRAMs, clock gates and synchronizers sit behind wrappers (``cre_bank``, ``cre_master_ram``, ``cre_clock_gate`` and ``cre_sync``).
 
-Every flop is scanned. The flow replaces the flops by scan flops after floorplanning and stitches 16 chains by location after global placement, 15 on ``clk`` and one on ``pclk``, so that no chain crosses a domain and no lockup latch is needed. No chain ends on the first stage of a synchronizer. Clock gates (ASAP7 ``ICGx1``, enable from logic, test enable from ``scan_en``) switch the active tables by row, the diagonal stores, the builder, the pipeline registers by valid and the APB registers. Since release 2.0, each memory clock pin is also driven by a separate gate (see `Memory clock gates`_).
+Every flop is scanned. The flow replaces the flops by scan flops after floorplanning and stitches 16 chains by location after global placement, 15 on ``clk`` and one on ``pclk``, so that no chain crosses a domain and no lockup latch is needed. No chain ends on the first stage of a synchronizer. The write guard's two flops keep their asynchronous clear and get a scan multiplexer ahead of D instead, an ``AO22x1`` that takes the scan input while ``scan_en`` is high and the functional input while its complement is high. Both stand on one ``clk`` chain, the first stage directly ahead of the second, and ``rst_n`` must be held high while shifting. Clock gates (ASAP7 ``ICGx1``, enable from logic, test enable from ``scan_en``) switch the active tables by row, the diagonal stores, the builder, the pipeline registers by valid and the APB registers. Since release 2.0, each memory clock pin is also driven by a separate gate (see `Memory clock gates`_).
 
 Floorplan
 ---------

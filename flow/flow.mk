@@ -154,10 +154,21 @@ FLOW_CHECK_DB := $(if $(wildcard $(FLOW_ROOT)/flow/scan_stitch.tcl),$(FLOW_OUT)/
 flow-check: $(FLOW_CHECK_DB)
 	@FLOW_START_DB=$(FLOW_OUT)/2_scan.odb FLOW_PLACED_DB=$(FLOW_CHECK_DB) $(FLOW_CHECK)
 
-# Rotate one bank in a copy of the checked database, which the check must refuse
+# Rotate one bank, and take the write guard's first stage off its scan multiplexer, each in a
+# copy of the checked database, which the check must refuse
+FLOW_CHECK_SCAN_SAYS := is a DFFASRHQNx1_ASAP7_75t_L, not a scan flop
+
 flow-check-fault: $(FLOW_CHECK_DB)
 	@FLOW_FAULT_FROM=$(FLOW_CHECK_DB) $(FLOW_ENV) $(FLOW_PIN) openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/rotate_macro.tcl
 	@! FLOW_START_DB=$(FLOW_OUT)/2_scan.odb FLOW_PLACED_DB=$(FLOW_OUT)/check_fault.odb $(FLOW_CHECK)
+	@FLOW_FAULT_FROM=$(FLOW_CHECK_DB) $(FLOW_ENV) $(FLOW_PIN) openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/bypass_scan_mux.tcl
+	@if FLOW_START_DB=$(FLOW_OUT)/2_scan.odb FLOW_PLACED_DB=$(FLOW_OUT)/check_fault_scan.odb $(FLOW_CHECK) \
+	    > $(FLOW_OUT)/check_fault_scan.log 2>&1; then \
+	  cat $(FLOW_OUT)/check_fault_scan.log; echo "flow: FAIL: the check passed a guard flop without its scan multiplexer"; exit 1; fi
+	@grep -q '$(FLOW_CHECK_SCAN_SAYS)' $(FLOW_OUT)/check_fault_scan.log \
+	  || { cat $(FLOW_OUT)/check_fault_scan.log; echo "flow: FAIL: the check failed for another reason"; exit 1; }
+	@grep 'FAIL' $(FLOW_OUT)/check_fault_scan.log
+	@echo "flow: the check failed as expected ($(FLOW_CHECK_SCAN_SAYS))"
 
 # Remove one memory clock gate in a copy of the placed database, which the clock tree stage
 # must refuse before it builds anything

@@ -39,11 +39,44 @@ proc source_port {net} {
   return ""
 }
 
+# Scan multiplexer ahead of a flop, or NULL
+proc scan_mux {flop} {
+  foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match *_scan_mux [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Scan input pin of a scan flop
+proc scan_input {flop} {
+  set mux [scan_mux $flop]
+  if {$mux ne "NULL"} {
+    return [$mux findITerm A2]
+  }
+  return [$flop findITerm SI]
+}
+
 # Sort the scan flops by clock domain
+# The write guard's flops count with their scan multiplexers. Its second stage is left out here
+# and follows the first on the chain, so the first stage, a synchronizer's, feeds nothing else.
 set domains [dict create clk {} pclk {}]
 set port_of_net [dict create]
+set guard_first ""
+set guard_second ""
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match DFFASRHQN* $master] && [scan_mux $inst] ne "NULL"} {
+    if {[string match u_write_guard.stage_1* [$inst getName]]} {
+      set guard_first $inst
+    } elseif {[string match u_write_guard.write_allow* [$inst getName]]} {
+      set guard_second $inst
+      continue
+    } else {
+      error "[$inst getName] has a scan multiplexer but is no write guard stage"
+    }
+  } elseif {![string match SDF* $master]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
@@ -55,22 +88,31 @@ foreach inst [$block getInsts] {
   if {![dict exists $domains $port]} {
     error "scan flop [$inst getName] is clocked from '$port', neither clk nor pclk"
   }
-  dict lappend domains $port $inst
+  dict lappend domains $port [list $inst]
 }
+if {$guard_first eq "" || $guard_second eq ""} {
+  error "write guard stages with scan multiplexers not found"
+}
+set position [lsearch -exact [dict get $domains clk] [list $guard_first]]
+if {$position < 0} {
+  error "[$guard_first getName] is not clocked from clk"
+}
+dict set domains clk [lreplace [dict get $domains clk] $position $position [list $guard_first $guard_second]]
 puts [format "scan: %d clk flops, %d pclk flops" \
-  [llength [dict get $domains clk]] [llength [dict get $domains pclk]]]
+  [expr {[llength [dict get $domains clk]] + 1}] [llength [dict get $domains pclk]]]
 
 # Order flops along a serpentine path
 # Bands of ten rows are walked west to east and back, so consecutive flops are neighbours and
-# each chain cut from the path covers a compact strip.
+# each chain cut from the path covers a compact strip. An element of the path is one flop, or
+# the write guard's two stages in order.
 set band_height [expr {5.4 * $dbu}]
-proc serpentine {insts band_height} {
+proc serpentine {elements band_height} {
   set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
+  foreach element $elements {
+    lassign [[lindex $element 0] getLocation] x y
     set band [expr {int($y / $band_height)}]
     set key [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $key $inst]
+    lappend keyed [list $band $key $element]
   }
   set sorted [lsort -integer -index 1 $keyed]
   set sorted [lsort -integer -index 0 $sorted]
@@ -90,10 +132,10 @@ for {set chain 0} {$chain < $clk_chain_count} {incr chain} {
 lappend chains [serpentine [dict get $domains pclk] $band_height]
 
 # Keep synchronizer first stages off the chain ends
-# A chain that ended on one would put a possibly metastable bit on scan_out. The nearest flop
-# before it that is not a first stage moves to the end instead.
-proc is_first_stage {inst} {
-  return [string match {*u_sync*stage_1*} [$inst getName]]
+# A chain that ended on one would put a possibly metastable bit on scan_out. The nearest element
+# before it that does not end on a first stage moves to the end instead.
+proc is_first_stage {element} {
+  return [string match {*u_sync*stage_1*} [[lindex $element end] getName]]
 }
 set fixed {}
 foreach chain $chains {
@@ -107,7 +149,7 @@ foreach chain $chains {
     set chain [lreplace $chain $position $position]
     lappend chain $end
   }
-  lappend fixed $chain
+  lappend fixed [concat {*}$chain]
 }
 set chains $fixed
 
@@ -154,7 +196,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set length 0
   set last_xy ""
   foreach flop $flops {
-    set si [$flop findITerm SI]
+    set si [scan_input $flop]
     $si disconnect
     $si connect $previous
     set previous [[$flop findITerm QN] getNet]
@@ -195,17 +237,22 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 close $chain_file
 
 # Check scan enable reaches every flop
+# A scan multiplexer takes scan_en on A1 and its complement on B1.
 set off_enable 0
 foreach chain $chains {
   foreach flop $chain {
-    set net [[$flop findITerm SE] getNet]
-    if {$net eq "NULL" || [source_port $net] ne "scan_en"} {
-      incr off_enable
+    set mux [scan_mux $flop]
+    set pins [expr {$mux eq "NULL" ? [list [$flop findITerm SE]] : [list [$mux findITerm A1] [$mux findITerm B1]]}]
+    foreach pin $pins {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [source_port $net] ne "scan_en"} {
+        incr off_enable
+      }
     }
   }
 }
 if {$off_enable} {
-  error "$off_enable scan flops have SE off scan_en"
+  error "$off_enable scan enable pins are off scan_en"
 }
 
 # Buffer the scan inputs beside their pins

@@ -698,7 +698,8 @@ module cre_builder
         tready_next = !cdf_accept && (!beat_valid_after || (last_field_after && !beat_final));
       end
       // Raise the ready in the cycle in which the master takes the complete mark. The
-      // early reset blocks both, so a snapshot is written whole exactly when the ready rose.
+      // early reset blocks both. rst_n falling within that cycle clears the write guard and
+      // stops the write, although the ready is high at the end of the cycle.
       FINISH: begin
         tready_next = drop_pending || !old_epoch_waiting;
       end

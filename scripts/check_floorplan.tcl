@@ -338,37 +338,86 @@ if {$wired == 0} {
 }
 
 # Scan flops
-# The two write-guard flops are cleared by rst_n and have no scan twin, so they are counted
-# apart and must be exactly those two.
+# A scan flop is an SDFH or SDFL with SE on scan_en, or a flop with an asynchronous clear
+# behind a scan multiplexer. ASAP7 has no scan flop with such a clear, so the write guard's
+# flops take an AO22 ahead of D, with scan_en on one AND pair and its complement on the other.
+# Their RESETN must come from rst_n and SETN from a tie-high cell, which hold them in shift.
 puts "check: scan"
+proc trace_back {net} {
+  # Port or cell behind a net through buffers and inverters, and the inversions on the way
+  set inversions 0
+  for {set hops 0} {$hops < 20 && $net ne "NULL"} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $inversions]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^INV} $master]} {
+      incr inversions
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list $master $inversions]
+    }
+  }
+  return [list "" $inversions]
+}
+
+proc scan_mux_input {flop} {
+  # SI pin of the scan multiplexer ahead of a flop, or an empty string
+  set d_net [[$flop findITerm D] getNet]
+  if {$d_net eq "NULL"} {
+    return ""
+  }
+  set mux ""
+  foreach iterm [$d_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set mux [$iterm getInst]
+    }
+  }
+  if {$mux eq "" || ![regexp {^AO22x} [[$mux getMaster] getName]]} {
+    return ""
+  }
+  set roles {}
+  foreach pin {A1 A2 B1 B2} {
+    set net [[$mux findITerm $pin] getNet]
+    dict set roles $pin [expr {$net eq "NULL" ? {"" 0} : [trace_back $net]}]
+  }
+  foreach {enable input complement functional} {A1 A2 B1 B2 A2 A1 B1 B2 A1 A2 B2 B1 A2 A1 B2 B1
+                                                 B1 B2 A1 A2 B2 B1 A1 A2 B1 B2 A2 A1 B2 B1 A2 A1} {
+    if {[dict get $roles $enable] eq {scan_en 0} && [dict get $roles $complement] eq {scan_en 1}} {
+      return [$mux findITerm $input]
+    }
+  }
+  return ""
+}
+
 set scan_en_net [[$block findBTerm scan_en] getNet]
-set rst_net [[$block findBTerm rst_n] getNet]
 set scan_flops 0
+set mux_flops 0
 set plain_flops 0
-set guard_flops 0
 set loose_enables 0
+set mux_inputs [dict create]
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^DFFASRHQNx1_} $name] && [string match "u_write_guard.*" [$inst getName]]} {
-    # Trace RESETN back through buffers to the rst_n port
-    set net [[$inst findITerm RESETN] getNet]
-    set hops 0
-    while {$net ne "NULL" && $net ne $rst_net && $hops < 20} {
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-        set net NULL
-        break
-      }
-      set net [[[$driver getInst] findITerm A] getNet]
-      incr hops
-    }
-    if {$net eq $rst_net} {
-      incr guard_flops
+  if {[regexp {^DFFASRHQNx1_} $name]} {
+    set input [scan_mux_input $inst]
+    set clear [trace_back [[$inst findITerm RESETN] getNet]]
+    set preset [trace_back [[$inst findITerm SETN] getNet]]
+    if {$input ne "" && $clear eq {rst_n 0} && [regexp {^TIEHI} [lindex $preset 0]] && [lindex $preset 1] == 0} {
+      dict set mux_inputs $input $inst
+      incr scan_flops
+      incr mux_flops
       continue
     }
   }
@@ -383,24 +432,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr scan_flops
-  # Trace SE back through buffers to the scan_en port
-  set net [[$inst findITerm SE] getNet]
-  set hops 0
-  while {$net ne "NULL" && $net ne $scan_en_net && $hops < 20} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      set net NULL
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    incr hops
-  }
-  if {$net ne $scan_en_net} {
+  if {[trace_back [[$inst findITerm SE] getNet]] ne {scan_en 0}} {
     incr loose_enables
     if {$loose_enables <= 5} {
       fail "[$inst getName] has SE off scan_en"
@@ -413,10 +445,8 @@ if {$plain_flops > 5} {
 if {$loose_enables > 5} {
   fail "[expr {$loose_enables - 5}] more scan flops with SE off scan_en"
 }
-set message "$scan_flops scan flops, $plain_flops without scan, $loose_enables with SE off scan_en"
+set message "$scan_flops scan flops ($mux_flops behind a scan multiplexer), $plain_flops without scan, $loose_enables with SE off scan_en"
 if {$scan_flops > 0 && $plain_flops == 0 && $loose_enables == 0} { pass $message } else { fail $message }
-set message "$guard_flops write-guard flops cleared by rst_n, kept out of scan"
-if {$guard_flops == 2} { pass $message } else { fail "$message, 2 expected" }
 
 # Scan chains
 # Each chain runs from scan_in[i] through SI pins to scan_out[i], through buffers and inverters
@@ -447,6 +477,8 @@ proc forward {net} {
       set master [[$inst getMaster] getName]
       if {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
+      } elseif {[dict exists $::mux_inputs $iterm]} {
+        lappend found [list flop [dict get $::mux_inputs $iterm]]
       } elseif {[regexp {^(BUF|INV)} $master] || ([regexp {^AND2} $master] && [string match scan_out_gate_* [$inst getName]])} {
         # The stitching stage gates each chain end with scan_en, so that gate passes the chain too.
         set output [$inst findITerm Y]
@@ -518,7 +550,7 @@ if {![file exists $flow_root/flow/scan_stitch.tcl]} {
           set problem "ends on $port"
         } elseif {$last eq ""} {
           set problem "holds no flop"
-        } elseif {[string match {*u_sync*stage_1*} [$last getName]]} {
+        } elseif {[string match {*u_sync*stage_1*} [$last getName]] || [string match {u_write_guard.stage_1*} [$last getName]]} {
           set problem "ends on the synchronizer stage [$last getName]"
         }
         break
