@@ -77,7 +77,7 @@ Headers
 
 When none of these holds and no snapshot is open, ``hdr_ready`` is high from the next edge at the latest.
 
-A snapshot is open from the edge after its first beat is accepted up to and including the edge at which its final beat is accepted. The ready flops see both beats on the port in the cycle before, so the window is exact. While one is open, a header with ``eob >= 1`` and a valid size code, dc context and ``eob`` is accepted only if its table set (size context, plane and EOB class) is that of the last accepted header that needed tables since the core reset and since the last snapshot ended. ``hdr_ready`` is then high only for a header that was already on the port, not accepted, two cycles earlier, and a header that passes is accepted in its third cycle on the port when nothing else holds it. This applies to every header, including those with ``eob = 0`` and invalid ones, although these need no tables and are never held for their set. A header accepted at the edge after the final beat belongs to the new epoch, and a held header is accepted no earlier than the second edge after the final beat. At most two headers are held between the port and the write side, and the write side holds two more, one for each buffer, so up to four headers are accepted while no beat is sent. A header reaches the write side three edges after it is accepted, or once its buffer is released, if that is later.
+A snapshot is open from the edge after its first beat is accepted up to and including the edge at which its final beat is accepted. The ready flops see both beats on the port in the cycle before, so the window is exact. While one is open, a header with ``eob >= 1`` and a valid size code, dc context and ``eob`` is accepted only if its table set (size context, plane and EOB class) is that of the last accepted header that needed tables since the core reset and since the last snapshot ended. ``hdr_ready`` is then high only for a header that was already on the port, not accepted, two cycles earlier, and a header that passes is accepted in its third cycle on the port when nothing else holds it. This applies to every header, including those with ``eob = 0`` and invalid ones, although these need no tables and are never held for their set. A header accepted at the edge after the final beat belongs to the new epoch, and a held header is accepted no earlier than the second edge after the final beat. At most two headers are held between the port and the write side, and the write side holds two more, one for each buffer, so up to four headers are accepted while no beat is sent. A header reaches the write side four edges after it is accepted, or once its buffer is released, if that is later.
 
 A header is invalid when ``hdr_size`` is 19 or more, ``hdr_eob`` exceeds ``Wc x Hc`` of its size, or ``hdr_dc_ctx`` is 3. It still consumes its beats and returns rate 0xFFFFFFFF.
 
@@ -111,7 +111,7 @@ First value                      Contexts                              For
 
 Contexts within a table come in ascending order. The costs go to the master store rows given in the plan, in the same order.
 
-Before a snapshot's first beat, ``cdf_tready`` stays low while any candidate of the previous epoch has not issued, so that the epoch never moves ahead of a waiting candidate by more than one. Between snapshots it is high whenever no candidate of the previous epoch is waiting. ``cdf_tready`` is high for one cycle in four while the builder converts a snapshot. It is also low while the builder waits to write its first row, which it does only after every candidate accepted before the snapshot's first beat has issued, and after a snapshot's final beat until its last row and the complete mark are written. When no candidate of the previous epoch is waiting, it rises again within 10 edges of the final beat. A snapshot that ends early (``cdf_tlast`` before beat 389) keeps the rows written so far. A snapshot with no ``cdf_tlast`` on beat 389 ends there, and once its complete mark is written the beats that follow are accepted every cycle and dropped, up to and including the next one with ``cdf_tlast``. Both set an error bit and start a new epoch.
+Before a snapshot's first beat, ``cdf_tready`` stays low while any candidate of the previous epoch has not issued, so that the epoch never moves ahead of a waiting candidate by more than one. Between snapshots it is high from the edge after the last candidate of the previous epoch has issued. ``cdf_tready`` is high for one cycle in four while the builder converts a snapshot. It is also low while the builder waits to write its first row, which it does only after every candidate accepted before the snapshot's first beat has issued, and after a snapshot's final beat until its last row and the complete mark are written. When no candidate of the previous epoch is waiting, it rises again within 10 edges of the final beat. A snapshot that ends early (``cdf_tlast`` before beat 389) keeps the rows written so far. A snapshot with no ``cdf_tlast`` on beat 389 ends there, and once its complete mark is written the beats that follow are accepted every cycle and dropped, up to and including the next one with ``cdf_tlast``. Both set an error bit and start a new epoch.
 
 The first beat of the next snapshot can be taken in the cycle in which ``cdf_tready`` rises after the complete mark, so snapshots can be sent back to back with ``cdf_tvalid`` held high.
 
