@@ -6,24 +6,24 @@ Bewick-CRE is delivered as a hard macro, placed twenty times in the transcoder a
 Release 3.2
 -----------
 
-Release 3.2 (commit d69d738, run 36) is release 3.1 with two faults of the builder fixed. Snapshots can now be sent back to back with ``cdf_tvalid`` held high, and no power-up state can write the complete state mark before the core reset acts. The ID register reads 0x0C2E0302. Ports, pins, pin order, outline, floorplan, macro placement, power grid, memory clock gates, spare islands and ID cells are release 3.1's, and ``frozen`` finds no change of the first four, so it goes into the same site. Take new views from a build of this repository, because the netlist, SPEF, GDS and timing models all change.
+Release 3.2 (commit 950930d, run 37) is release 3.1 with two faults of the builder fixed. Snapshots can now be sent back to back with ``cdf_tvalid`` held high, and no power-up state can write the complete state mark before the core reset acts. The ID register reads 0x0C2E0302. Ports, pins, pin order, outline, floorplan, macro placement, power grid, memory clock gates, spare islands and ID cells are release 3.1's, and ``frozen`` finds no change of the first four, so it goes into the same site. Take new views from a build of this repository, because the netlist, SPEF, GDS and timing models all change.
 
 Two flops (``u_write_guard``) are cleared by ``rst_n`` itself and gate every write of the master store, from power-up and from the moment ``rst_n`` falls until the second ``clk`` edge after it rises. They are on a ``clk`` scan chain behind scan multiplexers and keep the clear, so hold ``rst_n`` high during shift. The rest of the reset timing at the ports is release 3.1's. A snapshot is delivered once ``cdf_tready`` has been high at an edge after its final beat with ``rst_n`` high throughout the cycle before that edge (see the interface, section "Snapshots").
 
 ================================ ========================== ==========================
-Figure                           Release 3.1 (run 34)       Release 3.2 (run 36)
+Figure                           Release 3.1 (run 34)       Release 3.2 (run 37)
 ================================ ========================== ==========================
-Setup at SS                      +22.8 ps                   +19.4 ps
-Hold at FF                       +5.5 ps                    +4.57 ps
-Clock insertion / skew at SS     275.7 / 59.0 ps            277.9 / 71.4 ps
-Memory clock pins at SS          216.7 to 248.0 ps          206.5 to 255.1 ps
-IR drop VDD / VSS                0.86% / 0.73%              0.95% / 0.94%
-Power, whole workload run        50.01 mW                   49.99 mW
-Power, traffic window            56.61 mW                   56.58 mW
-Power, dense stream              68.96 mW                   68.91 mW
+Setup at SS                      +22.8 ps                   +22.0 ps
+Hold at FF                       +5.5 ps                    +5.65 ps
+Clock insertion / skew at SS     275.7 / 59.0 ps            282.9 / 70.7 ps
+Memory clock pins at SS          216.7 to 248.0 ps          212.2 to 260.8 ps
+IR drop VDD / VSS                0.86% / 0.73%              0.89% / 0.85%
+Power, whole workload run        50.01 mW                   50.05 mW
+Power, traffic window            56.61 mW                   56.58 mW (run 36)
+Power, dense stream              68.96 mW                   68.91 mW (run 36)
 ================================ ========================== ==========================
 
-Budget 69.0 mW an instance at SS for release 3.2 as for release 3.1, 1.38 W for twenty instances (the dense stream of ``make dense-power``). All these figures are estimates, because the memories have typical-only views and stated power. Hold at FF is 1 ps less than in release 3.1, so a top level that times the block flat has slightly less margin at the block's inputs.
+Budget 69.0 mW an instance at SS for release 3.2 as for release 3.1, 1.38 W for twenty instances (the dense stream of ``make dense-power``). All these figures are estimates, because the memories have typical-only views and stated power. The traffic window and the dense stream were measured on release 3.2's first layout (run 36), whose only difference is the guard's scan multiplexers.
 
 Release 3.1, the ECO-ready base
 -------------------------------
@@ -177,13 +177,13 @@ Scan
 The block has 16 scan chains, stitched in placement order, with one ``scan_en`` for all of them. Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``pclk`` registers. In scan shift mode every port gets 4 ns of its 10 ns period on each side.
 
 ====== ======== ===============================
-Chains Clock    Flops in each chain (run 26)
+Chains Clock    Flops in each chain (run 37)
 ====== ======== ===============================
-0-14   ``clk``  454, and 455 in chains 7 and 14
-15     ``pclk`` 113
+0-14   ``clk``  483, and 484 in chains 7, 13 and 14
+15     ``pclk`` 117
 ====== ======== ===============================
 
-The chain ends are ``scan_in[n]`` and ``scan_out[n]``. Each ``scan_out`` is gated by ``scan_en``, so it stays low in functional mode. Loading every chain takes 519 shift cycles.
+The chain ends are ``scan_in[n]`` and ``scan_out[n]``. Each ``scan_out`` is gated by ``scan_en``, so it stays low in functional mode. Loading every chain takes 484 shift cycles. The write guard's two flops are on chain 13 and are cleared by ``rst_n``, so hold ``rst_n`` high while shifting.
 
 Throughput
 ----------

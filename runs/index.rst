@@ -377,6 +377,16 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - 0
      - 0
      - 6,473 (40,606 cells)
+   * - 37
+     - `37_release_3_2`_
+     - 950930d
+     - release 3.2 from synthesis with the write guard's flops behind scan multiplexers on chain 13: every flop on a chain, SIGNOFF PASS with the lock and the record compared
+     - +22.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 6,459 (40,483 cells)
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
 .. _03_five_lanes: 03_five_lanes.rst
@@ -413,6 +423,7 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _34_release_3_1: 34_release_3_1.rst
 .. _35_release_3_2: 35_release_3_2.rst
 .. _36_release_3_2: 36_release_3_2.rst
+.. _37_release_3_2: 37_release_3_2.rst
 
 Releases 1.0 and 1.1
 --------------------

@@ -1,57 +1,59 @@
 # Bewick-CRE
 
-Bewick-CRE is an AV1 coefficient rate estimator for the mode decision of a video transcoder. For each candidate transform block it returns the bits that the entropy coder would spend on its coefficients, in 1/512 bit, bit-exact to the model in `model/`. It is one flat ASAP7 hard macro with ten SRAM macros and five lanes, placed twenty times in the transcoder. Release 3.2 is the block's 1.2 GHz grade at 833 ps at the slow corner: release 3.1's ECO-ready design and abstract, with two faults of the snapshot builder fixed. Snapshots sent back to back with `cdf_tvalid` held high are now taken whole, and no power-up state can write the complete state mark before the core reset acts. It reads ID 0x0C2E0302. Releases 3.1 (commit 8312f50), 3.0 (commit 673108c) and 2.0 (commit 3833db1, the 1.125 GHz grade of the requirements) stay buildable.
+Bewick-CRE is an AV1 coefficient rate estimator for the mode decision of a video transcoder. For each candidate transform block it returns the bits that the entropy coder would spend on its coefficients, in 1/512 bit, bit-exact to the model in `model/`. It is one flat ASAP7 hard macro with ten SRAM macros and five lanes, placed twenty times in the transcoder. Release 3.2 is the block's 1.2 GHz grade at 833 ps at the slow corner: release 3.1's ECO-ready design and abstract, with two faults of the snapshot builder fixed. Snapshots sent back to back with `cdf_tvalid` held high are now taken whole, and no power-up state can write the complete state mark before the core reset acts. It reads ID 0x0C2E0302. Its layout from run 37 has every flop on a scan chain, the two flops of the master write guard included. Releases 3.1 (commit 8312f50), 3.0 (commit 673108c) and 2.0 (commit 3833db1, the 1.125 GHz grade of the requirements) stay buildable.
 
-![Routed layout of release 3.2: cells coloured by unit, the ten memories, their 18 clock gates, the 30 spare islands and the ID cells](runs/36_release_3_2.png)
+![Routed layout of release 3.2: cells coloured by unit, the ten memories, their 18 clock gates, the 30 spare islands and the ID cells](runs/37_release_3_2.png)
 
-The specification is `doc/plan.rst` (its sections "The 1.2 GHz grade" and "The ECO-ready base (release 3.1)" cover the latest releases), the ports and registers are in `doc/interface.rst`, the design review is in `doc/design_review.rst` (release 3.2's faults are R4.7, R4.9 and R5.1) and the integration notes are in `doc/integration.rst`. The runs and the release history are in `runs/index.rst`.
+The specification is `doc/plan.rst` (its sections "The 1.2 GHz grade" and "The ECO-ready base (release 3.1)" cover the latest releases), the ports and registers are in `doc/interface.rst`, the design review is in `doc/design_review.rst` (release 3.2's faults are R4.7, R4.9, R5.1 and R5.2) and the integration notes are in `doc/integration.rst`. The runs and the release history are in `runs/index.rst`.
 
-| Target | Required | Release 3.2, run 36 (`make signoff` of commit d69d738) |
+| Target | Required | Release 3.2, run 37 (`make signoff` of commit 950930d) |
 |---|---|---|
-| Core clock at SS, 5% OCV | 833 ps (1.2 GHz grade), 30 ps setup uncertainty | setup slack +19.4 ps in both modes; the aim of +10 ps on every endpoint is met (release 3.1: +22.8 ps) |
-| Hold at SS, TT and FF | 8 ps uncertainty | +4.57 ps at FF, +14.2 ps at TT and +19.4 ps at SS |
-| Clock-pin slew at TT | at most 60 ps, flops and memory pins | 27.7 ps |
-| Clock insertion and skew at SS | at most 350 ps and 80 ps | 277.9 ps and 71.4 ps (release 3.1: 275.7 and 59.0 ps) |
+| Core clock at SS, 5% OCV | 833 ps (1.2 GHz grade), 30 ps setup uncertainty | setup slack +22.0 ps in both modes; the aim of +10 ps on every endpoint is met (run 36: +19.4 ps) |
+| Hold at SS, TT and FF | 8 ps uncertainty | +5.65 ps at FF, +12.2 ps at TT and +16.5 ps at SS |
+| Clock-pin slew at TT | at most 60 ps, flops and memory pins | 30.9 ps |
+| Clock insertion and skew at SS | at most 350 ps and 80 ps | 282.9 ps and 70.7 ps (release 3.1: 275.7 and 59.0 ps) |
 | Port budgets | 320, 355, 440 ps and 2.5 ns; scan ports 40% of the period (333 ps) | the sign-off's `sdc`, `constrained` and `exceptions` pass, and `make handoff-check` passes |
 | Outline and abstract | release 2.0's: 177.282 by 119.880 um, at most 21,300 um2 | 21,253 um2; `frozen` finds no change of ports, pins, pin order or outline; 46.75% starting utilization |
+| Full scan | every flop on a scan chain | 7,365 of 7,365 flops on 16 chains (`make flow-check`, scan shift through the routed netlist) |
 | Routing layers | M1 to M7 | no overflow, no router violation, open or short, nothing above M7 |
-| Static IR drop | at most 3% per rail | 0.95% on VDD, 0.94% on VSS (estimate) |
-| Power at SS, workload run | at most 62 mW | 49.99 mW over the whole run (estimate; release 3.1: 50.01 mW) |
-| SLVT share | at most 28% of cells | 9.72% (release 3.1: 9.62%) |
+| Static IR drop | at most 3% per rail | 0.89% on VDD, 0.85% on VSS (estimate) |
+| Power at SS, workload run | at most 62 mW | 50.05 mW over the whole run (estimate; release 3.1: 50.01 mW) |
+| SLVT share | at most 28% of cells | 9.65% (release 3.1: 9.62%) |
 | Full 32x32 | at most 231 cycles | 231 |
 | Full 4x4 | at most 7 cycles | 7 |
 | Last issue to rate | at most 10 cycles; exactly 8 in the specification | 8 |
-| Placed cells | about 48,000, corrected to about 41,000 in the plan | 40,606 cells (420 of them spares) and 3,058 taps |
+| Placed cells | about 48,000, corrected to about 41,000 in the plan | 40,483 cells (420 of them spares) and 3,058 taps |
 
-Run 36 continued run 35's build in the project's checkout from the clock tree stage and gave **SIGNOFF PASS** (30 passed, `lock` compared and `record` within 2% of the figures that run 35 wrote). Release 3.2 has not been built from a fresh clone. Later commits change the records and documents only. Figures on paths that touch the memories rest on their typical-only timing views, and power and IR drop rest on the stated power of the memories added to their Liberty power. These figures are therefore estimates.
+Run 37 rebuilt every stage from synthesis in the project's checkout and gave **SIGNOFF PASS** (30 passed, `lock` compared and `record` within 2% of the figures that run 35 wrote). Later commits change the records and documents only. Figures on paths that touch the memories rest on their typical-only timing views, and power and IR drop rest on the stated power of the memories added to their Liberty power. These figures are therefore estimates.
 
 ## Closed
 
 - The specification, the reference model and its tests, and the RTL of release 3.2: release 3.1's design with the builder's beat index restarted for a first beat taken in FINISH (design review R4.7), the master's write enable gated by two flops cleared by `rst_n` itself (R4.9), and the ID 0x0C2E0302. The specification also states the write side's header entries, the output queue's free places, `hdr_ready`, `lvl_tready` and `cdf_tready` between transfers, the register bits that the table does not name, the APB reset and the status pause as the block does them. The model converts the costs of a short snapshot's partial last context whose values arrived, as the plan says.
+- Every flop is on a scan chain (design review R5.2). The two flops of the master write guard keep their clear on `rst_n` and each gets a scan multiplexer (`AO22x1`) ahead of D, and they stand next to each other on chain 13. `make flow-check` requires every flop to be a scan flop on a chain, and fails on run 36's database and on its fault copy, in which one guard flop has lost its multiplexer. The scan shift simulation passes through all 16 chains of the routed netlist (7,365 flops).
 - The locked testbench passes unchanged at 833 ps on the RTL and on both netlists (the sign-off's `bench` and `gatesim`), with 231 and 7 cycles and latency 8, and with the extra cases `snapshot_count` and `snapshot_full_burst`. Coverage is 99.7% of lines and branches, and 30 of 30 mutants over all modules and 19 of 20 in control logic are caught.
 - `make check-snapshot-burst` runs four short and then four full snapshots back to back with every next first beat taken in FINISH, candidates of several sizes on the last one, and a short snapshot ending inside a BASE context; the full-snapshot case alone ends with ERROR 0. Both fail on release 3.1's RTL (its fault runs). `make check-powerup-mark` starts the RTL from random flops and memories (400 power-ups) and from the start state of R4.9, and requires `hdr_ready` low, no header accepted and TABLES_READY 0 with no snapshot sent. It passes, and on release 3.1's RTL the directed start and 3 of 400 random power-ups fail.
 - Each RTL module changed since release 3.1 is proven equivalent to release 3.1's by Yosys, with the two fixes and the ID undone in the copies (`make check-equiv-release`, whose fault run fails): `bewick_cre` flat, `cre_apb` and `cre_builder`.
 - `reset_core` passes at 833 ps and at every period from 0.700 to 1.000 ns in 1 ps steps (`make check-reset-sweep`), and fails at 0.700 ns on release 3.0's RTL (its fault run).
-- The clock tree stage removes each delay buffer that the tree builder put ahead of a branch that is already among the latest (R5.1). Run 35's tree had 98.4 ps of skew, over the limit of 80 ps; run 36's has 71.4 ps.
-- The 30 spare islands (420 cells) and the 32 ID cells are release 3.1's. `make check-spares` and `make check-id` (0x0C2E0302 read from the routed netlist) pass on run 36, and their fault runs fail.
-- Setup has at least +19.4 ps on every endpoint at SS (flow extraction and sign-off), against the aim of +10 ps. 16,312 of 16,386 setup endpoints have 60 ps or more, the room for one spliced gate (`make setup-room`).
-- Release 3.2 is signed off: run 36 above. `signoff run --release` on the same build passed with the lock compared (30 passed; record 36).
-- The dense stream (`make dense-power`) draws 68.91 mW with IR drop of 1.25% on VDD and 1.16% on VSS, and the workload's traffic window 56.58 mW (estimates). The integration notes budget 69.0 mW an instance.
-- The hand-off folder holds a manifest and the functional and scan shift models at 833 ps with extracted wires, and `make handoff-check` passes on it and fails on its faults (run 36).
+- The clock tree stage removes each delay buffer that the tree builder put ahead of a branch that is already among the latest (R5.1). Run 35's tree had 98.4 ps of skew, over the limit of 80 ps; run 37's has 70.7 ps.
+- The 30 spare islands (420 cells) and the 32 ID cells are release 3.1's. `make check-spares` and `make check-id` (0x0C2E0302 read from the routed netlist) pass on run 37, and their fault runs fail.
+- Setup has at least +22.0 ps on every endpoint at SS (sign-off), against the aim of +10 ps. 16,262 of 16,386 setup endpoints have 60 ps or more, the room for one spliced gate (`make setup-room`).
+- Release 3.2 is signed off: run 37 above.
+- The dense stream (`make dense-power`) draws 68.91 mW with IR drop of 1.25% on VDD and 1.16% on VSS, and the workload's traffic window 56.58 mW (estimates, on run 36's layout; not rerun on run 37's). The integration notes budget 69.0 mW an instance.
+- The hand-off folder holds a manifest and the functional and scan shift models at 833 ps with extracted wires, and `make handoff-check` passes on it and fails on its faults (run 37).
 - `.ci/run` (the test command `make ci`, which now also runs `check-snapshot-burst` and `check-powerup-mark`) passed in a fresh clone of commit afe2891 with an empty `HOME`, in 16 minutes.
 - `make release-3.0` builds commit 673108c and fails unless its repaired DEF has the full sha256 of runs 31 and 32. `make release-3.1` does the same for commit 8312f50 and run 34's DEF.
 
 ## Open
 
 - Release 3.2 is signed off, with nothing pending in `tb/pending` beyond the locked catch-all row. The rows `bench-snapshot-burst` and `powerup-mark` were dropped with the fixes.
-- Release 3.2 has not been built from a fresh clone or an empty `build/`: run 35 started from an empty `build/` in the checkout, and run 36 reran the stages from the clock tree, whose script had changed. The repaired DEF's sha256 is recorded in record 36 but has not been reproduced.
+- Release 3.2 has not been built from a fresh clone with `build/` empty. Run 37 rebuilt every stage from synthesis in the checkout, and its repaired DEF's sha256 (record 37) has not been reproduced.
 - The metal-only rehearsal and the splice (`make rehearsal`, `rehearsal-signoff`, `rehearsal-splice`) move release 3.1's minor number and were run on run 34's layout at commit f4e1159. They now start from `make release-3.1`, which has not been run here, and they do not fit release 3.2's layout. The rehearsal's sign-off ended in SIGNOFF FAIL on `goals` alone there, because the locked `power_mw` goal has no figure when the locked testbench rejects the rehearsal's ID.
 - The routed repair does not yet route only what it changes. On run 34's copy the held-wire router left 276, 270, 251, 243, 196 and 195 corner-spacing violations in six rounds, and no repaired copy exists to compare or time (`make eco-cost`, not run on release 3.2). Release 3.2 needs no routed repair.
-- The two write-guard flops are outside the scan chains, so scan does not test them.
+- `rst_n` must be held high while shifting, because it clears the two guard flops on chain 13 directly.
 - A core reset whose `rst_n` falls in the cycle in which `cdf_tready` rises after a final beat may stop the complete mark, although the ready is seen high at the end of that cycle. The interface states the delivery rule with `rst_n`.
-- The earliest clock pins are still bank 7's (206.5 ps), which hangs on a shallower net than the other memories. The skew is 71.4 ps against 59.0 ps in release 3.1.
+- The memory clock pins are the earliest (bank 4's read clock at 212.2 ps), and the skew is 70.7 ps against 59.0 ps in release 3.1.
 - At a release the sign-off counts the design's own bench alone, which catches 29 of 30 mutants over all modules: the carry into bit 5 of the snapshot count survives it (R4.8).
-- Hold at FF is +4.57 ps, so a top level that times the block flat has little margin at the block's inputs.
+- Hold at FF is +5.65 ps, so a top level that times the block flat has little margin at the block's inputs.
 - The sign-off DRC draws 44 of the 216 windows of the die, and the deck has therefore not passed the whole die.
 - With `scan_en` at 1, OpenSTA passes no rising edge through the clock gates of the PDK. A top level that times shift mode needs the ICG Liberty copy made by `scripts/clock_gate_liberty.py`.
 - A mutant that inverts a gate enable of the row packer survives the sign-off bench, because no port sees it. `make check-master-rows` catches it.
@@ -68,7 +70,7 @@ Run 36 continued run 35's build in the project's checkout from the clock tree st
 - Release 2.0 is commit 3833db1, which gates the memory clocks (runs 26 and 27): the 1.125 GHz grade.
 - Release 3.0 is commit 673108c, the 1.2 GHz grade at 833 ps (runs 28 to 32).
 - Release 3.1 is commit 8312f50, release 3.0 made ready for a metal-only change (runs 33 and 34): spare islands, ID cells, setup room from the select copies, the prefix-AND counters and higher repair margins, the rate port's reset fix, and a repair stage that holds the nets it does not change. Its rehearsal scripts are those of commit f4e1159.
-- Release 3.2 is commit d69d738, release 3.1 with the builder's two faults fixed and the clock tree's delay-buffer trim (runs 35 and 36).
+- Release 3.2 is commit 950930d, release 3.1 with the builder's two faults fixed, the clock tree's delay-buffer trim and the write guard on a scan chain (runs 35 to 38). Its first layout, commit d69d738 (run 36), had the guard outside the chains.
 
 The RTL is frozen, and a later RTL change needs a reason from a report, a review or a failing test. In release 3.2 the changes are the beat index (the full-snapshot burst failed), the write guard (random power-ups wrote the complete mark) and the ID.
 
@@ -85,6 +87,7 @@ You need Verilator, Icarus Verilog, Yosys, OpenROAD and KLayout on `PATH`, OpenR
 | `make views` / `make handoff` | hand-off views / folder with manifest |
 | `make handoff-check` | reads the hand-off as a top level does (`handoff-check-fault` fails) |
 | `make checks` | the project's own checks (`checks-fault` fails each) |
+| `make flow-check` / `make flow-check-fault` | floorplan, scan flops and chains of the stitched database / the same on a rotated bank and on a guard flop without its multiplexer, which must fail |
 | `make cts-gate-fault` | the clock tree stage stopping when one memory gate is removed |
 | `make check-clock-ndr` | every clock net of the released layout keeps the tree's non-default rule |
 | `make route-image route-markers` | layout picture, router markers |
