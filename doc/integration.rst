@@ -19,11 +19,11 @@ Clock insertion / skew at SS     275.7 / 59.0 ps            282.9 / 70.7 ps
 Memory clock pins at SS          216.7 to 248.0 ps          212.2 to 260.8 ps
 IR drop VDD / VSS                0.86% / 0.73%              0.89% / 0.85%
 Power, whole workload run        50.01 mW                   50.05 mW
-Power, traffic window            56.61 mW                   56.58 mW (run 36)
-Power, dense stream              68.96 mW                   68.91 mW (run 36)
+Power, traffic window            56.61 mW                   56.64 mW
+Power, dense stream              68.96 mW                   68.97 mW
 ================================ ========================== ==========================
 
-Budget 69.0 mW an instance at SS for release 3.2 as for release 3.1, 1.38 W for twenty instances (the dense stream of ``make dense-power``). All these figures are estimates, because the memories have typical-only views and stated power. The traffic window and the dense stream were measured on release 3.2's first layout (run 36), whose only difference is the guard's scan multiplexers.
+Budget 69.0 mW an instance at SS for release 3.2 as for release 3.1, 1.38 W for twenty instances (the dense stream of ``make dense-power``). All these figures are estimates, because the memories have typical-only views and stated power. The dense stream stays 0.03 mW under the budget.
 
 Release 3.1, the ECO-ready base
 -------------------------------

@@ -65,7 +65,9 @@ Sign-off
 
 The excepted endpoints stay at 320, as recorded. Then ``flow-check``, the project's checks with their fault runs, ``handoff-check`` and its faults ran. Each check passed, and each of the 19 fault runs failed for its stated reason. Among them: ``check-clock`` 282.9 ps and 70.7 ps, ``check-clock-slew`` 30.95 ps, ``check-slvt`` 9.65%, ``check-spares`` 30 islands and 420 cells, ``check-id`` 0x0C2E0302, ``check-powerup-mark`` 400 of 400 and the directed start, ``check-snapshot-burst`` both cases, ``check-equiv-release`` (``bewick_cre`` 127,800 cells proven), ``check-reset-sweep`` all 301 periods, ``check-scan``, ``check-reset-x``, ``check-reset-x-scan`` and ``check-master-rows``.
 
-Not run on this layout: ``make dense-power``, ``make traffic-window`` and ``window-power``, ``make eco-cost`` and ``route-reload``, the rehearsal and the splice, and ``signoff run --release`` (run 38 has it).
+``make dense-power`` gave 68.97 mW with IR drop of 1.25% on VDD and 1.13% on VSS, and ``make window-power`` 56.64 mW in the workload's traffic window (run 36: 68.91 mW, 1.25% / 1.16%, and 56.58 mW). ``make traffic-window`` was not rerun, because the RTL's logic did not change and the window's times stand.
+
+Not run on this layout: ``make eco-cost`` and ``route-reload``, the rehearsal and the splice, and ``signoff run --release`` (run 38 has it).
 
 .. image:: 37_release_3_2.png
    :alt: Routed layout of run 37, cells coloured by unit, with the memory clock gates, the 30 spare islands and the ID cells ringed

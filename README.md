@@ -38,7 +38,7 @@ Run 37 rebuilt every stage from synthesis in the project's checkout and gave **S
 - The 30 spare islands (420 cells) and the 32 ID cells are release 3.1's. `make check-spares` and `make check-id` (0x0C2E0302 read from the routed netlist) pass on run 37, and their fault runs fail.
 - Setup has at least +22.0 ps on every endpoint at SS (sign-off), against the aim of +10 ps. 16,262 of 16,386 setup endpoints have 60 ps or more, the room for one spliced gate (`make setup-room`).
 - Release 3.2 is signed off: run 37 above.
-- The dense stream (`make dense-power`) draws 68.91 mW with IR drop of 1.25% on VDD and 1.16% on VSS, and the workload's traffic window 56.58 mW (estimates, on run 36's layout; not rerun on run 37's). The integration notes budget 69.0 mW an instance.
+- The dense stream (`make dense-power`) draws 68.97 mW with IR drop of 1.25% on VDD and 1.13% on VSS, and the workload's traffic window 56.64 mW (estimates, run 37). The integration notes budget 69.0 mW an instance.
 - The hand-off folder holds a manifest and the functional and scan shift models at 833 ps with extracted wires, and `make handoff-check` passes on it and fails on its faults (run 37).
 - `.ci/run` (the test command `make ci`, which now also runs `check-snapshot-burst` and `check-powerup-mark`) passed in a fresh clone of commit afe2891 with an empty `HOME`, in 16 minutes.
 - `make release-3.0` builds commit 673108c and fails unless its repaired DEF has the full sha256 of runs 31 and 32. `make release-3.1` does the same for commit 8312f50 and run 34's DEF.
