@@ -387,6 +387,16 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
      - 0
      - 0
      - 6,459 (40,483 cells)
+   * - 38
+     - `38_release_3_2`_
+     - 950930d
+     - release 3.2 in a fresh clone with ``build/`` empty: run 37's DEF sha256 repeated, SIGNOFF PASS; ``signoff run --release`` passes on run 37's build
+     - +22.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 6,459 (40,483 cells)
 .. _01_first_synthesis: 01_first_synthesis.rst
 .. _02_hold_decision: 02_hold_decision.rst
 .. _03_five_lanes: 03_five_lanes.rst
@@ -424,6 +434,7 @@ Each row is one run of the flow. Slack is setup slack at SS with 5% derates and 
 .. _35_release_3_2: 35_release_3_2.rst
 .. _36_release_3_2: 36_release_3_2.rst
 .. _37_release_3_2: 37_release_3_2.rst
+.. _38_release_3_2: 38_release_3_2.rst
 
 Releases 1.0 and 1.1
 --------------------

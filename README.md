@@ -24,7 +24,7 @@ The specification is `doc/plan.rst` (its sections "The 1.2 GHz grade" and "The E
 | Last issue to rate | at most 10 cycles; exactly 8 in the specification | 8 |
 | Placed cells | about 48,000, corrected to about 41,000 in the plan | 40,483 cells (420 of them spares) and 3,058 taps |
 
-Run 37 rebuilt every stage from synthesis in the project's checkout and gave **SIGNOFF PASS** (30 passed, `lock` compared and `record` within 2% of the figures that run 35 wrote). Later commits change the records and documents only. Figures on paths that touch the memories rest on their typical-only timing views, and power and IR drop rest on the stated power of the memories added to their Liberty power. These figures are therefore estimates.
+Run 37 rebuilt every stage from synthesis in the project's checkout and gave **SIGNOFF PASS** (30 passed, `lock` compared and `record` within 2% of the figures that run 35 wrote). Run 38 built commit 950930d in a fresh clone with `build/` empty, repeated run 37's repaired DEF (sha256 d3b6ef16...86cb8) and gave SIGNOFF PASS there. Later commits change the records and documents only. Figures on paths that touch the memories rest on their typical-only timing views, and power and IR drop rest on the stated power of the memories added to their Liberty power. These figures are therefore estimates.
 
 ## Closed
 
@@ -37,16 +37,15 @@ Run 37 rebuilt every stage from synthesis in the project's checkout and gave **S
 - The clock tree stage removes each delay buffer that the tree builder put ahead of a branch that is already among the latest (R5.1). Run 35's tree had 98.4 ps of skew, over the limit of 80 ps; run 37's has 70.7 ps.
 - The 30 spare islands (420 cells) and the 32 ID cells are release 3.1's. `make check-spares` and `make check-id` (0x0C2E0302 read from the routed netlist) pass on run 37, and their fault runs fail.
 - Setup has at least +22.0 ps on every endpoint at SS (sign-off), against the aim of +10 ps. 16,262 of 16,386 setup endpoints have 60 ps or more, the room for one spliced gate (`make setup-room`).
-- Release 3.2 is signed off: run 37 above.
+- Release 3.2 is signed off: run 37 above, repeated from a fresh clone in run 38. `signoff run --release` on run 37's build passed with the lock compared (30 passed).
 - The dense stream (`make dense-power`) draws 68.97 mW with IR drop of 1.25% on VDD and 1.13% on VSS, and the workload's traffic window 56.64 mW (estimates, run 37). The integration notes budget 69.0 mW an instance.
 - The hand-off folder holds a manifest and the functional and scan shift models at 833 ps with extracted wires, and `make handoff-check` passes on it and fails on its faults (run 37).
-- `.ci/run` (the test command `make ci`, which now also runs `check-snapshot-burst` and `check-powerup-mark`) passed in a fresh clone of commit afe2891 with an empty `HOME`, in 16 minutes.
+- `.ci/run` (the test command `make ci`, whose `flow-check-fault` now also fails on a guard flop without its multiplexer) passed in a fresh clone of commit f1de6ba with an empty `HOME`, in 17 minutes.
 - `make release-3.0` builds commit 673108c and fails unless its repaired DEF has the full sha256 of runs 31 and 32. `make release-3.1` does the same for commit 8312f50 and run 34's DEF.
 
 ## Open
 
-- Release 3.2 is signed off, with nothing pending in `tb/pending` beyond the locked catch-all row. The rows `bench-snapshot-burst` and `powerup-mark` were dropped with the fixes.
-- Release 3.2 has not been built from a fresh clone with `build/` empty. Run 37 rebuilt every stage from synthesis in the checkout, and its repaired DEF's sha256 (record 37) has not been reproduced.
+- Release 3.2 is signed off, with nothing pending in `tb/pending` beyond the locked catch-all row. The rows `bench-snapshot-burst` and `powerup-mark` were dropped with the fixes, and `full-scan` once every flop was on a chain (run 37).
 - The metal-only rehearsal and the splice (`make rehearsal`, `rehearsal-signoff`, `rehearsal-splice`) move release 3.1's minor number and were run on run 34's layout at commit f4e1159. They now start from `make release-3.1`, which has not been run here, and they do not fit release 3.2's layout. The rehearsal's sign-off ended in SIGNOFF FAIL on `goals` alone there, because the locked `power_mw` goal has no figure when the locked testbench rejects the rehearsal's ID.
 - The routed repair does not yet route only what it changes. On run 34's copy the held-wire router left 276, 270, 251, 243, 196 and 195 corner-spacing violations in six rounds, and no repaired copy exists to compare or time (`make eco-cost`, not run on release 3.2). Release 3.2 needs no routed repair.
 - `rst_n` must be held high while shifting, because it clears the two guard flops on chain 13 directly.
